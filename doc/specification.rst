@@ -1,0 +1,371 @@
+.. ---------------------------------------------------------------
+.. specification.rst  Dogwhelk-SGT design specification
+.. ---------------------------------------------------------------
+
+=================================
+Dogwhelk-SGT specification
+=================================
+
+1 Design
+========
+
+Dogwhelk-SGT is the temporal segment tracker of an 8K frame-rate-conversion SoC. It labels every 4x4
+block of the motion estimator's vector field with one of 256 segments at one block per cycle, on
+ASAP7 at 1.10 GHz (SS, 0.63 V, 100 C). Each segment carries a six-parameter affine model. The block is
+one flat level ``sgt`` with top module ``sgt_top``, of about 78,000 cells and 18 SRAMs.
+
+The sizing parameter ``LANES`` is 8. Eight candidates are scored for every block, one in each lane.
+A value of 4 scores them in two cycles and accepts half a block per cycle; only 8 is built.
+
+The ports, stream words and registers are given in the interface specification (Dogwhelk-SGT interface
+specification). This document defines the processing that relates them, the memories and the
+physical plan.
+
+2 Clocks, resets and modes
+==========================
+
+The design has two clocks and two sign-off modes.
+
+.. table:: Clocks and modes
+
+   =========  ===========  ============  ====================================================
+   Name       Kind         Value         Notes
+   =========  ===========  ============  ====================================================
+   clk        clock port   0.909 ns      core clock, enters at the centre of the north edge
+   pclk       clock port   10.0 ns       APB clock, asynchronous to clk, west edge
+   rst_n      reset port   active low    synchronized in the clk domain
+   presetn    reset port   active low    synchronized in the pclk domain
+   func       mode         clk, pclk     scan_en held 0
+   shift      mode         10 ns both    scan_en held 1
+   =========  ===========  ============  ====================================================
+
+ASAP7 has no scan flip-flop with an asynchronous reset, so every register has a synchronous reset
+from its domain's reset synchronizer, which samples the reset pin in both directions. The
+synchronizer has two outputs one cycle apart. The earlier one clears the ready and valid registers of
+the domain's ports, and the later one resets the logic behind them. A transfer that completes on the
+edge at which the ready register clears is therefore taken by logic that is not yet in reset, and no
+transfer completes while that logic is in reset. No port output is combined with the reset pin.
+
+3 Interfaces
+============
+
+The interface specification gives every port and register. Each budget below counts from the mean
+clock arrival at the registers, every input is driven by ``BUFx2_ASAP7_75t_R`` and every output sees
+5 fF.
+
+.. table:: Port budgets
+
+   =====================  =====  =======  ==============  ==============================
+   Interface              Width  Side     Budget (func)   Timing
+   =====================  =====  =======  ==============  ==============================
+   motion field in        64     north    330 ps          registered behind the pins
+   labeled field out      40     south    330 ps          registered behind the pins
+   label map from DMA     128    east     450 ps          registered behind the pins
+   label map to DMA       128    east     450 ps          registered behind the pins
+   APB                    32     west     4.0 ns          pclk
+   scan                   16     west     4.0 ns          shift mode only
+   =====================  =====  =======  ==============  ==============================
+
+``lf_ready`` and ``lmo_ready`` drive the load enable of their output register and the queue pointer
+directly, which leaves 558 ps and 438 ps for them. ``mf_ready`` and ``lmi_ready`` are single registers.
+
+4 Processing
+============
+
+4.1 Coordinates and notation
+----------------------------
+
+A field is ``W`` x ``H`` blocks (``WIDTH``, ``HEIGHT``). Block (bx, by) lies in grid cell
+(bx >> 2, by >> 2). ``GW`` = (W + 3) >> 2 and ``GH`` = (H + 3) >> 2. Coordinates are taken from the
+field centre. A block has x = bx - (W >> 1) and y = by - (H >> 1). A grid cell is represented by its
+centre block, xc = 4gx + 2 - (W >> 1) and yc = 4gy + 2 - (H >> 1). All values fit 11-bit signed
+numbers.
+
+In the formulas, ``>>`` on a signed value is an arithmetic shift (floor), ``|v|`` is the absolute value,
+``tdiv(a, b)`` divides and truncates toward zero, ``sat16`` clamps to -32768 to 32767, and
+``min(255, v)`` saturates.
+
+The vector of a block is (vx, vy), the ``mf_data`` fields clamped to -2048 to 2047 quarter pixels. Its
+match cost is ``match``. A block is reliable when ``match`` < ``MATCH_LIMIT``.
+
+4.2 Models
+----------
+
+A model has the parameters a0 to a5 (signed 16 bits), a residual term ``res`` and a history term
+``hist`` (unsigned 8 bits), and a flag ``live``. Its predicted vector at a position (x, y) is
+
+    px = a0 + ((a1*x + a2*y) >> 14)
+
+    py = a3 + ((a4*x + a5*y) >> 14)
+
+a0 and a3 are in quarter pixels, and a1, a2, a4 and a5 in 2^-14 quarter pixels per block. The null
+model has all parameters 0, ``res`` = 255, ``hist`` = 0 and ``live`` = 0. A label is free when its model
+is not live. Label 0 is never live, never a candidate and never allocated. It marks an empty map cell
+and an unlabeled block.
+
+The tracker keeps the current models, one copy in each lane, and a history of models for each
+direction (``dir``), which holds the models at the end of the last field of that direction.
+
+4.3 Passes and fields
+---------------------
+
+Every field is processed in two passes, each a complete motion field on ``mf`` with its own map on
+``lmi``. A pass starts with block (0, 0) and ends when its last block has been decided. The ``pass`` and
+``dir`` bits of block (0, 0) select the steps around the pass.
+
+.. table:: Steps of a pass
+
+   ==========  ===========================================================  ========================================================
+   pass bit    Before the pass                                              After the pass
+   ==========  ===========================================================  ========================================================
+   0           current models = history[dir]; split table and merge map    refit (4.11), merge (4.12), split (4.13), free list
+               cleared; free list built (4.10); projection with models     (4.10)
+   1           projection with zero displacement and the merge map         refit (4.11), free list (4.10); history[dir] = current
+                                                                            models; split table and merge map cleared
+   ==========  ===========================================================  ========================================================
+
+The configuration registers are read once for each pass, when it starts, which is after the refit of
+the pass before. The refit after a pass uses the configuration of that pass.
+
+4.4 Projection
+--------------
+
+The projector builds the window ``P``, a grid-resolution map of the current field. Every cell starts
+empty (0). The source cells of the ``lmi`` map are taken in raster order, and each cell (gx, gy) with a
+label s other than 0 is placed as follows.
+
+- pass bit 0: with m = history[dir][s], px and py are m's prediction at (xc, yc), dgx = (px + 32) >> 6
+  and dgy = (py + 32) >> 6. The label placed is s.
+- pass bit 1: dgx = dgy = 0, and the label placed is merge[s] (4.12).
+
+The destination is (gx + dgx, gy + dgy). When it lies outside the field or |dgy| > 14, the projection
+is dropped and ``DROPPED`` counts it. Otherwise the destination cell takes the label, and a later
+source cell in raster order overwrites an earlier one.
+
+The window holds 32 grid rows. Labeling of grid row gy needs rows gy - 1 to gy + 1, so it starts only
+when every source row up to gy + 15 has been projected, or the last source row of the field has. While
+row gy is labeled the projector works on source row gy + 16, whose destinations lie in rows gy + 2
+to gy + 30. The 32 live rows are gy - 1 to gy + 30, so the contents seen by the candidates equal the
+complete projection, whatever the stalls.
+
+4.5 Decided rows
+----------------
+
+The decided row D[gy] holds, for every grid column gx, the label of block (4gx, min(4gy + 3, H - 1)).
+It is complete when block row min(4gy + 3, H - 1) has been decided, and it is written to ``lmo`` as
+``NW`` words. Blocks of grid row gy + 1 read D[gy]. A block is admitted only when the word of D[gy]
+that holds its grid column is written, which matters only for narrow fields.
+
+4.6 Candidates
+--------------
+
+The candidates of block (bx, by) in grid cell (gx, gy) are taken from the window and the decided row
+above, at the positions below, in this order:
+
+    P[gy][gx], D[gy-1][gx], P[gy][gx-1], P[gy][gx+1], P[gy-1][gx], P[gy+1][gx],
+    P[gy-1][gx-1], P[gy-1][gx+1], P[gy+1][gx-1], P[gy+1][gx+1]
+
+A position outside the field, and a label 0, give nothing. The first eight distinct labels are kept in
+order. During a pass with pass bit 1, the child of every kept label that is a split parent (4.13) is
+then appended, in the order of its parent, while fewer than eight labels are kept and the child is
+not yet among them. Candidate i goes to lane i. Lanes without a candidate are invalid.
+
+4.7 Lanes
+---------
+
+Lane i scores its candidate label c with the current model of c, or with the new-label entry of c when
+c was allocated in this pass by a block at least 16 blocks earlier in raster order (4.10). A block
+closer to the allocation than that scores c with the current model. The distance is counted in
+blocks, not cycles, because the entry is written at the decision, and a block 16 places later cannot
+have reached its lanes by then, whatever the gaps in the stream:
+
+    err  = |vx - px| + |vy - py|      at the block's (x, y)
+
+    cost = min(255, (err >> 2) + res + hist)
+
+The lane also gives r = min(255, err >> 2), the block's residual under that label.
+
+4.8 Selection
+-------------
+
+The selection network keeps the two cheapest lanes. Lanes are ordered by cost, then by lane index,
+with every invalid lane after every valid one. The first is (c0, l0, r0, v0) and the second
+(c1, l1, r1, v1), where v is the valid flag. v1 implies v0.
+
+4.9 Neighbor decision
+---------------------
+
+The left block is block (bx - 1, by). For bx = 0 there is none. L is its label and K its kind. The
+decision for a block is the first rule below that applies.
+
+    e0 = c0 + (l0 == L ? 0 : PENALTY), e1 = c1 + (l1 == L ? 0 : PENALTY)   (no left block: both pay)
+
+    the cheaper candidate is l1 when v1 and e1 < e0, else l0; its effective cost is e
+
+1. Accept: v0 and e <= ``ACCEPT``. The label is the cheaper candidate, kind 0 for l0 and 1 for l1, and
+   the residual is its r.
+2. Continue: there is a left block, K is 2 or 3, and d <= ``NEW_DISTANCE``, with d = |vx - ax| + |vy - ay|
+   for the vector (ax, ay) of the block that allocated L. The label is L, kind 2, residual
+   min(255, d >> 2).
+3. Allocate: the block is reliable and a new-label entry and a free label are left. The label is the
+   next label of the free list, kind 3, residual 0. The block's vector becomes the new model.
+4. Refuse: v0. The label is the cheaper candidate, kind 4, residual its r.
+5. Unlabeled: label 0, kind 5.
+
+The cost field of the labeled field word is min(255, e) when v0, else 255. ``ALLOCATED``, ``CONTINUED``
+and ``UNLABELED`` count kinds 3, 2 and 5, ``REFUSED`` counts reliable blocks of kinds 4 and 5, and
+``UNRELIABLE`` counts blocks that are not reliable.
+
+The decision closes in one cycle, because the next block needs its label and kind. Both comparisons
+of e0 and e1 with each other and with ``ACCEPT`` are formed a stage earlier for the cases l0 == L and
+l0 != L, l1 == L and l1 != L, and so is d for the two possible vectors of the allocating block. The
+loop holds two 8-bit label compares, a 4-to-1 select and the label multiplexer.
+
+4.10 New labels and the free list
+---------------------------------
+
+The free list of a pass holds the eight lowest free labels above 0, in rising order, or fewer when
+fewer are free. A pass has eight new-label entries. Allocation number k (0 to 7) takes entry k and
+label k of the free list, and holds the translation model a0 = vx, a3 = vy, all other parameters 0,
+``res`` = ``hist`` = 0. An allocation is possible while k is below both 8 and the length of the free list.
+The lanes score these labels with their entries until the refit writes them.
+
+4.11 Moments and refit
+----------------------
+
+Every block of kinds 0 to 4 that is reliable adds to the moments of its label: the count n and the sums
+of x, y, x^2, xy, y^2, vx, vy, x*vx, y*vx, x*vy, y*vy, r and r^2. Blocks of kind 5 and unreliable blocks
+add nothing. The moments are exact integers (section 5 gives the widths).
+
+After each pass the sequencer refits every label from 1 to 255 and clears its moments. A label with
+n = 0 or n < ``MIN_COUNT`` gets the null model. Otherwise
+
+    mx = tdiv(Sx, n), my = tdiv(Sy, n), mvx = tdiv(Svx, n), mvy = tdiv(Svy, n)
+
+    dxx = Sxx - Sx*mx, dyy = Syy - Sy*my, dxy = Sxy - Sx*my
+
+    cxu = Sxvx - Sx*mvx, cyu = Syvx - Sy*mvx, cxv = Sxvy - Sx*mvy, cyv = Syvy - Sy*mvy
+
+    det = dxx*dyy - dxy*dxy
+
+    a1 = sat16(tdiv((cxu*dyy - cyu*dxy) * 2^14, det)), a2 = sat16(tdiv((cyu*dxx - cxu*dxy) * 2^14, det))
+
+    a4 = sat16(tdiv((cxv*dyy - cyv*dxy) * 2^14, det)), a5 = sat16(tdiv((cyv*dxx - cxv*dxy) * 2^14, det))
+
+    a0 = sat16(mvx - ((a1*mx + a2*my) >> 14)), a3 = sat16(mvy - ((a4*mx + a5*my) >> 14))
+
+    res = min(255, tdiv(Sr, n))
+
+    hist = min(255, (|a0 - h.a0| + |a3 - h.a3|) >> 2) when h = history[dir][label] is live, else 0
+
+and the model is live. When det <= 0 (all blocks of the segment on one line or one point), a1, a2, a4
+and a5 are 0 and a0 and a3 follow from the formulas above.
+
+4.12 Merge
+----------
+
+After a pass with pass bit 0, labels j from 2 to 255 are taken in rising order. A live j merges into
+the lowest live label i < j whose distance
+
+    |a0i - a0j| + |a3i - a3j| + ((|a1i - a1j| + |a2i - a2j| + |a4i - a4j| + |a5i - a5j|) >> 4)
+
+is at most ``MERGE_DISTANCE``. Then j merges into i: the pair (j, i) enters the merge table, j gets the
+null model, and ``MERGES`` counts it. The table holds 16 pairs, and the scan stops at the sixteenth
+merge. merge[s] is i for a pair (s, i) in the table and s for every other label.
+
+4.13 Split
+----------
+
+During the refit after a pass with pass bit 0, the first eight labels in rising order whose refit
+gives n >= ``SPLIT_COUNT`` and a mean squared residual tdiv(Srr, n) >= ``SPLIT_RESIDUAL``^2 are split
+candidates. After the merge, each
+candidate that is still live takes the lowest free label c as its child, while one is free. The child
+gets the translation model a0 = sat16(mvx), a3 = sat16(mvy) of its parent's refit, all other
+parameters 0, ``res`` = ``hist`` = 0, live. The pair enters the split table of the second pass (4.6) and
+``SPLITS`` counts it.
+
+4.14 Reset sweep
+----------------
+
+After every core reset the sequencer writes all 18 macros in parallel over their 256 addresses:
+null models in the lanes and the histories, zero moments and an empty window. All ready outputs stay
+low until the sweep has ended and ``START`` has been taken.
+
+4.15 Fixed depth and memory ordering
+------------------------------------
+
+The datapath is a free-running pipeline with no global stall. A block is admitted only when the
+output queues hold a credit for every block in flight. The moment macros form two pairs, and pair p
+takes the blocks with bx mod 2 = p. A block of column bx is admitted only on a cycle whose parity is
+bx mod 2. The pipeline has a fixed depth, so two decisions for one pair are an even number of cycles
+apart, the pair's reads fall on odd and its writes on even cycles, and a macro is never asked for two
+accesses in one cycle. A block whose label matches the one update of its pair that is not yet written
+takes the forwarded sum instead of the read data.
+
+5 Memories
+==========
+
+Every macro sits behind a wrapper and is instantiated once per row of the table below.
+
+.. table:: Memories
+
+   =========  ===================  =====  ============  ==========================================================
+   Group      Macro                Count  Size (um)     Contents and access
+   =========  ===================  =====  ============  ==========================================================
+   Window     fakeram_256x128      4      16.72 x 84    projected labels and two decided rows, 16 labels a word
+   Models     fakeram_256x128      8      16.72 x 84    current models, one copy per lane, read every cycle
+   History    fakeram_256x128      2      16.72 x 84    models at the end of the last field of each direction
+   Moments    fakeram7_256x256     4      33.25 x 84    two pairs, each read as one 512-bit word
+   =========  ===================  =====  ============  ==========================================================
+
+Grid row gy lives in window slot k = gy mod 32, in bank k mod 4 at addresses (k >> 2) * 30 to
+(k >> 2) * 30 + 29. The two decided rows take addresses 240 to 255, word w of buffer b in bank w mod 4
+at address 240 + 8b + (w >> 2).
+
+A model word holds a0 to a5 in bits 95:0 (a0 lowest), ``res`` in 103:96, ``hist`` in 111:104 and ``live``
+in bit 112. The moment word is given below. Each pair sees at most 2^20 blocks of a field of 1920 x 1080,
+with |x| <= 960, |y| <= 540, |v| <= 2048 and r <= 255, so no sum can overflow.
+
+.. table:: Moment word (bits from 0)
+
+   =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+   n      Sx     Sy     Sxx    Sxy    Syy    Svx    Svy    Sxvx   Syvx   Sxvy   Syvy   Sr     Srr
+   =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+   21     31     31     40     40     39     32     32     42     42     42     42     28     36
+   =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The 498 bits fill the two macros of a pair in this order, the low macro first.
+
+6 Throughput
+============
+
+An 8K field has 1920 x 1080 = 2,073,600 blocks. Forward and backward fields with two passes each give
+8,294,400 block cycles per frame, against 9,166,667 cycles per frame at 120 Hz, a load of 90.5%. The
+872,267 spare cycles cover four refits, pipeline fill and frame gaps, so each refit must finish within
+150,000 cycles. Within a pass the tracker loses cycles only at the start of a block row of an odd
+width (the column parity) and where a narrow field waits for its decided row. The testbench reports
+``blocks_per_kcycle``, the blocks accepted per 1000 cycles from the first to the last block of a pass
+with the source always valid and the sink always ready, and ``lanes`` from the ``ID`` register. The
+specification requires at least 990 blocks per 1000 cycles, scaled to eight lanes.
+
+7 Clock, power and timing plan
+==============================
+
+The ``clk`` tree starts at the north-centre pin and runs east and west along the north channel. SRAM
+clock pins are clocked 60 to 100 ps before the registers that drive them, because the fakeram hold
+window is 50 ps at every corner, and each SRAM input is driven from a register beside it. The ``pclk``
+tree is local to the west end.
+
+The grid has rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9 whose M9 straps are the
+block's supply pins. Static drop is at most 3% per rail with 2.0 mW for each 256x128 macro and 3.5 mW
+for each 256x256 macro. Signals and clocks stay on M1 to M7.
+
+Logic maps to LVT and RVT. SLVT is allowed for at most 25% of the cells and is kept for the neighbor
+loop, the moment read-modify-write and the SRAM read paths.
+
+8 Scan
+======
+
+There are 16 chains, 15 in ``clk`` and one in ``pclk``, each within one domain, stitched by location after
+the first global placement. Clock gates use the ICG with its SE pin on ``scan_en``. No chain ends on a
+synchronizer's first stage.
