@@ -1,0 +1,98 @@
+# ---------------------------------------------------------------
+# sgt_func.sdc  functional mode constraints for sgt_top
+# ---------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# ===============================================================
+# Clocks
+# ===============================================================
+create_clock -name clk  -period 909   [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ===============================================================
+# Mode
+# ===============================================================
+# Scan shift is off in functional mode, which leaves the scan inputs of the flip-flops untimed.
+set_case_analysis 0 [get_ports scan_en]
+
+# ===============================================================
+# Variation
+# ===============================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ===============================================================
+# Drive and load
+# ===============================================================
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ===============================================================
+# clk interfaces
+# ===============================================================
+set core_outside [at_mean_arrival clk]
+
+# Motion field in
+set_input_delay  {*}$core_outside -max 330 [get_ports {mf_valid mf_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {mf_valid mf_data[*]}]
+set_output_delay {*}$core_outside -max 330 [get_ports mf_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports mf_ready]
+
+# Labeled field out
+set_output_delay {*}$core_outside -max 330 [get_ports {lf_valid lf_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {lf_valid lf_data[*]}]
+set_input_delay  {*}$core_outside -max 330 [get_ports lf_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports lf_ready]
+
+# Label map from DMA
+set_input_delay  {*}$core_outside -max 450 [get_ports {lmi_valid lmi_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {lmi_valid lmi_data[*]}]
+set_output_delay {*}$core_outside -max 450 [get_ports lmi_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports lmi_ready]
+
+# Label map to DMA
+set_output_delay {*}$core_outside -max 450 [get_ports {lmo_valid lmo_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {lmo_valid lmo_data[*]}]
+set_input_delay  {*}$core_outside -max 450 [get_ports lmo_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports lmo_ready]
+
+# ===============================================================
+# pclk interfaces
+# ===============================================================
+set apb_outside [at_mean_arrival pclk]
+
+# APB
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ===============================================================
+# Resets and crossings
+# ===============================================================
+# The resets assert asynchronously at their pins and also gate the ready outputs, so they are bounded to one core period.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB registers and core status cross through synchronizers, whose first stage must see the data within one core period.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# The two clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
