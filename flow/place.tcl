@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------
+# place.tcl  global placement, scan stitching and legalization
+# ---------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+set out $::env(SGT_STAGE_DIR)
+
+sgt_read_libs
+read_db $::env(SGT_FLOORPLAN_DB)
+sgt_timing_setup
+
+# ===============================================================
+# Global placement
+# ===============================================================
+global_placement -timing_driven -density $sgt_place_density -random_seed $sgt_place_seed
+
+# ===============================================================
+# Scan chains
+# ===============================================================
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ===============================================================
+# Electrical repair
+# ===============================================================
+estimate_parasitics -placement
+buffer_ports
+
+# scan_en is held by case analysis in both modes, so it is buffered only when asked for.
+repair_design -case_ports
+
+# ===============================================================
+# Legalization
+# ===============================================================
+detailed_placement -disallow_one_site_gaps
+check_placement -disallow_one_site_gaps
+
+# ===============================================================
+# Timing at the slow corner
+# ===============================================================
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $out/paths.txt
+source [file dirname [info script]]/report_paths.tcl
+sgt_write_paths $out/worst_paths.tsv 50
+
+write_db  $out/place.odb
+write_def $out/placed.def
