@@ -139,4 +139,22 @@ package sgt_pkg;
     logic sof_error;
   } events_t;
 
+  // Moment sums of one label in one pair, n in the lowest bits
+  typedef struct packed {
+    logic [35:0]        srr;
+    logic [27:0]        sr;
+    logic signed [41:0] syvy;
+    logic signed [41:0] sxvy;
+    logic signed [41:0] syvx;
+    logic signed [41:0] sxvx;
+    logic signed [31:0] svy;
+    logic signed [31:0] svx;
+    logic [38:0]        syy;
+    logic signed [39:0] sxy;
+    logic [39:0]        sxx;
+    logic signed [30:0] sy;
+    logic signed [30:0] sx;
+    logic [20:0]        n;
+  } moment_t;
+
 endpackage

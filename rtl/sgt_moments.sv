@@ -1,0 +1,316 @@
+// ---------------------------------------------------------------
+// sgt_moments.sv  moment products and pair read-modify-write
+// ---------------------------------------------------------------
+
+module sgt_moments
+  import sgt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  block_t                blk_s14,
+  input  logic                  blk_valid_s14,
+  input  decision_t             decision,
+  input  block_t                blk_s16,
+
+  input  logic                  seq_mom_en,
+  input  logic                  seq_mom_we,
+  input  logic [7:0]            seq_mom_addr,
+  output logic [511:0]          seq_mom_rdata0,
+  output logic [511:0]          seq_mom_rdata1,
+
+  output logic                  pass_end
+);
+
+  localparam int MOMENT_BITS  = $bits(moment_t);
+  localparam int PRODUCT_BITS = 2 * COORD_BITS;
+  localparam int MIXED_BITS   = COORD_BITS + VEC_BITS;
+
+  // Terms one block adds to its label
+  typedef struct packed {
+    logic signed [COORD_BITS-1:0]   x;
+    logic signed [COORD_BITS-1:0]   y;
+    logic signed [VEC_BITS-1:0]     vx;
+    logic signed [VEC_BITS-1:0]     vy;
+    logic [7:0]                     r;
+    logic signed [PRODUCT_BITS-1:0] xx;
+    logic signed [PRODUCT_BITS-1:0] xy;
+    logic signed [PRODUCT_BITS-1:0] yy;
+    logic signed [MIXED_BITS-1:0]   xvx;
+    logic signed [MIXED_BITS-1:0]   yvx;
+    logic signed [MIXED_BITS-1:0]   xvy;
+    logic signed [MIXED_BITS-1:0]   yvy;
+  } terms_t;
+
+  // ===============================================================
+  // S14 to S16: position and vector products
+  // ===============================================================
+  logic signed [PRODUCT_BITS-1:0] xx_s16;
+  logic signed [PRODUCT_BITS-1:0] xy_s16;
+  logic signed [PRODUCT_BITS-1:0] yy_s16;
+  logic signed [MIXED_BITS-1:0]   xvx_s16;
+  logic signed [MIXED_BITS-1:0]   yvx_s16;
+  logic signed [MIXED_BITS-1:0]   xvy_s16;
+  logic signed [MIXED_BITS-1:0]   yvy_s16;
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_xx (
+    .clk     (clk),
+    .a       (blk_s14.x),
+    .b       (blk_s14.x),
+    .product (xx_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_xy (
+    .clk     (clk),
+    .a       (blk_s14.x),
+    .b       (blk_s14.y),
+    .product (xy_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_yy (
+    .clk     (clk),
+    .a       (blk_s14.y),
+    .b       (blk_s14.y),
+    .product (yy_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_xvx (
+    .clk     (clk),
+    .a       (blk_s14.x),
+    .b       (blk_s14.vx),
+    .product (xvx_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_yvx (
+    .clk     (clk),
+    .a       (blk_s14.y),
+    .b       (blk_s14.vx),
+    .product (yvx_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_xvy (
+    .clk     (clk),
+    .a       (blk_s14.x),
+    .b       (blk_s14.vy),
+    .product (xvy_s16)
+  );
+
+  sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_yvy (
+    .clk     (clk),
+    .a       (blk_s14.y),
+    .b       (blk_s14.vy),
+    .product (yvy_s16)
+  );
+
+  // ===============================================================
+  // S16: read request and forwarding
+  // ===============================================================
+  // Pair p takes the blocks of columns with bx mod 2 = p. Admission on the column's cycle parity puts
+  // two blocks of one pair an even number of cycles apart, so reads fall on odd and writes on even
+  // edges of that pair, and the block two cycles ahead is the only update not yet written.
+  logic                  accumulate_s16;
+  logic                  pair_s16;
+  logic                  forward_s16;
+  logic                  read_s16 [2];
+
+  logic                  accumulate_s18;
+  logic                  pair_s18;
+  logic [LABEL_BITS-1:0] label_s18;
+
+  assign accumulate_s16 = decision.valid && decision.accumulate;
+  assign pair_s16       = blk_s16.bx[0];
+  assign forward_s16    = accumulate_s18 && (label_s18 == decision.label);
+  assign read_s16[0]    = accumulate_s16 && !pair_s16;
+  assign read_s16[1]    = accumulate_s16 && pair_s16;
+
+  // ===============================================================
+  // S16 to S17
+  // ===============================================================
+  logic                  accumulate_s17;
+  logic                  pair_s17;
+  logic                  last_s17;
+  logic [LABEL_BITS-1:0] label_s17;
+  logic                  take_sum_s17  [2];
+  logic                  take_read_s17 [2];
+  terms_t                terms_s17;
+
+  always_ff @(posedge clk) begin
+    accumulate_s17  <= accumulate_s16;
+    last_s17        <= decision.valid && blk_s16.field_last;
+    pair_s17        <= pair_s16;
+    label_s17       <= decision.label;
+    terms_s17.x     <= blk_s16.x;
+    terms_s17.y     <= blk_s16.y;
+    terms_s17.vx    <= blk_s16.vx;
+    terms_s17.vy    <= blk_s16.vy;
+    terms_s17.r     <= decision.resid;
+    terms_s17.xx    <= xx_s16;
+    terms_s17.xy    <= xy_s16;
+    terms_s17.yy    <= yy_s16;
+    terms_s17.xvx   <= xvx_s16;
+    terms_s17.yvx   <= yvx_s16;
+    terms_s17.xvy   <= xvy_s16;
+    terms_s17.yvy   <= yvy_s16;
+    for (int p = 0; p < 2; p++) begin
+      take_sum_s17[p]  <= read_s16[p] && forward_s16;
+      take_read_s17[p] <= read_s16[p] && !forward_s16;
+    end
+    if (rst) begin
+      accumulate_s17 <= 1'b0;
+      last_s17       <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        take_sum_s17[p]  <= 1'b0;
+        take_read_s17[p] <= 1'b0;
+      end
+    end
+  end
+
+  // Residual square
+  // The residual is zeroed for blocks that add nothing, so the square needs no gate of its own.
+  logic signed [8:0]  resid_s16;
+  logic signed [17:0] rr_s18;
+
+  assign resid_s16 = accumulate_s16 ? {1'b0, decision.resid} : 9'sd0;
+
+  sgt_product #(.A_BITS(9), .B_BITS(9), .LOW_BITS(4)) u_rr (
+    .clk     (clk),
+    .a       (resid_s16),
+    .b       (resid_s16),
+    .product (rr_s18)
+  );
+
+  // ===============================================================
+  // S17 to S18: operands
+  // ===============================================================
+  // An operand is the read word, the forwarded sum of the pair or zero, so an idle pair sums to zero
+  // and the sequencer's clear writes a zero word.
+  moment_t               rdata_s17 [2];
+  moment_t               operand_s18 [2];
+  moment_t               sum_s19 [2];
+  logic                  last_s18;
+  terms_t                terms_s18;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      operand_s18[p] <= (take_sum_s17[p] ? sum_s19[p] : '0) | (take_read_s17[p] ? rdata_s17[p] : '0);
+    end
+    terms_s18      <= accumulate_s17 ? terms_s17 : '0;
+    accumulate_s18 <= accumulate_s17;
+    last_s18       <= last_s17;
+    pair_s18       <= pair_s17;
+    label_s18      <= label_s17;
+    if (rst) begin
+      accumulate_s18 <= 1'b0;
+      last_s18       <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // S18 to S19: sums
+  // ===============================================================
+  logic                  write_s19 [2];
+  logic                  last_s19;
+  logic [LABEL_BITS-1:0] label_s19;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      sum_s19[p].n    <= operand_s18[p].n    + 21'(accumulate_s18);
+      sum_s19[p].sx   <= operand_s18[p].sx   + 31'(terms_s18.x);
+      sum_s19[p].sy   <= operand_s18[p].sy   + 31'(terms_s18.y);
+      sum_s19[p].sxx  <= operand_s18[p].sxx  + 40'(terms_s18.xx);
+      sum_s19[p].sxy  <= operand_s18[p].sxy  + 40'(terms_s18.xy);
+      sum_s19[p].syy  <= operand_s18[p].syy  + 39'(terms_s18.yy);
+      sum_s19[p].svx  <= operand_s18[p].svx  + 32'(terms_s18.vx);
+      sum_s19[p].svy  <= operand_s18[p].svy  + 32'(terms_s18.vy);
+      sum_s19[p].sxvx <= operand_s18[p].sxvx + 42'(terms_s18.xvx);
+      sum_s19[p].syvx <= operand_s18[p].syvx + 42'(terms_s18.yvx);
+      sum_s19[p].sxvy <= operand_s18[p].sxvy + 42'(terms_s18.xvy);
+      sum_s19[p].syvy <= operand_s18[p].syvy + 42'(terms_s18.yvy);
+      sum_s19[p].sr   <= operand_s18[p].sr   + 28'(terms_s18.r);
+      sum_s19[p].srr  <= operand_s18[p].srr  + 36'(rr_s18);
+      write_s19[p]    <= accumulate_s18 && (pair_s18 == 1'(p));
+    end
+    last_s19  <= last_s18;
+    label_s19 <= label_s18;
+    if (rst) begin
+      last_s19 <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        write_s19[p] <= 1'b0;
+      end
+    end
+  end
+
+  // The field's last block is written at this edge, so the sequencer may read its label next cycle.
+  always_ff @(posedge clk) begin
+    pass_end <= last_s19;
+    if (rst) begin
+      pass_end <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // Pair macros
+  // ===============================================================
+  logic                  ram_en    [2];
+  logic                  ram_we    [2];
+  logic [7:0]            ram_addr  [2];
+  logic [511:0]          ram_wdata [2];
+  logic [511:0]          ram_rdata [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    assign ram_en[p]    = read_s16[p] | write_s19[p] | seq_mom_en;
+    assign ram_we[p]    = write_s19[p] | (seq_mom_en & seq_mom_we);
+    assign ram_addr[p]  = write_s19[p] ? label_s19 : (read_s16[p] ? decision.label : seq_mom_addr);
+    assign ram_wdata[p] = {(512 - MOMENT_BITS)'(0), sum_s19[p]};
+    assign rdata_s17[p] = moment_t'(ram_rdata[p][MOMENT_BITS-1:0]);
+
+    a_read_or_write : assert property (@(posedge clk) disable iff (rst) !(read_s16[p] && write_s19[p]));
+    a_sequencer_alone : assert property (@(posedge clk) disable iff (rst)
+                                         !(seq_mom_en && (read_s16[p] || write_s19[p])));
+    a_zero_clear : assert property (@(posedge clk) disable iff (rst)
+                                    (seq_mom_en && seq_mom_we) |-> (sum_s19[p] == '0));
+  end
+
+  sgt_sram_256x256 u_pair0_lo (
+    .clk   (clk),
+    .en    (ram_en[0]),
+    .we    (ram_we[0]),
+    .addr  (ram_addr[0]),
+    .wdata (ram_wdata[0][255:0]),
+    .rdata (ram_rdata[0][255:0])
+  );
+
+  sgt_sram_256x256 u_pair0_hi (
+    .clk   (clk),
+    .en    (ram_en[0]),
+    .we    (ram_we[0]),
+    .addr  (ram_addr[0]),
+    .wdata (ram_wdata[0][511:256]),
+    .rdata (ram_rdata[0][511:256])
+  );
+
+  sgt_sram_256x256 u_pair1_lo (
+    .clk   (clk),
+    .en    (ram_en[1]),
+    .we    (ram_we[1]),
+    .addr  (ram_addr[1]),
+    .wdata (ram_wdata[1][255:0]),
+    .rdata (ram_rdata[1][255:0])
+  );
+
+  sgt_sram_256x256 u_pair1_hi (
+    .clk   (clk),
+    .en    (ram_en[1]),
+    .we    (ram_we[1]),
+    .addr  (ram_addr[1]),
+    .wdata (ram_wdata[1][511:256]),
+    .rdata (ram_rdata[1][511:256])
+  );
+
+  assign seq_mom_rdata0 = ram_rdata[0];
+  assign seq_mom_rdata1 = ram_rdata[1];
+
+  // The decision register must be exactly two stages behind the products.
+  a_stage_count : assert property (@(posedge clk) disable iff (rst) decision.valid == $past(blk_valid_s14, 2));
+
+endmodule
