@@ -6,7 +6,7 @@ module sgt_field_in
   import sgt_pkg::*;
 #(
   parameter int LF_CREDITS  = 33,
-  parameter int LMO_CREDITS = 5
+  parameter int LMO_CREDITS = 3
 ) (
   input  logic        clk,
   input  logic        rst_port,

@@ -6,7 +6,7 @@ module sgt_field_out
   import sgt_pkg::*;
 #(
   parameter int LF_DEPTH  = 32,
-  parameter int LMO_DEPTH = 4
+  parameter int LMO_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst,
