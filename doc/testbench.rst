@@ -1,0 +1,199 @@
+.. ---------------------------------------------------------------
+.. testbench.rst  test plan of the top-level testbench
+.. ---------------------------------------------------------------
+
+==================================
+Dogwhelk-SGT testbench test plan
+==================================
+
+1 Testbench
+===========
+
+The testbench ``sgt_tb`` drives ``sgt_top`` at its ports only. It plays a test case into the motion
+field, the label map from the DMA and the APB port, takes the labeled field and the label map to the
+DMA, and compares every word it takes, and the event counters at the end, with the values in the case
+files. It was written from the interface specification (Dogwhelk-SGT interface specification) and from
+the flow control and throughput sections of the design specification (Dogwhelk-SGT specification,
+sections 4.15 and 6), without reference to the RTL.
+
+The case files come from the reference model through ``tests/gen_cases.py`` and are read with
+``$readmemh`` from ``tests/cases/<case>/``. The label map on ``lmi`` is played as the case gives it,
+which already follows the DMA's rule for each pass. Expected counter values are those of
+``counters.hex``.
+
+Each run is one plusargs entry, with ``+period_ns`` added last. The bench overrides no parameter, uses no
+hierarchical reference into the design, no DPI and writes no file. Its last line is ``BENCH PASS``, or
+``BENCH FAIL`` followed by an ``$error``.
+
+2 Stimulus and sampling
+=======================
+
+The bench changes every input on the falling edge of its clock, and the design changes its outputs on
+the rising edge. Every sample is therefore taken at a falling edge, where both sides are stable, and the
+same bench gives the same transfers in RTL and in netlists with clock trees.
+
+The clocks and resets are listed below.
+
+.. table:: Clocks and resets of the bench
+
+   ==========  ===============================================================================
+   Signal      Drive
+   ==========  ===============================================================================
+   clk         ``+period_ns`` (0.909 ns), split 454 ps high and 455 ps low at 1 ps precision
+   pclk        10 ns, first rising edge at 2.731 ns, asynchronous to clk
+   rst_n       low from time 0, released 0.37 clk periods after a rising edge
+   presetn     low from time 0, released 2.3 ns after the fourth pclk rising edge
+   scan_en     0, with every ``scan_in`` bit 0
+   ==========  ===============================================================================
+
+Eleven clk periods miss 10 ns by 1 ps, so the two clocks sweep slowly through every phase and no edge
+pair stays aligned.
+
+A source offers the next word only after the previous one was taken, and holds valid and data until
+then. A gap is inserted between words, and a sink lowers ready for a gap at any time. Each of the four
+streams draws its gaps from its own generator, seeded from ``+seed`` and the stream. The gap settings
+are given below.
+
+.. table:: Gap settings
+
+   ==========  ================  ========================  ===============================
+   Setting     Gap start         Long gaps                 Runs
+   ==========  ================  ========================  ===============================
+   none        never             never                     workload, registers
+   moderate    24 in 256 cycles  16 in 256 gaps, 2 to 32   objects, labels, range,
+                                 cycles                    splitmerge, core_reset,
+                                                           apb_reset
+   heavy       72 in 256 cycles  24 in 256 gaps, 2 to 32   stalls
+                                 cycles
+   ==========  ================  ========================  ===============================
+
+The APB master runs the two-phase protocol and waits for ``apb_pready`` for at most 64 pclk cycles. A
+transfer that never ends is a failure.
+
+3 Runs
+======
+
+The bench has the ten runs below. Each starts from both resets and, except where stated, applies the
+case's register writes, writes ``START`` and plays the whole case, checking every ``lf`` and ``lmo``
+word and then the eleven counters.
+
+.. table:: Runs
+
+   =====================  ==========  ======================================================  ====================
+   Run                    Case        Checks beyond the words and counters                    Specification
+   =====================  ==========  ======================================================  ====================
+   test=workload          workload    no gaps; prints ``FIGURE blocks_per_kcycle`` and        design 6, interface
+                                      ``FIGURE lanes``; gives the activity for power          4, 5
+   test=stalls seed=1     stalls      heavy gaps on all four streams; odd width, two          design 4.15,
+                                      fields of two passes                                    interface 5
+   test=stalls seed=2     stalls      as above with other gap sequences                       design 4.15
+   test=objects           objects     wide new object, new-label entry exhaustion,            design 4.9, 4.10
+                                      unreliable blocks
+   test=labels            labels      label-number exhaustion after all 255 labels are live   design 4.10
+   test=range             range       projection at 14 and 15 grid rows, short field          design 4.4
+   test=splitmerge        splitmerge  split with the child used in pass 1, merge              design 4.12, 4.13
+   test=core_reset        stalls,     core reset alone in mid-traffic (section 4 below),      interface 4, 6
+                          small       then case small from its start
+   test=apb_reset         stalls      APB reset alone in mid-traffic during an access         interface 4, 6
+   test=registers         small       register map, reset values, refused writes, second      interface 4
+                                      ``START`` while open
+   =====================  ==========  ======================================================  ====================
+
+The throughput figure counts the blocks of the first pass (``WIDTH`` x ``HEIGHT``, read back over APB)
+and the clk cycles from its first to its last ``mf`` transfer, both included, as blocks per 1000
+cycles. ``lanes`` is ``ID[7:0]``.
+
+The counters are read once ``PASSES`` has reached the case's number of passes and ``STATUS.refitting``
+has been seen low at least 16 pclk cycles later. A run then waits 64 clk cycles, so that a word beyond
+the expected ones fails it.
+
+4 Reset runs
+============
+
+The core reset run plays case stalls with moderate gaps. When a quarter of its ``lf`` words are taken,
+``rst_n`` falls 0.31 periods after a clk edge while pclk runs and the APB master goes on with reads of
+``STATUS``. The run then checks the steps below in order.
+
+.. table:: Steps of the core reset run
+
+   ====  =====================================================================================
+   Step  Check
+   ====  =====================================================================================
+   1     every ``lf`` and ``lmo`` word taken before the reset equals the case's word of that index
+   2     ``STATUS`` shows the core in reset, and not running
+   3     reads of ``PASSES``, ``ALLOCATED`` and ``LIVE`` end with ``apb_pslverr`` = 1 and data 0
+   4     the registers of case small are written and ``START`` is written, and ``STATUS`` then
+         shows ``start pending`` with the core still in reset
+   5     ``rst_n`` rises 0.23 periods after a clk edge, and in that same cycle the sources offer
+         the first ``mf`` and ``lmi`` words of case small
+   6     those words wait and then complete, and case small matches exactly, counters included
+   7     ``STATUS`` shows neither ``start pending`` nor the core in reset at the end
+   ====  =====================================================================================
+
+The APB reset run plays case stalls. When a third of its ``lf`` words are taken, a read of ``ALLOCATED``
+is started and ``presetn`` falls 1.7 ns into its access phase. The master drops the access two pclk
+cycles later and raises ``presetn`` 2.9 ns after a falling pclk edge. A read of ``LABEL`` is started
+0.4 ns later, so that its setup phase falls in the first pclk cycle after the reset. It must end with
+its reset value after at least one wait state. ``ID`` and the six configuration registers must then
+read their reset values, ``STATUS`` must show the core running, and the case must match exactly,
+counters included. A read that ended before the reset acted is reported and is not a failure.
+
+5 Assertions
+============
+
+The checks below run in every run, at every falling edge of their clock, from the time the first reset
+has acted. An edge count starts at the first edge after a reset pin changes.
+
+.. table:: Assertions
+
+   ========================================================================  ==========================================
+   Check                                                                     Window
+   ========================================================================  ==========================================
+   ``mf_ready`` and ``lmi_ready`` low                                        from the third clk edge after ``rst_n``
+                                                                             falls until 256 clk edges after it rises
+                                                                             and ``START`` has been written
+   ``lf_valid`` and ``lmo_valid`` low                                        from the fourth clk edge after ``rst_n``
+                                                                             falls until ``mf_ready`` is first high
+   ``apb_pready`` low                                                        from the third pclk edge after ``presetn``
+                                                                             falls until the third edge after it rises
+   ``lf`` and ``lmo`` valid and data held until taken                        while ``rst_n`` is high
+   no unknown on ``mf_ready``, ``lmi_ready``, ``lf_valid``, ``lmo_valid``    after the fourth clk edge of the first
+                                                                             core reset
+   no unknown on ``apb_pready``                                              after the third pclk edge of the first
+                                                                             APB reset
+   ``scan_out`` is 0                                                         after the fourth clk edge of the first
+                                                                             core reset
+   ========================================================================  ==========================================
+
+A transfer can complete on the edge at which a ready output falls (Dogwhelk-SGT specification, section 2),
+so the third edge after ``rst_n`` falls may still take an ``mf`` word and no later edge can. A ``START``
+counts as written from the setup phase of its transfer, the earliest edge at which the slave may act on
+it. Because the ready outputs are low in these windows, no transfer completes on ``mf``, ``lmi``, ``lf`` or
+``lmo`` while its domain is in reset.
+
+Two watchdogs end every run. One allows three cycles for each ``mf`` and ``lf`` word, two for each map word,
+160,000 for each refit and 100,000 more. The other fails a run in which no stream moves for 200,000
+cycles.
+
+6 Plusargs
+==========
+
+The bench reads the plusargs below.
+
+.. table:: Plusargs
+
+   ============  ===============================================================================
+   Plusarg       Meaning
+   ============  ===============================================================================
+   test          name of the run (section 3)
+   seed          seed of the gap generators, default 1
+   period_ns     clk period, default 0.909
+   cases         folder of the case folders, default ``tests/cases``
+   ============  ===============================================================================
+
+7 Not covered
+=============
+
+The bench does not read ``CONTROL``, whose read value the interface specification leaves open, and it
+does not check the ``pass`` and ``dir`` bits of ``STATUS``. It does not vary the configuration within a
+case, and it does not run the scan shift mode.
