@@ -110,9 +110,9 @@ the expected ones fails it.
 4 Reset runs
 ============
 
-The core reset run plays case stalls with moderate gaps. When a quarter of its ``lf`` words are taken,
-``rst_n`` falls 0.31 periods after a clk edge while pclk runs and the APB master goes on with reads of
-``STATUS``. The run then checks the steps below in order.
+The core reset run plays case stalls with moderate gaps. When three eighths of its ``lf`` words are
+taken, which is in the middle of the second pass, ``rst_n`` falls 0.31 periods after a clk edge while
+pclk runs and the APB master goes on with reads of ``STATUS``. The run then checks the steps below in order.
 
 .. table:: Steps of the core reset run
 
@@ -131,12 +131,13 @@ The core reset run plays case stalls with moderate gaps. When a quarter of its `
    ====  =====================================================================================
 
 The APB reset run plays case stalls. When a third of its ``lf`` words are taken, a read of ``ALLOCATED``
-is started and ``presetn`` falls 1.7 ns into its access phase. The master drops the access two pclk
-cycles later and raises ``presetn`` 2.9 ns after a falling pclk edge. A read of ``LABEL`` is started
-0.4 ns later, so that its setup phase falls in the first pclk cycle after the reset. It must end with
-its reset value after at least one wait state. ``ID`` and the six configuration registers must then
-read their reset values, ``STATUS`` must show the core running, and the case must match exactly,
-counters included. A read that ended before the reset acted is reported and is not a failure.
+is started and ``presetn`` falls 1.7 ns into its access phase. The master drops the access on the
+fourth falling pclk edge after that and raises ``presetn`` 2.9 ns after the tenth. A read of ``LABEL`` is
+started 0.4 ns later, so that its setup phase falls in the first pclk cycle after the reset. It must
+end with its reset value after at least one wait state. ``ID`` and the six configuration registers must
+then read their reset values, ``STATUS`` must show the core running or refitting, and the case must
+match exactly, counters included. A read that ended before the reset acted is reported and is not a
+failure.
 
 5 Assertions
 ============

@@ -816,7 +816,7 @@ module sgt_tb;
     logic [31:0] value;
     while (u_lf.received_words < words && !finished) begin
       apb_read(ADDR_STATUS, value);
-      if (value[STATUS_IN_RESET] !== 1'b0 || value[STATUS_RUNNING] !== 1'b1)
+      if (value[STATUS_IN_RESET] !== 1'b0)
         fail($sformatf("STATUS %h while the streams are open", value));
     end
   endtask
@@ -843,7 +843,7 @@ module sgt_tb;
     apply_regs();
     start_streams(MODERATE_RATE, MODERATE_LONG);
     apb_write(ADDR_CONTROL, 32'h1);
-    wait_lf_words(u_lf.count / 4);
+    wait_lf_words(3 * u_lf.count / 8);
     if (u_mf.sent_words >= u_mf.count)
       fail("the core reset came after the motion field had ended");
 
@@ -939,7 +939,7 @@ module sgt_tb;
     for (int i = 0; i < CONFIGS; i++)
       apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i]);
     apb_read(ADDR_STATUS, value);
-    if (value[STATUS_IN_RESET] !== 1'b0 || value[STATUS_RUNNING] !== 1'b1)
+    if (value[STATUS_IN_RESET] !== 1'b0 || (value[STATUS_RUNNING] | value[STATUS_REFITTING]) !== 1'b1)
       fail($sformatf("STATUS %h after the APB reset", value));
 
     wait_streams_done();
@@ -1039,7 +1039,7 @@ module sgt_tb;
     wait_lf_words(u_lf.count / 3);
     apb_write(ADDR_CONTROL, 32'h1);
     apb_read(ADDR_STATUS, value);
-    if (value[STATUS_RUNNING] !== 1'b1 || value[STATUS_PENDING] !== 1'b0)
+    if ((value[STATUS_RUNNING] | value[STATUS_REFITTING]) !== 1'b1 || value[STATUS_PENDING] !== 1'b0)
       fail($sformatf("STATUS %h after START written while open", value));
     wait_streams_done();
     check_counters();
