@@ -1,0 +1,179 @@
+.. ---------------------------------------------------------------
+.. model.rst  reference model and test cases
+.. ---------------------------------------------------------------
+
+=====================================
+Dogwhelk-SGT reference model
+=====================================
+
+1 Model
+=======
+
+The reference model is a timing-free Python description of the tracker's processing. It computes
+every ``lf`` and ``lmo`` word and the event counters exactly as the RTL must, from the register
+values, the motion field and the label map of each pass. It follows the Dogwhelk-SGT specification,
+section 4, with one function for each step, and it uses Python integers throughout, so no
+intermediate value is rounded or wrapped. The model needs only the Python 3.11 standard library.
+
+An object of class ``Tracker`` holds the state after a core reset: null models in the current set
+and in both histories, zero counters and empty split and merge tables. Its method ``run_pass`` takes
+the registers as a dictionary of offsets and values, the ``W`` x ``H`` motion field words and the
+``lmi`` words of one pass. It returns the ``lf`` words, the ``lmo`` words and a record of the pass,
+and it leaves the tracker in the state that the next pass starts from.
+
+The functions of the model are listed below against the steps of the specification.
+
+.. table:: Model functions
+
+   ==========================  ===============  ==========================================================
+   Function                    Specification    Step
+   ==========================  ===============  ==========================================================
+   ``load_history``            4.3              current models from the history, tables cleared
+   ``project``                 4.4              window from the ``lmi`` map, drops counted
+   ``decided_map``             4.5              decided rows packed into ``lmo`` words
+   ``candidates``              4.6              up to eight labels, split children in the second pass
+   ``lane_model``              4.7              current model or new-label entry of a candidate
+   ``score_lane``              4.7              cost and residual of one lane
+   ``select``                  4.8              two cheapest lanes
+   ``decide``                  4.9, 4.10        accept, continue, allocate, refuse or leave unlabeled
+   ``label_field``             4.9, 4.11        decisions in raster order, moments of each pair
+   ``refit``, ``fit``          4.11             models from the moments, split candidates
+   ``merge``                   4.12             merge table and merge map
+   ``split``                   4.13             children and split table
+   ``build_free_list``         4.10             eight lowest free labels
+   ==========================  ===============  ==========================================================
+
+The moments are summed separately for the two pairs (even and odd block columns), and every sum is
+checked against its field width in the moment word before the refit adds the pairs.
+
+2 Test cases
+============
+
+2.1 Files
+---------
+
+Every case lives in its own folder under ``tests/cases`` and holds the files below. All values are
+hexadecimal, one word a line, as ``$readmemh`` reads them. A case starts from a core reset, the
+testbench applies the register writes and then writes ``START`` itself.
+
+.. table:: Case files
+
+   ================  ======  ==============================================================================
+   File              Digits  Contents
+   ================  ======  ==============================================================================
+   ``counts.hex``    8       words in ``mf.hex``, ``lmi.hex``, ``lf.hex``, ``lmo.hex``, ``regs.hex``, passes
+   ``regs.hex``      11      APB writes before ``START``, each the address in bits 43:32 and the data below
+   ``mf.hex``        16      motion field words of all passes in order
+   ``lmi.hex``       32      label map words sent by the DMA, all passes in order
+   ``lf.hex``        10      expected labeled field words
+   ``lmo.hex``       32      expected label map words to the DMA
+   ``counters.hex``  8       ``PASSES`` to ``LIVE`` (0x040 to 0x068) after the refit of the last pass
+   ``README.txt``            one line saying that the folder is generated and must not be edited
+   ================  ======  ==============================================================================
+
+The generator emulates the DMA. A pass with ``pass`` = 0 receives the ``lmo`` map of the last
+second pass of the same direction earlier in the case, or zeros when there is none. A pass with
+``pass`` = 1 receives the ``lmo`` map of the first pass just before it.
+
+2.2 Scenes
+----------
+
+Each field is painted from a background, which may carry an affine vector field, and rectangles
+with a translation. Some scenes add vector noise, blocks whose match cost reaches ``MATCH_LIMIT``,
+vectors beyond the clamp range and blocks with a wrong ``sof`` bit. Both passes of a field carry the
+same vectors, and only the ``pass`` bit and the tag differ. Every random choice is drawn from a
+generator seeded with the case name, so the files are reproduced exactly.
+
+A new object takes a single label when it starts on the last block row of a grid row and on a grid
+column. Its first row is then carried down by the decided row, which is why most rectangles sit at
+such positions. Without a label map the first field of a case spends four new labels on its first
+four block rows, and most scenes keep their objects below them.
+
+2.3 Cases
+---------
+
+The cases are listed below with their size on disk and what each must show.
+
+.. table:: Cases
+
+   ==========  =============  ======  ======  =========  ===================================================
+   Case        Field          Fields  Passes  Size (kB)  Shows
+   ==========  =============  ======  ======  =========  ===================================================
+   workload    1920 x 72      1       2       7,630      throughput, three objects and the background moving
+                                                         by whole grid rows
+   stalls      37 x 29        2       4       120        odd width, directions 0 then 1, three moving objects
+                                                         in each field, two ``sof`` errors, clamped vectors
+   objects     64 x 48        2       4       339        a 24-block new object under one label, entry
+                                                         exhaustion at 8 allocations, refused and unreliable
+                                                         blocks
+   labels      1024 x 1       17      34      987        all 255 labels live, refusal for lack of a free label
+   range       24 x 60        3       6       242        labels carried 14 grid rows down and up, 15-row and
+                                                         sideways projections dropped, 15 grid rows
+   splitmerge  40 x 32        1       2       71         one split whose child labels the noisy segment in
+                                                         the second pass, merges of equal models
+   small       5 x 3          1       2       1          quick run before and after resets
+   ==========  =============  ======  ======  =========  ===================================================
+
+The generator prints one line for each case. The lines of the committed cases are listed below
+(counters after the last refit).
+
+.. table:: Case summary
+
+   ==========  ======  ===============================  ===========================================================
+   Case        Blocks  Kinds 0 to 5                     Counters (allocated, continued, refused, unlabeled,
+                                                        unreliable, dropped, splits, merges, sof errors, live)
+   ==========  ======  ===============================  ===========================================================
+   workload    276480  268288, 0, 8184, 8, 0, 0         8, 8184, 0, 0, 0, 0, 0, 4, 0, 4
+   stalls      4292    3762, 118, 378, 30, 4, 0         30, 378, 4, 0, 108, 0, 0, 4, 2, 8
+   objects     12288   11805, 0, 305, 20, 158, 0        20, 305, 150, 0, 104, 0, 0, 2, 0, 6
+   labels      34816   17908, 0, 765, 255, 12, 15876    255, 765, 15888, 15876, 0, 0, 0, 0, 0, 255
+   range       8640    8376, 0, 203, 21, 40, 0          21, 203, 40, 0, 0, 4, 0, 7, 0, 4
+   splitmerge  2560    2372, 0, 181, 7, 0, 0            7, 181, 0, 0, 0, 0, 1, 4, 0, 3
+   small       30      15, 0, 9, 6, 0, 0                6, 9, 0, 0, 0, 0, 0, 2, 0, 1
+   ==========  ======  ===============================  ===========================================================
+
+Note that a field of 15 grid rows cannot hold a projection of exactly 15 grid rows, so in case range
+the 15-row projection is dropped because it leaves the field. The range limit alone, with the
+destination inside the field, is covered by the model's own checks only.
+
+3 Regeneration and checks
+=========================
+
+The cases are rebuilt from the repository's root with ``python3 tests/gen_cases.py``, which rewrites
+every case folder and prints the summary lines. Names of cases given on the command line rebuild
+only those, ``--out DIR`` writes elsewhere, and ``--passes`` adds a line for every pass with its
+kinds, free labels, drops, merges and splits.
+
+``python3 tests/test_model.py`` runs the model's own checks and then checks every committed case. A
+case check reads the files, replays the case through the model and compares every word and counter,
+holds ``lmi`` to the map rule, and tests what the case must show.
+With ``--case NAME FOLDER`` it checks one folder, for example an altered copy under
+``build/model``, against the purpose of case ``NAME``.
+
+4 Readings of the specification
+===============================
+
+Where the specification leaves a choice open, the model takes the readings below.
+
+.. table:: Readings taken by the model
+
+   ====  ======================================================================================
+   No.   Reading
+   ====  ======================================================================================
+   M1    Split candidates are chosen from the moments alone (n >= 1, n >= ``SPLIT_COUNT`` and the
+         mean squared residual). A label that the refit nulls for ``MIN_COUNT`` still takes one of
+         the eight places and is then skipped as not live.
+   M2    ``LIVE`` counts the live labels after all steps that follow a pass, so after a first pass
+         it includes the split children and excludes the merged labels.
+   M3    A source label whose history model is not live is projected by the null model, so it
+         stays in its cell and is counted as kept.
+   M4    Cells of ``lmi`` beyond ``GW`` are ignored and are not counted in ``DROPPED``.
+   M5    A split child may take a label that the merge of the same refit has just freed. The merge
+         map still maps that label to its target when the second pass projects its map.
+   M6    After a core reset the free list holds labels 1 to 8, which matters only if the first
+         pass after the reset has ``pass`` = 1.
+   M7    An unreliable block may continue the left block's new label. It counts in ``CONTINUED``
+         and ``UNRELIABLE`` and adds no moments.
+   M8    The merge scan uses the live state as it stands when label j is reached, so a label merged
+         earlier in the scan is never a merge target.
+   ====  ======================================================================================
