@@ -69,10 +69,20 @@ set_output_delay {*}$core_outside -min 0   [get_ports {lmo_valid lmo_data[*]}]
 set_input_delay  {*}$core_outside -max 450 [get_ports lmo_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports lmo_ready]
 
+# Scan chains 0 to 14; the scan inputs reach only scan pins, which scan_en = 0 leaves untimed.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay  {*}$core_outside -max 330 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+
 # ===============================================================
 # pclk interfaces
 # ===============================================================
 set apb_outside [at_mean_arrival pclk]
+
+# Scan chain 15
+set_input_delay  {*}$apb_outside -max 330 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_outside -min 0   [get_ports {scan_in[15]}]
 
 # APB
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
