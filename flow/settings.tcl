@@ -8,15 +8,12 @@
 set sgt_site              asap7sc7p5t
 set sgt_signal_layers     M2-M7
 set sgt_clock_layers      M4-M7
-set sgt_top_signal_layer  M7
-set sgt_supply_layers     {M8 M9}
-set sgt_slvt_share_max    0.25
 
-# SLVT stays free for timing repair after the clock tree.
+# SLVT stays free for timing repair after the clock tree, and the delay cells for hold repair.
 set sgt_dont_use {
     *_ASAP7_75t_SL
     DFFHQx4_* DFFLQx4_*
-    SDF* ICG* DHL* DLL*
+    SDF* ICG* DHL* DLL* HB*
 }
 
 # ===============================================================

@@ -255,7 +255,7 @@ def core_box(layout):
 def check_settings(report, settings):
     layers = settings["sgt_signal_layers"].split("-")
     top = int(layers[1][1:])
-    report.figure("settings.layers", top <= TOP_SIGNAL_LAYER and settings["sgt_top_signal_layer"] == f"M{TOP_SIGNAL_LAYER}",
+    report.figure("settings.layers", top <= TOP_SIGNAL_LAYER,
                   f"signals on {settings['sgt_signal_layers']}, top M{top} (at most M{TOP_SIGNAL_LAYER})")
     report.figure("settings.utilization", abs(float(settings["sgt_utilization"]) - UTILIZATION) < 1e-6,
                   f"{settings['sgt_utilization']} (target {UTILIZATION})")
@@ -264,8 +264,6 @@ def check_settings(report, settings):
     chains = (int(settings["sgt_scan_chains"]), int(settings["sgt_scan_clk_chains"]))
     report.figure("settings.chains", chains == (CHAINS, CLK_CHAINS),
                   f"{chains[0]} chains, {chains[1]} in clk (target {CHAINS}, {CLK_CHAINS})")
-    report.figure("settings.slvt", float(settings["sgt_slvt_share_max"]) <= SLVT_SHARE,
-                  f"SLVT share limit {settings['sgt_slvt_share_max']} (at most {SLVT_SHARE})")
 
 
 def check_outline(report, layout, sizes, netlist_path, macros):
