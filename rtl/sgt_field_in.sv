@@ -30,8 +30,7 @@ module sgt_field_in
   output logic        pass_pass,
   output logic        pass_dir,
   output logic        ev_sof_error,
-  output logic        ev_unreliable,
-  output logic        busy
+  output logic        ev_unreliable
 );
 
   localparam int LF_BITS  = $clog2(LF_CREDITS + 1);
@@ -113,6 +112,7 @@ module sgt_field_in
   // Pass start
   // ===============================================================
   logic                         field_start;
+  logic                         busy;
   logic                         start_now;
   logic [COORD_BITS-1:0]        width_m1;
   logic [COORD_BITS-1:0]        height_m1;
@@ -225,8 +225,9 @@ module sgt_field_in
   // Admission
   // ===============================================================
   // Column bx enters only on a cycle of parity bx mod 2, which keeps decisions for one moment pair an even
-  // number of cycles apart. At the start of a row of odd width this costs one cycle.
-  assign admit = head_valid & busy & (bx[0] == phase) & cand_ready & (lf_credits != '0) &
+  // number of cycles apart. At the start of a row of odd width this costs one cycle. In the cycle of
+  // pass_start cand_ready still belongs to the pass before, so no block enters then.
+  assign admit = head_valid & busy & ~pass_start & (bx[0] == phase) & cand_ready & (lf_credits != '0) &
                  (~word_last | (lmo_credits != '0));
 
   // ===============================================================
