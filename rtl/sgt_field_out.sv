@@ -60,6 +60,15 @@ module sgt_field_out
     end
   end
 
+  // Both outcomes of the pop are formed ahead, so the ready pin only selects between them.
+  logic [LF_PTR-1:0] lf_read_step;
+  logic [LF_PTR:0]   lf_count_hold;
+  logic [LF_PTR:0]   lf_count_pop;
+
+  assign lf_read_step  = lf_read + LF_PTR'(1);
+  assign lf_count_hold = lf_count + (LF_PTR + 1)'(lf_push);
+  assign lf_count_pop  = lf_count_hold - (LF_PTR + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lf_write <= '0;
@@ -67,8 +76,8 @@ module sgt_field_out
       lf_count <= '0;
     end else begin
       lf_write <= lf_write + LF_PTR'(lf_push);
-      lf_read  <= lf_read + LF_PTR'(lf_pop);
-      lf_count <= lf_count + (LF_PTR + 1)'(lf_push) - (LF_PTR + 1)'(lf_pop);
+      lf_read  <= lf_pop ? lf_read_step : lf_read;
+      lf_count <= lf_pop ? lf_count_pop : lf_count_hold;
     end
   end
 
@@ -157,6 +166,14 @@ module sgt_field_out
     end
   end
 
+  logic [LMO_PTR-1:0] lmo_read_step;
+  logic [LMO_PTR:0]   lmo_count_hold;
+  logic [LMO_PTR:0]   lmo_count_pop;
+
+  assign lmo_read_step  = lmo_read + LMO_PTR'(1);
+  assign lmo_count_hold = lmo_count + (LMO_PTR + 1)'(word_done);
+  assign lmo_count_pop  = lmo_count_hold - (LMO_PTR + 1)'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lmo_write <= '0;
@@ -164,8 +181,8 @@ module sgt_field_out
       lmo_count <= '0;
     end else begin
       lmo_write <= lmo_write + LMO_PTR'(word_done);
-      lmo_read  <= lmo_read + LMO_PTR'(lmo_pop);
-      lmo_count <= lmo_count + (LMO_PTR + 1)'(word_done) - (LMO_PTR + 1)'(lmo_pop);
+      lmo_read  <= lmo_pop ? lmo_read_step : lmo_read;
+      lmo_count <= lmo_pop ? lmo_count_pop : lmo_count_hold;
     end
   end
 
