@@ -198,17 +198,20 @@ def case_labels(rng):
     return regs, fields
 
 
-def case_range(rng):
-    width, height = 24, 60
+def case_range(rng, rows=14):
+    width, height = 24, 80
     regs = registers(width, height, accept=24, penalty=4, new_distance=16)
-    down_14 = Rect(x=8,  y=0,  width=8, height=4, vx=0, vy=14 * 64)
-    up_14   = Rect(x=16, y=56, width=8, height=4, vx=0, vy=-14 * 64)
-    down_15 = Rect(x=8,  y=56, width=8, height=4, vx=0, vy=15 * 64)
-    side    = Rect(x=20, y=27, width=4, height=8, vx=640, vy=0, step=(0, 0))
+    kept = rows * 64
+    dropped = (rows + 1) * 64
 
-    # The 15-row object starts where the 14-row object lands. Its projection is dropped, so no
-    # later source cell overwrites the landing cells.
-    rects = [down_14, up_14, down_15, side]
+    # The two objects of each column trade places, so the source cells at every landing cell
+    # move away or are dropped, and no later source cell in raster order overwrites the label.
+    rects = [
+        Rect(x=4,  y=7,                  width=8, height=8, vx=0, vy=kept),
+        Rect(x=4,  y=7 + 4 * rows,       width=8, height=8, vx=0, vy=-kept),
+        Rect(x=16, y=7,                  width=8, height=8, vx=0, vy=dropped),
+        Rect(x=16, y=7 + 4 * (rows + 1), width=8, height=8, vx=0, vy=-dropped),
+    ]
     fields = [FieldScene(0, paint(width, height, Background(), [], 0, rng))]
     for index in range(2):
         fields.append(FieldScene(0, paint(width, height, Background(), rects, index, rng)))

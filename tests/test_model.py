@@ -219,26 +219,53 @@ def check_labels(case, results):
 
 
 def check_range(case, results):
-    assert case.config.grid_height < 16, "range needs a field shorter than the projector lead"
-    assert case.counter("DROPPED") > 0, "no projection dropped"
+    config = case.config
+    assert config.grid_height > 16, "range needs a field taller than the projector lead"
+    tracker = Tracker()
     followed = set()
+    dropped = set()
+    drops = 0
+
     for number, result in enumerate(results):
-        rows = result.report.kept_rows
-        assert all(abs(dgy) <= 14 for dgy in rows), f"pass {number} kept rows {sorted(rows)}"
-        if result.report.pass_bit:
+        block = case.first_block(number)
+        history = list(tracker.history[block.direction])
+        lmi = case.stream(case.lmi, case.map_size, number)
+        tracker.run_pass(case.regs, case.stream(case.mf, case.blocks, number), lmi)
+        report = result.report
+        assert all(abs(dgy) <= 14 for dgy in report.kept_rows), f"pass {number} kept rows {sorted(report.kept_rows)}"
+        if block.pass_bit:
             continue
-        source = unpack_map(case.stream(case.lmi, case.map_size, number), case.config)
+
+        # Every source cell is projected again here, so the drop count does not rest on the model's.
+        source = unpack_map(lmi, config)
         labeled = case.labeled(number)
+        counted = 0
         for gy, row in enumerate(source):
             for gx, label in enumerate(row):
-                for dgy in (-14, 14):
-                    ty = gy + dgy
-                    if dgy not in rows or not label or not 0 <= ty < case.config.grid_height:
-                        continue
-                    by = min(4 * ty, case.config.height - 1)
-                    if label not in source[ty] and labeled[by * case.config.width + 4 * gx][0] == label:
-                        followed.add(dgy)
-    assert followed == {-14, 14}, f"labels followed over 14 grid rows only for {sorted(followed)}"
+                if not label:
+                    continue
+                xc = 4 * gx + 2 - (config.width >> 1)
+                yc = 4 * gy + 2 - (config.height >> 1)
+                px, py = history[label].predict(xc, yc)
+                tx = gx + ((px + 32) >> 6)
+                ty = gy + ((py + 32) >> 6)
+                dgy = ty - gy
+                inside = 0 <= tx < config.grid_width and 0 <= ty < config.grid_height
+                if not inside or abs(dgy) > 14:
+                    counted += 1
+                if not inside:
+                    continue
+                landed, _, kind, _ = labeled[4 * ty * config.width + 4 * tx]
+                if abs(dgy) == 14 and label not in source[ty] and landed == label and kind in (0, 1):
+                    followed.add(dgy)
+                if abs(dgy) == 15 and landed != label:
+                    dropped.add(dgy)
+        assert counted == report.dropped, f"pass {number}: {counted} drops expected, model {report.dropped}"
+        drops += counted
+
+    assert followed == {-14, 14}, f"labels taken at the destination of a 14-row move only for {sorted(followed)}"
+    assert dropped == {-15, 15}, f"15-row moves dropped inside the field only for {sorted(dropped)}"
+    assert case.counter("DROPPED") == drops, f"DROPPED is {case.counter('DROPPED')}, {drops} drops expected"
 
 
 def check_splitmerge(case, results):
@@ -398,14 +425,27 @@ for _name in PURPOSE:
     globals()[f"test_case_{_name}"] = make_case_test(_name)
 
 
+def test_short_field_case():
+    # A field shorter than the projector lead starts labeling only after its last source row.
+    short = []
+    for folder in sorted(path for path in CASES_DIR.iterdir() if path.is_dir()):
+        case = Case(folder)
+        if case.config.grid_height < 16 and any(case.lmi):
+            short.append(folder.name)
+    assert short, "no case projects a map in a field shorter than the projector lead"
+
+
 # ---------------------------------------------------------------
 # Plain runner
 # ---------------------------------------------------------------
 
-# To see a check fail, run it on an altered copy of a case in build/model/. Setting the DROPPED
-# line of a copy of range/counters.hex to 0 fails the replay, and a copy of range regenerated with
-# its objects moving 13 grid rows instead of 14 fails the range check:
-#   python3 tests/test_model.py --case range build/model/range_altered
+# To see a check fail, run it on an altered copy of a case under build/. Setting the DROPPED
+# line of a copy of range/counters.hex to 0 fails the replay. A copy of range built with objects
+# moving 13 and 14 grid rows instead of 14 and 15 fails the range check:
+#   PYTHONPATH=tests python3 -c 'import functools, gen_cases
+#   gen_cases.CASES["range"] = functools.partial(gen_cases.case_range, rows=13)
+#   gen_cases.main()' range --out build/range/rows_13
+#   python3 tests/test_model.py --case range build/range/rows_13/range
 
 def main():
     parser = argparse.ArgumentParser(description="run the model checks")
