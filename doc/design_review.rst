@@ -39,8 +39,8 @@ testbench (Dogwhelk-SGT test plan) and of the layout flow.
    R7    minor     With a 15-row lead the projector writes source row c + 17 into      The vertical range is 14 grid rows (see S4) with a lead of 15, so   bench range
                    rows up to c + 33 while row c is read: 34 live rows in a ring of    32 rows are live, and a projection beyond the range is dropped and
                    32.                                                                 counted.
-   R8    minor     Near the end of a field the projector cannot stay 16 rows ahead,    The lead rule reads "15 rows ahead, or the last row projected".     bench range (field shorter than
-                   so the pass never ends, and a field shorter than the lead never                                                                         the lead), every case's last rows
+   R8    minor     Near the end of a field the projector cannot stay 16 rows ahead,    The lead rule reads "15 rows ahead, or the last row projected".     bench small and objects (fields
+                   so the pass never ends, and a field shorter than the lead never                                                                         shorter than the lead)
                    starts.
    R9    minor     Disallowing one-site gaps does not remove FILLERxp5, because every  Odd gaps take TAPCELL_WITH_FILLER (three sites) beside FILLER and   DRC of the frozen design; the
                    other filler is an even number of sites.                            decap cells.                                                        banned-cell check of the ECO

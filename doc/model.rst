@@ -107,8 +107,8 @@ The cases are listed below with their size on disk and what each must show.
                                                          exhaustion at 8 allocations, refused and unreliable
                                                          blocks
    labels      1024 x 1       17      34      987        all 255 labels live, refusal for lack of a free label
-   range       24 x 60        3       6       242        labels carried 14 grid rows down and up, 15-row and
-                                                         sideways projections dropped, 15 grid rows
+   range       24 x 80        3       6       331        labels carried 14 grid rows down and up, 15-row
+                                                         projections dropped inside the field
    splitmerge  40 x 32        1       2       71         one split whose child labels the noisy segment in
                                                          the second pass, merges of equal models
    small       5 x 3          1       2       1          quick run before and after resets
@@ -127,14 +127,12 @@ The generator prints one line for each case. The lines of the committed cases ar
    stalls      4292    3762, 118, 378, 30, 4, 0         30, 378, 4, 0, 108, 0, 0, 4, 2, 8
    objects     12288   11805, 0, 305, 20, 158, 0        20, 305, 150, 0, 104, 0, 0, 2, 0, 6
    labels      34816   17908, 0, 765, 255, 12, 15876    255, 765, 15888, 15876, 0, 0, 0, 0, 0, 255
-   range       8640    8376, 0, 203, 21, 40, 0          21, 203, 40, 0, 0, 4, 0, 7, 0, 4
+   range       11520   11376, 0, 134, 10, 0, 0          10, 134, 0, 0, 0, 8, 0, 3, 0, 5
    splitmerge  2560    2372, 0, 181, 7, 0, 0            7, 181, 0, 0, 0, 0, 1, 4, 0, 3
    small       30      15, 0, 9, 6, 0, 0                6, 9, 0, 0, 0, 0, 0, 2, 0, 1
    ==========  ======  ===============================  ===========================================================
 
-Note that a field of 15 grid rows cannot hold a projection of exactly 15 grid rows, so in case range
-the 15-row projection is dropped because it leaves the field. The range limit alone, with the
-destination inside the field, is covered by the model's own checks only.
+Cases small and objects are shorter than the projector lead of 15 grid rows.
 
 3 Regeneration and checks
 =========================
