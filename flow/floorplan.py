@@ -173,13 +173,14 @@ def plan(netlist, lanes_override=None):
     if missing or unknown:
         sys.exit(f"floorplan: macros not in the row plan {missing}, planned but absent {unknown}")
 
-    # Outline from the synthesized area; the channel may shrink to its least height before the core is held taller.
+    # Outline from the synthesized area, to the nearest pair of rows; the channel may shrink to its least height
+    # before the core is held taller.
     core_area = (cell_area + macro_area) / UTILIZATION
     height = math.sqrt(core_area / ASPECT)
     macro_height = max(sizes[masters[n]][1] for n in placed)
     least_height = macro_height + HALO + CHANNEL_MIN
     held = height < least_height
-    height = snap_up(max(height, least_height), 2 * ROW)
+    height = round(max(round(height / (2 * ROW)) * 2 * ROW, snap_up(least_height, 2 * ROW)), 4)
     width = snap_up(height * ASPECT, SITE)
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
     die_w, die_h = round(width + 2 * MARGIN, 4), round(height + 2 * MARGIN, 4)

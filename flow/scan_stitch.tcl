@@ -25,34 +25,23 @@ foreach inst [$block getInsts] {
 # ===============================================================
 # Chain order
 # ===============================================================
-# Each chain takes a slice of its domain from west to east and runs through it in bands of about 3 um,
-# an even number of them, so that both of its ends come back to the slice's west side and the ports.
-proc sgt_chain_orders {flops chains band_um dbu} {
-    set flops [lsort -integer -index 0 $flops]
+# Each chain takes a horizontal strip holding an equal share of its domain's flip-flops, runs east through the
+# strip's lower half and back west through its upper half, so that both of its ends lie at the west ports.
+proc sgt_chain_orders {flops chains} {
+    set flops [lsort -integer -index 1 $flops]
     set count [llength $flops]
     set orders {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$count * $chain / $chains}]
         set last  [expr {$count * ($chain + 1) / $chains - 1}]
-        set slice [lsort -integer -index 1 [lrange $flops $first $last]]
-        set low  [lindex $slice 0 1]
-        set high [lindex $slice end 1]
-        set bands [expr {max(2, 2 * int(ceil(($high - $low) / (2.0 * $band_um * $dbu))))}]
-        set height [expr {($high - $low + 1.0) / $bands}]
-        set rows {}
-        foreach flop $slice {
-            set band [expr {min($bands - 1, int(([lindex $flop 1] - $low) / $height))}]
-            dict lappend rows $band $flop
-        }
+        set strip [lrange $flops $first $last]
+        set middle [expr {[llength $strip] / 2}]
         set order {}
-        for {set band 0} {$band < $bands} {incr band} {
-            if {![dict exists $rows $band]} {
-                continue
-            }
-            set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-            foreach flop [lsort -integer $direction -index 0 [dict get $rows $band]] {
-                lappend order [lindex $flop 2]
-            }
+        foreach flop [lsort -integer -increasing -index 0 [lrange $strip 0 [expr {$middle - 1}]]] {
+            lappend order [lindex $flop 2]
+        }
+        foreach flop [lsort -integer -decreasing -index 0 [lrange $strip $middle end]] {
+            lappend order [lindex $flop 2]
         }
         lappend orders $order
     }
@@ -60,8 +49,8 @@ proc sgt_chain_orders {flops chains band_um dbu} {
 }
 
 set chains [concat \
-    [sgt_chain_orders [dict get $domains clk] $sgt_scan_clk_chains 3.0 $dbu] \
-    [sgt_chain_orders [dict get $domains pclk] [expr {$sgt_scan_chains - $sgt_scan_clk_chains}] 3.0 $dbu]]
+    [sgt_chain_orders [dict get $domains clk] $sgt_scan_clk_chains] \
+    [sgt_chain_orders [dict get $domains pclk] [expr {$sgt_scan_chains - $sgt_scan_clk_chains}]]]
 
 # ===============================================================
 # Stitching
