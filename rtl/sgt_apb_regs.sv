@@ -209,7 +209,7 @@ module sgt_apb_regs
   assign respond     = (start & ~core_fetch) | core_answer;
 
   // After an abort or an APB reset the acknowledge may still rise once from the old request, so the slave
-  // waits two cycles before it trusts a low acknowledge again.
+  // waits three cycles before it trusts a low acknowledge again.
   always_ff @(posedge pclk) begin
     if (prst) begin
       state       <= FLUSH;
