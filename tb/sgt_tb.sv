@@ -39,7 +39,12 @@ module sgt_tb_source #(
   logic [31:0]      state             = 32'h1;
   longint unsigned  cycle             = 0;
   longint unsigned  first_cycle       = 0;
+  longint unsigned  second_cycle      = 0;
   longint unsigned  mark_cycle        = 0;
+  longint unsigned  last_cycle        = 0;
+  int unsigned      waits             = 0;
+  int unsigned      longest_wait      = 0;
+  int unsigned      longest_before    = 0;
 
   assign valid = valid_q;
   assign data  = data_q;
@@ -80,6 +85,16 @@ module sgt_tb_source #(
     if (offered && ready_seen) begin
       if (sent == 0)
         first_cycle = cycle;
+      if (sent == 1)
+        second_cycle = cycle;
+      if (sent > 0 && sent < mark && cycle - last_cycle > 1) begin
+        waits = waits + 1;
+        if (cycle - last_cycle - 1 > longest_wait) begin
+          longest_wait   = cycle - last_cycle - 1;
+          longest_before = sent;
+        end
+      end
+      last_cycle = cycle;
       sent = sent + 1;
       if (sent == mark)
         mark_cycle = cycle;
@@ -92,6 +107,8 @@ module sgt_tb_source #(
       sent              = 0;
       gap_left          = 0;
       offered           = 1'b0;
+      waits             = 0;
+      longest_wait      = 0;
     end
 
     // Next word or gap
@@ -514,9 +531,14 @@ module sgt_tb;
                u_lmo.mismatch_got, u_lmo.mismatch_expected);
     if (figures_due) begin
       $display("FIGURE lanes %0d", figure_lanes);
-      if (u_mf.mark_cycle >= u_mf.first_cycle && pass_blocks > 0)
+      if (u_mf.mark_cycle >= u_mf.first_cycle && pass_blocks > 0) begin
+        $display("NOTE first pass: %0d blocks in %0d cycles, %0d of them before the second block",
+                 pass_blocks, u_mf.mark_cycle - u_mf.first_cycle + 1, u_mf.second_cycle - u_mf.first_cycle);
+        $display("NOTE first pass: %0d waits, the longest %0d cycles before block %0d", u_mf.waits,
+                 u_mf.longest_wait, u_mf.longest_before);
         $display("FIGURE blocks_per_kcycle %0.1f",
                  1000.0 * pass_blocks / real'(u_mf.mark_cycle - u_mf.first_cycle + 1));
+      end
       else
         fail("the first pass never ended, so no throughput was measured");
     end
@@ -760,6 +782,9 @@ module sgt_tb;
     u_lmo.start(rate, long_share, stream_seed(4));
     streams_busy  = 1'b1;
     last_progress = cycle;
+
+    // The stream models take the restart on their next falling edge
+    repeat (2) @(negedge clk);
   endtask
 
   function automatic bit streams_done();
