@@ -1,0 +1,705 @@
+// ---------------------------------------------------------------
+// sgt_projector.sv  label map projection into the window
+// ---------------------------------------------------------------
+
+module sgt_projector
+  import sgt_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_port,
+  input  logic         rst,
+
+  input  logic         lmi_valid,
+  input  logic [127:0] lmi_data,
+  output logic         lmi_ready,
+
+  input  config_t      pass_cfg,
+  input  logic         pass_start,
+  input  logic         proj_start,
+  input  logic         pass,
+  input  logic         dir,
+  input  merge_pair_t  merge_table [MERGE_PAIRS],
+  input  logic [8:0]   cand_fetch_row,
+
+  output logic         proj_req,
+  output logic         proj_we,
+  output logic [1:0]   proj_bank,
+  output logic [7:0]   proj_addr,
+  output logic [127:0] proj_wdata,
+  input  logic         proj_grant,
+  input  logic [127:0] proj_rdata,
+
+  input  logic         hist_en,
+  input  logic         hist_we,
+  input  logic         hist_sel,
+  input  logic [7:0]   hist_addr,
+  input  model_t       hist_wdata,
+  output model_t       hist_rdata,
+
+  output logic [8:0]   proj_rows_done,
+  output logic         proj_done,
+  output logic         proj_idle,
+  output logic         ev_dropped
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // ===============================================================
+  // Field geometry
+  // ===============================================================
+  logic [9:0]  grid_width;
+  logic [9:0]  grid_height;
+  logic [8:0]  grid_width_m1;
+  logic [8:0]  grid_height_m1;
+  logic [4:0]  words_m1;
+  logic [9:0]  half_width;
+  logic [9:0]  half_height;
+
+  assign grid_width  = 10'((12'(pass_cfg.width) + 12'd3) >> 2);
+  assign grid_height = 10'((12'(pass_cfg.height) + 12'd3) >> 2);
+
+  always_ff @(posedge clk) begin
+    grid_width_m1  <= 9'(grid_width - 10'd1);
+    grid_height_m1 <= 9'(grid_height - 10'd1);
+    half_width     <= pass_cfg.width[10:1];
+    half_height    <= pass_cfg.height[10:1];
+  end
+
+  assign words_m1 = grid_width_m1[8:4];
+
+  // ===============================================================
+  // Pass control
+  // ===============================================================
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_LEAD,
+    PHASE_CLEAR,
+    PHASE_PROJECT
+  } phase_t;
+
+  phase_t     phase;
+  logic       idle;
+  logic [8:0] source_row;
+  logic [8:0] clear_row;
+  logic [4:0] clear_word;
+  logic [4:0] words_taken;
+  logic       lead_ok;
+  logic       clear_needed;
+  logic       clear_load;
+  logic       row_complete;
+  logic       word_load;
+
+  // Source row s may start once the candidates fetch grid row s - 16, because clearing row s + 14 reuses the
+  // window slot of row s - 18, and rows s - 14 to s + 14 are then beyond what they read.
+  assign lead_ok      = 10'(source_row) <= 10'(cand_fetch_row) + 10'd16;
+  assign clear_needed = (10'(clear_row) <= 10'(source_row) + 10'd14) & (clear_row <= grid_height_m1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_IDLE;
+      idle  <= 1'b1;
+    end else begin
+      case (phase)
+        PHASE_IDLE: begin
+          if (proj_start) begin
+            phase <= PHASE_LEAD;
+            idle  <= 1'b0;
+          end
+        end
+        PHASE_LEAD: begin
+          if (lead_ok) begin
+            phase <= PHASE_CLEAR;
+          end
+        end
+        PHASE_CLEAR: begin
+          if (!clear_needed) begin
+            phase <= PHASE_PROJECT;
+          end
+        end
+        default: begin
+          if (row_complete) begin
+            phase <= (source_row == grid_height_m1) ? PHASE_IDLE : PHASE_LEAD;
+            idle  <= source_row == grid_height_m1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proj_start) begin
+      source_row <= '0;
+      clear_row  <= '0;
+      clear_word <= '0;
+    end else begin
+      if (row_complete) begin
+        source_row <= source_row + 9'd1;
+      end
+      if (clear_load) begin
+        clear_word <= (clear_word == words_m1) ? 5'd0 : clear_word + 5'd1;
+        if (clear_word == words_m1) begin
+          clear_row <= clear_row + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proj_start | row_complete) begin
+      words_taken <= '0;
+    end else if (word_load) begin
+      words_taken <= words_taken + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | pass_start | proj_start) begin
+      proj_rows_done <= '0;
+      proj_done      <= 1'b0;
+    end else if (row_complete) begin
+      proj_rows_done <= source_row + 9'd1;
+      proj_done      <= source_row == grid_height_m1;
+    end
+  end
+
+  assign proj_idle = idle;
+
+  // ===============================================================
+  // Label map input
+  // ===============================================================
+  logic         map_valid;
+  logic [127:0] map_word;
+  logic         map_take;
+  logic         map_valid_next;
+  logic [4:0]   accept_word;
+  logic [8:0]   accept_row;
+  logic         accept_end;
+  logic         accept_end_next;
+
+  assign map_take        = lmi_valid & lmi_ready;
+  assign map_valid_next  = map_take | (map_valid & ~word_load);
+  assign accept_end_next = accept_end | (map_take & (accept_word == words_m1) & (accept_row == grid_height_m1));
+
+  always_ff @(posedge clk) begin
+    if (map_take) begin
+      map_word <= lmi_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= map_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proj_start) begin
+      accept_word <= '0;
+      accept_row  <= '0;
+      accept_end  <= 1'b0;
+    end else begin
+      accept_end <= accept_end_next;
+      if (map_take) begin
+        accept_word <= (accept_word == words_m1) ? 5'd0 : accept_word + 5'd1;
+        if (accept_word == words_m1) begin
+          accept_row <= accept_row + 9'd1;
+        end
+      end
+    end
+  end
+
+  // The map of a pass is taken only while its projection runs, so nothing is accepted before START or
+  // across a pass boundary.
+  always_ff @(posedge clk) begin
+    if (rst_port) begin
+      lmi_ready <= 1'b0;
+    end else begin
+      lmi_ready <= ~idle & ~map_valid_next & ~accept_end_next;
+    end
+  end
+
+  // ===============================================================
+  // Cell issue
+  // ===============================================================
+  logic [127:0] cell_labels;
+  logic [15:0]  cell_pending;
+  logic [4:0]   cell_word;
+  logic [15:0]  cell_first;
+  logic [15:0]  cell_rest;
+  logic [3:0]   cell_index;
+  logic [7:0]   cell_label;
+  logic [15:0]  word_cells;
+  logic         credit_ok;
+  logic         spacing_ok;
+  logic         issue;
+  logic [2:0]   in_flight;
+  logic [2:0]   queue_count;
+  logic [9:1]   step;
+
+  assign cell_first = cell_pending & (~cell_pending + 16'd1);
+  assign cell_rest  = cell_pending & ~cell_first;
+
+  always_comb begin
+    cell_index = '0;
+    cell_label = '0;
+    for (int k = 0; k < 16; k++) begin
+      cell_index = cell_index | ({4{cell_first[k]}} & 4'(k));
+      cell_label = cell_label | ({8{cell_first[k]}} & cell_labels[8 * k +: 8]);
+    end
+  end
+
+  // Cells past the grid width in the last word of a row are ignored, and so are empty cells.
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      word_cells[k] = (map_word[8 * k +: 8] != 8'd0) & ((words_taken != words_m1) | (4'(k) <= grid_width_m1[3:0]));
+    end
+  end
+
+  // The multiplier takes four cycles per cell in pass 0, and every issued cell owns a queue place.
+  assign spacing_ok = pass | ~(step[1] | step[2] | step[3]);
+  assign credit_ok  = (3'(queue_count) + in_flight) < 3'(QUEUE_DEPTH);
+  assign issue      = (phase == PHASE_PROJECT) & (cell_pending != 16'd0) & spacing_ok & credit_ok;
+  assign word_load  = (phase == PHASE_PROJECT) & map_valid & (words_taken <= words_m1) &
+                      ((cell_pending == 16'd0) | (issue & (cell_rest == 16'd0)));
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      cell_labels <= map_word;
+      cell_word   <= words_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | proj_start) begin
+      cell_pending <= '0;
+    end else if (word_load) begin
+      cell_pending <= word_cells;
+    end else if (issue) begin
+      cell_pending <= cell_rest;
+    end
+  end
+
+  // ===============================================================
+  // History memories
+  // ===============================================================
+  // The sequencer drives the macros through one multiplexer while the projector is idle, so that its read
+  // data returns the cycle after hist_en.
+  logic         own_en;
+  logic [7:0]   own_addr;
+  logic         hist_sel_d;
+  logic         ram_en    [2];
+  logic         ram_we    [2];
+  logic [7:0]   ram_addr  [2];
+  logic [127:0] ram_rdata [2];
+  model_t       own_model;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_en <= 1'b0;
+    end else begin
+      own_en <= issue & ~pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    own_addr   <= cell_label;
+    hist_sel_d <= hist_sel;
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : g_hist_port
+    assign ram_en[d]   = idle ? (hist_en & (hist_sel == 1'(d))) : (own_en & (dir == 1'(d)));
+    assign ram_we[d]   = idle & hist_we;
+    assign ram_addr[d] = idle ? hist_addr : own_addr;
+  end
+
+  sgt_sram_256x128 u_hist0 (
+    .clk   (clk),
+    .en    (ram_en[0]),
+    .we    (ram_we[0]),
+    .addr  (ram_addr[0]),
+    .wdata (hist_wdata),
+    .rdata (ram_rdata[0])
+  );
+
+  sgt_sram_256x128 u_hist1 (
+    .clk   (clk),
+    .en    (ram_en[1]),
+    .we    (ram_we[1]),
+    .addr  (ram_addr[1]),
+    .wdata (hist_wdata),
+    .rdata (ram_rdata[1])
+  );
+
+  assign hist_rdata = model_t'(ram_rdata[hist_sel_d]);
+  assign own_model  = model_t'(ram_rdata[dir]);
+
+  // ===============================================================
+  // Pass 0 displacement
+  // ===============================================================
+  // Step k is the k-th cycle after issue. The model arrives in step 2, the products a1*xc, a2*yc, a4*xc and
+  // a5*yc enter the multiplier in steps 3 to 6, and the destination is known in step 9.
+  logic [8:0]                   gx_s1;
+  logic [7:0]                   label_s1;
+  logic [8:0]                   gx_s2;
+  logic [7:0]                   label_s2;
+  logic signed [COORD_BITS-1:0] xc_s2;
+  logic signed [COORD_BITS-1:0] yc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+    end else begin
+      step <= {step[8:1], issue & ~pass};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gx_s1    <= {cell_word, cell_index};
+    label_s1 <= cell_label;
+    gx_s2    <= gx_s1;
+    label_s2 <= label_s1;
+    xc_s2    <= $signed({gx_s1, 2'b10}) - $signed({1'b0, half_width});
+    yc       <= $signed({source_row, 2'b10}) - $signed({1'b0, half_height});
+  end
+
+  // Model slot, held for the four products of one cell
+  logic signed [PARAM_BITS-1:0] slot_a0;
+  logic signed [PARAM_BITS-1:0] slot_a2;
+  logic signed [PARAM_BITS-1:0] slot_a3;
+  logic signed [PARAM_BITS-1:0] slot_a4;
+  logic signed [PARAM_BITS-1:0] slot_a5;
+  logic signed [COORD_BITS-1:0] slot_xc;
+  logic [8:0]                   slot_gx;
+  logic [7:0]                   slot_label;
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      slot_a0    <= own_model.a0;
+      slot_a2    <= own_model.a2;
+      slot_a3    <= own_model.a3;
+      slot_a4    <= own_model.a4;
+      slot_a5    <= own_model.a5;
+      slot_xc    <= xc_s2;
+      slot_gx    <= gx_s2;
+      slot_label <= label_s2;
+    end
+  end
+
+  // Shared multiplier: operand registers, then a low and a high partial product, then their sum
+  logic signed [PARAM_BITS-1:0]  operand_a;
+  logic signed [COORD_BITS-1:0]  operand_b;
+  logic signed [22:0]            partial_low;
+  logic signed [20:0]            partial_high;
+  logic signed [26:0]            product;
+  logic signed [27:0]            product_sum;
+  logic signed [27:0]            sum_x;
+  logic signed [27:0]            sum_y;
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      operand_a <= own_model.a1;
+      operand_b <= xc_s2;
+    end else if (step[3]) begin
+      operand_a <= slot_a2;
+      operand_b <= yc;
+    end else if (step[4]) begin
+      operand_a <= slot_a4;
+      operand_b <= slot_xc;
+    end else if (step[5]) begin
+      operand_a <= slot_a5;
+      operand_b <= yc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_low  <= operand_a * $signed({1'b0, operand_b[5:0]});
+    partial_high <= operand_a * $signed(operand_b[10:6]);
+  end
+
+  assign product     = (27'(partial_high) <<< 6) + 27'(partial_low);
+  assign product_sum = 28'(product);
+
+  // The first product of each pair waits in sum_y (x) or sum_x (y) until its partner arrives.
+  logic signed [27:0] pending_product;
+
+  always_ff @(posedge clk) begin
+    if (step[4] | step[6]) begin
+      pending_product <= product_sum;
+    end
+    if (step[5]) begin
+      sum_x <= pending_product + product_sum;
+    end
+    if (step[7]) begin
+      sum_y <= pending_product + product_sum;
+    end
+  end
+
+  // Rounded displacement in grid cells
+  logic signed [PARAM_BITS-1:0] final_a0;
+  logic signed [PARAM_BITS-1:0] final_a3;
+  logic [8:0]                   final_gx;
+  logic [7:0]                   final_label;
+  logic signed [17:0]           shift_x;
+  logic signed [17:0]           shift_y;
+  logic signed [11:0]           dgx;
+  logic signed [11:0]           dgy;
+
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      final_a0    <= slot_a0;
+      final_a3    <= slot_a3;
+      final_gx    <= slot_gx;
+      final_label <= slot_label;
+    end
+  end
+
+  assign shift_x = 18'(final_a0) + 18'(sum_x >>> 14) + 18'sd32;
+  assign shift_y = 18'(final_a3) + 18'(sum_y >>> 14) + 18'sd32;
+
+  always_ff @(posedge clk) begin
+    dgx <= 12'(shift_x >>> 6);
+    dgy <= 12'(shift_y >>> 6);
+  end
+
+  // Destination and range
+  logic signed [12:0] target_x;
+  logic signed [12:0] target_y;
+  logic               in_range;
+
+  assign target_x = $signed({4'b0000, final_gx}) + 13'(dgx);
+  assign target_y = $signed({4'b0000, source_row}) + 13'(dgy);
+  assign in_range   = (target_x >= 13'sd0) & (target_x <= $signed({4'b0000, grid_width_m1})) &
+                    (target_y >= 13'sd0) & (target_y <= $signed({4'b0000, grid_height_m1})) &
+                    (dgy >= -12'sd14) & (dgy <= 12'sd14);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_dropped <= 1'b0;
+    end else begin
+      ev_dropped <= step[9] & ~in_range;
+    end
+  end
+
+  // ===============================================================
+  // Pass 1 merge map
+  // ===============================================================
+  logic       merge_valid;
+  logic       merge_hit;
+  logic [7:0] merge_into;
+  logic [7:0] merged_label;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+    end else begin
+      merge_valid <= issue & pass;
+    end
+  end
+
+  // Every label appears at most once as a merge source, so the matching targets are ORed.
+  always_comb begin
+    merge_hit  = 1'b0;
+    merge_into = '0;
+    for (int p = 0; p < MERGE_PAIRS; p++) begin
+      if (merge_table[p].valid && merge_table[p].from == label_s1) begin
+        merge_hit  = 1'b1;
+        merge_into = merge_into | merge_table[p].into;
+      end
+    end
+  end
+
+  assign merged_label = merge_hit ? merge_into : label_s1;
+
+  // ===============================================================
+  // Projection queue
+  // ===============================================================
+  logic       queue_push;
+  logic       queue_pop;
+  logic [8:0] push_row;
+  logic [8:0] push_col;
+  logic [7:0] push_label;
+  logic [8:0] queue_row   [QUEUE_DEPTH];
+  logic [8:0] queue_col   [QUEUE_DEPTH];
+  logic [7:0] queue_label [QUEUE_DEPTH];
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic       retire;
+  logic [8:0] head_row;
+  logic [8:0] head_col;
+  logic [7:0] head_label;
+  logic       head_valid;
+
+  assign queue_push = (step[9] & in_range) | merge_valid;
+  assign push_row   = pass ? source_row : target_y[8:0];
+  assign push_col   = pass ? gx_s1 : target_x[8:0];
+  assign push_label = pass ? merged_label : final_label;
+  assign retire     = step[9] | merge_valid;
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_row[queue_write]   <= push_row;
+      queue_col[queue_write]   <= push_col;
+      queue_label[queue_write] <= push_label;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | proj_start) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      queue_count <= '0;
+      in_flight   <= '0;
+    end else begin
+      queue_write <= queue_write + 2'(queue_push);
+      queue_read  <= queue_read + 2'(queue_pop);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      in_flight   <= in_flight + 3'(issue) - 3'(retire);
+    end
+  end
+
+  assign head_row   = queue_row[queue_read];
+  assign head_col   = queue_col[queue_read];
+  assign head_label = queue_label[queue_read];
+  assign head_valid = queue_count != 3'd0;
+
+  // ===============================================================
+  // Open word
+  // ===============================================================
+  // Projections into one window word gather here, later ones over earlier ones, until a projection into
+  // another word or the end of the row sends the word to the store.
+  typedef enum logic [2:0] {
+    STORE_IDLE,
+    STORE_READ,
+    STORE_WAIT,
+    STORE_MERGE,
+    STORE_WRITE
+  } store_t;
+
+  store_t       store_state;
+  logic         store_free;
+  logic         store_load;
+  logic         open_valid;
+  logic [8:0]   open_row;
+  logic [4:0]   open_word;
+  logic [127:0] open_data;
+  logic [15:0]  open_mask;
+  logic         same_word;
+  logic         open_move;
+  logic         end_flush;
+  logic         engine_empty;
+
+  assign store_free   = (store_state == STORE_IDLE) | ((store_state == STORE_WRITE) & proj_grant);
+  assign same_word    = open_valid & (open_row == head_row) & (open_word == head_col[8:4]);
+  assign queue_pop    = head_valid & (same_word | ~open_valid | store_free);
+  assign engine_empty = (words_taken > words_m1) & (cell_pending == 16'd0) & (in_flight == 3'd0);
+  assign end_flush    = (phase == PHASE_PROJECT) & open_valid & ~head_valid & engine_empty & store_free;
+  assign open_move    = (queue_pop & open_valid & ~same_word) | end_flush;
+  assign clear_load   = (phase == PHASE_CLEAR) & clear_needed & store_free;
+  assign store_load   = clear_load | open_move;
+  assign row_complete = (phase == PHASE_PROJECT) & engine_empty & ~head_valid & ~open_valid &
+                        (store_state == STORE_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      open_data[8 * head_col[3:0] +: 8] <= head_label;
+      if (same_word) begin
+        open_mask[head_col[3:0]] <= 1'b1;
+      end else begin
+        open_mask <= 16'(1) << head_col[3:0];
+        open_row  <= head_row;
+        open_word <= head_col[8:4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | proj_start) begin
+      open_valid <= 1'b0;
+    end else if (queue_pop) begin
+      open_valid <= 1'b1;
+    end else if (end_flush) begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // Store
+  // ===============================================================
+  // One word at a time is read, merged under its mask and written back, so a later word always reads the
+  // writes of the earlier ones. Clearing writes zero words through the same registers.
+  logic [4:0]   store_row_in;
+  logic [4:0]   store_word_in;
+  logic [127:0] store_data;
+  logic [15:0]  store_mask;
+  logic [127:0] keep_mask;
+
+  assign store_row_in  = clear_load ? clear_row[4:0] : open_row[4:0];
+  assign store_word_in = clear_load ? clear_word : open_word;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      keep_mask[8 * k +: 8] = {8{store_mask[k]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_load) begin
+      proj_bank  <= store_row_in[1:0];
+      proj_addr  <= 8'(store_row_in[4:2]) * 8'd30 + 8'(store_word_in);
+      store_mask <= open_mask;
+      store_data <= clear_load ? '0 : open_data;
+    end else if (store_state == STORE_MERGE) begin
+      store_data <= (proj_rdata & ~keep_mask) | (store_data & keep_mask);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | proj_start) begin
+      store_state <= STORE_IDLE;
+    end else if (store_load) begin
+      store_state <= (clear_load | (open_mask == 16'hffff)) ? STORE_WRITE : STORE_READ;
+    end else begin
+      case (store_state)
+        STORE_READ: begin
+          if (proj_grant) begin
+            store_state <= STORE_WAIT;
+          end
+        end
+        STORE_WAIT: begin
+          store_state <= STORE_MERGE;
+        end
+        STORE_MERGE: begin
+          store_state <= STORE_WRITE;
+        end
+        STORE_WRITE: begin
+          if (proj_grant) begin
+            store_state <= STORE_IDLE;
+          end
+        end
+        default: begin
+          store_state <= STORE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign proj_req   = (store_state == STORE_READ) | (store_state == STORE_WRITE);
+  assign proj_we    = store_state == STORE_WRITE;
+  assign proj_wdata = store_data;
+
+  // ===============================================================
+  // Checks
+  // ===============================================================
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(hist_en && !idle));
+      assert (!(proj_start && !idle));
+      assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+      assert (!(store_load && !store_free));
+      assert (!(map_take && map_valid && !word_load));
+    end
+  end
+
+endmodule
