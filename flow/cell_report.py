@@ -9,6 +9,13 @@ import sgt_design
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
+# Cell estimates of the architecture plan, by unit.
+PLANNED = {
+    "u_field_in": 1500, "u_projector": 4500, "u_window": 1500, "u_candidates": 2500, "u_select": 2500,
+    "u_neighbor": 1500, "u_new_models": 1500, "u_moments": 11000, "u_sequencer": 6000, "u_field_out": 2500,
+    "u_apb_regs": 2500, "lane": 5000, "wrappers": 500,
+}
+
 
 def main():
     netlist, rtl = sys.argv[1], sys.argv[2:]
@@ -30,15 +37,22 @@ def main():
     total = {field: sum(u[field] for _, u in rows) for field in ("cells", "flops", "area", "macros")}
 
     lanes = sgt_design.lanes_from_rtl(rtl)
+    # The wrappers' cells are counted in the units that hold them.
+    planned_total = sum(v for k, v in PLANNED.items() if k != "lane") + PLANNED["lane"] * (lanes or 0)
+    rule = "=" * 36 + " ======== ======== ========== ============ ======"
     print(f"LANES = {lanes} (from the RTL)\n")
-    print("=" * 34 + " ======== ========== ============ ======")
-    print(f"{'Unit':<34} {'Cells':>8} {'Registers':>10} {'Area (um2)':>12} {'SRAMs':>6}")
-    print("=" * 34 + " ======== ========== ============ ======")
-    for title, entry in rows:
-        print(f"{title:<34} {entry['cells']:>8,} {entry['flops']:>10,} {entry['area']:>12,.1f} {entry['macros']:>6}")
-    print("-" * 34 + " -------- ---------- ------------ ------")
-    print(f"{'Total':<34} {total['cells']:>8,} {total['flops']:>10,} {total['area']:>12,.1f} {total['macros']:>6}")
-    print("=" * 34 + " ======== ========== ============ ======")
+    print(rule)
+    print(f"{'Unit':<36} {'Cells':>8} {'Plan':>8} {'Registers':>10} {'Area (um2)':>12} {'SRAMs':>6}")
+    print(rule)
+    for key, (title, entry) in zip([k for k in order if k in units], rows):
+        plan = PLANNED.get("lane" if key.startswith("g_lane") else key)
+        plan_text = f"{plan:,}" if plan else ""
+        print(f"{title:<36} {entry['cells']:>8,} {plan_text:>8} {entry['flops']:>10,} {entry['area']:>12,.1f} "
+              f"{entry['macros']:>6}")
+    print("-" * 36 + " -------- -------- ---------- ------------ ------")
+    print(f"{'Total':<36} {total['cells']:>8,} {planned_total:>8,} {total['flops']:>10,} {total['area']:>12,.1f} "
+          f"{total['macros']:>6}")
+    print(rule)
 
 
 if __name__ == "__main__":

@@ -63,7 +63,7 @@ def macro_row(lanes):
     slots.append(("column", "moments_pair0", ["u_moments/2"]))
     slots.append(("macro", "u_moments.u_pair0_hi.u_macro", "R0"))
     slots.append(("column", "centre", ["u_select", "u_neighbor", "u_new_models", "u_sequencer",
-                                        "u_field_in", "u_field_out", "top"]))
+                                        "u_field_in", "u_field_out/2"]))
     slots.append(("macro", "u_moments.u_pair1_lo.u_macro", "MY"))
     slots.append(("column", "moments_pair1", ["u_moments/2"]))
     slots.append(("macro", "u_moments.u_pair1_hi.u_macro", "R0"))
@@ -79,7 +79,7 @@ def macro_row(lanes):
     slots.append(("macro", "u_projector.u_hist0.u_macro", "MY"))
     slots.append(("column", "projector", ["u_projector"]))
     slots.append(("macro", "u_projector.u_hist1.u_macro", "R0"))
-    slots.append(("column", "east", []))
+    slots.append(("column", "east", ["u_field_out/2"]))
 
     # The west column merges with the first lane column.
     merged = []
