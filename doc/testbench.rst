@@ -67,6 +67,22 @@ are given below.
                                  cycles
    ==========  ================  ========================  ===============================
 
+The stalls runs add one hold on each stream, placed by the seed in the second quarter of its words.
+The holds are listed below. The ``lmo`` hold outlasts several label-map rows, so the map queue fills
+and the field must stop without losing a word. The run prints how many cycles of that hold the motion
+field waited.
+
+.. table:: Holds of the stalls runs
+
+   ==========  ==========  ============================================
+   Stream      Cycles      Held signal
+   ==========  ==========  ============================================
+   mf          300         ``mf_valid`` low before one word
+   lmi         600         ``lmi_valid`` low before one word
+   lf          400         ``lf_ready`` low
+   lmo         2000        ``lmo_ready`` low
+   ==========  ==========  ============================================
+
 The APB master runs the two-phase protocol and waits for ``apb_pready`` for at most 64 pclk cycles. A
 transfer that never ends is a failure.
 
@@ -84,8 +100,8 @@ word and then the eleven counters.
    =====================  ==========  ======================================================  ====================
    test=workload          workload    no gaps; prints ``FIGURE blocks_per_kcycle`` and        design 6, interface
                                       ``FIGURE lanes``; gives the activity for power          4, 5
-   test=stalls seed=1     stalls      heavy gaps on all four streams; odd width, two          design 4.15,
-                                      fields of two passes                                    interface 5
+   test=stalls seed=1     stalls      heavy gaps and one long hold on all four streams; odd   design 4.15,
+                                      width, two fields of two passes                         interface 5
    test=stalls seed=2     stalls      as above with other gap sequences                       design 4.15
    test=objects           objects     wide new object, new-label entry exhaustion,            design 4.9, 4.10
                                       unreliable blocks

@@ -36,6 +36,8 @@ module sgt_tb_source #(
   int unsigned      long_rate         = 0;
   int unsigned      gap_left          = 0;
   int unsigned      mark              = 0;
+  int unsigned      hold_at           = 0;
+  int unsigned      hold_cycles       = 0;
   logic [31:0]      state             = 32'h1;
   longint unsigned  cycle             = 0;
   longint unsigned  first_cycle       = 0;
@@ -68,13 +70,16 @@ module sgt_tb_source #(
       $readmemh(path, words, 0, length - 1);
   endfunction
 
-  // Gap rates are per 256 cycles and per 256 gaps
+  // Gap rates are per 256 cycles and per 256 gaps. One hold of hold_length cycles comes before
+  // word hold_word, none when hold_length is 0.
   function automatic void start(int unsigned rate, int unsigned long_share, logic [31:0] seed,
-                                int unsigned mark_at);
+                                int unsigned mark_at, int unsigned hold_word, int unsigned hold_length);
     gap_rate          = rate;
     long_rate         = long_share;
     state             = (seed == 0) ? 32'h1 : seed;
     mark              = mark_at;
+    hold_at           = hold_word;
+    hold_cycles       = hold_length;
     restart_requested = 1'b1;
   endfunction
 
@@ -115,7 +120,11 @@ module sgt_tb_source #(
     if (!(offered && !ready_seen)) begin
       offered = 1'b0;
       if (running && sent < count) begin
-        if (gap_left > 0)
+        if (hold_cycles > 0 && sent == hold_at) begin
+          gap_left    = hold_cycles - 1;
+          hold_cycles = 0;
+        end
+        else if (gap_left > 0)
           gap_left = gap_left - 1;
         else if (draw() % 256 < gap_rate)
           gap_left = gap_length() - 1;
@@ -171,6 +180,10 @@ module sgt_tb_sink #(
   int unsigned      gap_rate          = 0;
   int unsigned      long_rate         = 0;
   int unsigned      gap_left          = 0;
+  int unsigned      hold_at           = 0;
+  int unsigned      hold_cycles       = 0;
+  bit               holding           = 1'b0;
+  bit               holding_q         = 1'b0;
   logic [31:0]      state             = 32'h1;
   bit               mismatch_seen     = 1'b0;
   int unsigned      mismatch_index    = 0;
@@ -198,10 +211,13 @@ module sgt_tb_sink #(
       $readmemh(path, words, 0, length - 1);
   endfunction
 
-  function automatic void start(int unsigned rate, int unsigned long_share, logic [31:0] seed);
+  function automatic void start(int unsigned rate, int unsigned long_share, logic [31:0] seed,
+                                int unsigned hold_word, int unsigned hold_length);
     gap_rate          = rate;
     long_rate         = long_share;
     state             = (seed == 0) ? 32'h1 : seed;
+    hold_at           = hold_word;
+    hold_cycles       = hold_length;
     restart_requested = 1'b1;
   endfunction
 
@@ -231,7 +247,15 @@ module sgt_tb_sink #(
 
     // Ready for the coming edge
     ready_now = 1'b1;
-    if (gap_left > 0) begin
+    if (gap_left == 0)
+      holding = 1'b0;
+    if (running && hold_cycles > 0 && received == hold_at) begin
+      gap_left    = hold_cycles - 1;
+      hold_cycles = 0;
+      holding     = 1'b1;
+      ready_now   = 1'b0;
+    end
+    else if (gap_left > 0) begin
       gap_left  = gap_left - 1;
       ready_now = 1'b0;
     end
@@ -260,6 +284,7 @@ module sgt_tb_sink #(
     waiting        = armed && (valid === 1'b1) && !ready_now;
     waiting_data   = data;
     ready_q        <= ready_now;
+    holding_q      <= holding;
     received_words <= received;
   end
 
@@ -297,6 +322,10 @@ module sgt_tb;
   localparam int unsigned MODERATE_LONG  = 16;
   localparam int unsigned HEAVY_RATE     = 72;
   localparam int unsigned HEAVY_LONG     = 24;
+
+  // Single holds of mf, lmi, lf and lmo in the stalls runs. The lmo hold outlasts several
+  // label-map rows, so the map queue fills and the field must stop without losing a word.
+  localparam int unsigned HOLD_CYCLES [4] = '{300, 600, 400, 2000};
 
   // Register map
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -529,6 +558,8 @@ module sgt_tb;
     if (u_lmo.mismatch_seen)
       $display("SUMMARY first lmo difference at word %0d: got %h, expected %h", u_lmo.mismatch_index,
                u_lmo.mismatch_got, u_lmo.mismatch_expected);
+    if (lmo_hold_cycles > 0)
+      $display("NOTE lmo held for %0d cycles, mf waited in %0d of them", lmo_hold_cycles, lmo_hold_waits);
     if (figures_due) begin
       $display("FIGURE lanes %0d", figure_lanes);
       if (u_mf.mark_cycle >= u_mf.first_cycle && pass_blocks > 0) begin
@@ -551,6 +582,21 @@ module sgt_tb;
     end
     $finish;
   endtask
+
+  // ---------------------------------------------------------------
+  // Back pressure seen during the lmo hold
+  // ---------------------------------------------------------------
+
+  int unsigned lmo_hold_cycles = 0;
+  int unsigned lmo_hold_waits  = 0;
+
+  always @(negedge clk) begin
+    if (u_lmo.holding_q) begin
+      lmo_hold_cycles = lmo_hold_cycles + 1;
+      if (mf_valid === 1'b1 && mf_ready === 1'b0)
+        lmo_hold_waits = lmo_hold_waits + 1;
+    end
+  end
 
   // ---------------------------------------------------------------
   // Watchdogs
@@ -775,11 +821,19 @@ module sgt_tb;
     return (seed * 32'h9E37_79B9) ^ (stream * 32'h85EB_CA6B) ^ 32'h2545_F491;
   endfunction
 
-  task automatic start_streams(input int unsigned rate, input int unsigned long_share);
-    u_mf.start(rate, long_share, stream_seed(1), pass_blocks);
-    u_lmi.start(rate, long_share, stream_seed(2), 0);
-    u_lf.start(rate, long_share, stream_seed(3));
-    u_lmo.start(rate, long_share, stream_seed(4));
+  // Holds fall in the second quarter of a stream, at a place drawn from the seed
+  function automatic int unsigned hold_word(int unsigned count, int unsigned stream);
+    return count / 4 + stream_seed(stream + 8) % (count / 4 + 1);
+  endfunction
+
+  task automatic start_streams(input int unsigned rate, input int unsigned long_share, input bit holds = 1'b0);
+    int unsigned length [4];
+    foreach (length[i])
+      length[i] = holds ? HOLD_CYCLES[i] : 0;
+    u_mf.start(rate, long_share, stream_seed(1), pass_blocks, hold_word(u_mf.count, 1), length[0]);
+    u_lmi.start(rate, long_share, stream_seed(2), 0, hold_word(u_lmi.count, 2), length[1]);
+    u_lf.start(rate, long_share, stream_seed(3), hold_word(u_lf.count, 3), length[2]);
+    u_lmo.start(rate, long_share, stream_seed(4), hold_word(u_lmo.count, 4), length[3]);
     streams_busy  = 1'b1;
     last_progress = cycle;
 
@@ -821,7 +875,8 @@ module sgt_tb;
   // Tests
   // ---------------------------------------------------------------
 
-  task automatic run_case(input string name, input int unsigned rate, input int unsigned long_share);
+  task automatic run_case(input string name, input int unsigned rate, input int unsigned long_share,
+                          input bit holds = 1'b0);
     logic [31:0] value;
     load_case(name);
     release_apb_reset();
@@ -831,7 +886,7 @@ module sgt_tb;
     apply_regs();
     apb_read(ADDR_FIELD_SIZE, value);
     pass_blocks = value[10:0] * value[26:16];
-    start_streams(rate, long_share);
+    start_streams(rate, long_share, holds);
     apb_write(ADDR_CONTROL, 32'h1);
     wait_streams_done();
     check_counters();
@@ -1090,7 +1145,7 @@ module sgt_tb;
         figures_due = 1'b1;
         run_case("workload", 0, 0);
       end
-      "stalls":     run_case("stalls", HEAVY_RATE, HEAVY_LONG);
+      "stalls":     run_case("stalls", HEAVY_RATE, HEAVY_LONG, 1'b1);
       "objects":    run_case("objects", MODERATE_RATE, MODERATE_LONG);
       "labels":     run_case("labels", MODERATE_RATE, MODERATE_LONG);
       "range":      run_case("range", MODERATE_RATE, MODERATE_LONG);
