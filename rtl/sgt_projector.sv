@@ -78,13 +78,18 @@ module sgt_projector
   } phase_t;
 
   phase_t     phase;
-  logic       idle;
+  logic       running;
+  logic       started;
+  logic       models_held;
+  logic [8:0] rows_done;
+  logic       all_done;
   logic [8:0] source_row;
   logic [8:0] clear_row;
   logic [4:0] clear_word;
   logic [4:0] words_taken;
   logic       lead_ok;
   logic       clear_needed;
+  logic       clear_skip;
   logic       clear_load;
   logic       row_complete;
   logic       word_load;
@@ -94,16 +99,17 @@ module sgt_projector
   assign lead_ok      = 10'(source_row) <= 10'(cand_fetch_row) + 10'd16;
   assign clear_needed = (10'(clear_row) <= 10'(source_row) + 10'd14) & (clear_row <= grid_height_m1);
 
+  // The projection starts with the pass, and empty cells need no model, so the map of a first field is
+  // consumed while the sequencer still loads the lanes. Models are read, and rows reported done, only after
+  // proj_start, which also keeps every block out until the lanes hold their models.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= PHASE_IDLE;
-      idle  <= 1'b1;
     end else begin
       case (phase)
         PHASE_IDLE: begin
-          if (proj_start) begin
+          if (pass_start) begin
             phase <= PHASE_LEAD;
-            idle  <= 1'b0;
           end
         end
         PHASE_LEAD: begin
@@ -119,21 +125,38 @@ module sgt_projector
         default: begin
           if (row_complete) begin
             phase <= (source_row == grid_height_m1) ? PHASE_IDLE : PHASE_LEAD;
-            idle  <= source_row == grid_height_m1;
           end
         end
       endcase
     end
   end
 
+  assign running = phase != PHASE_IDLE;
+
   always_ff @(posedge clk) begin
-    if (proj_start) begin
+    if (rst) begin
+      started <= 1'b0;
+    end else if (proj_start) begin
+      started <= 1'b1;
+    end else if (pass_start) begin
+      started <= 1'b0;
+    end
+  end
+
+  // The history port belongs to the projector from proj_start until the projection ends.
+  assign models_held = started & running;
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
       source_row <= '0;
       clear_row  <= '0;
       clear_word <= '0;
     end else begin
       if (row_complete) begin
         source_row <= source_row + 9'd1;
+      end
+      if (clear_skip) begin
+        clear_row <= clear_row + 9'd1;
       end
       if (clear_load) begin
         clear_word <= (clear_word == words_m1) ? 5'd0 : clear_word + 5'd1;
@@ -145,57 +168,93 @@ module sgt_projector
   end
 
   always_ff @(posedge clk) begin
-    if (proj_start | row_complete) begin
+    if (pass_start | row_complete) begin
       words_taken <= '0;
     end else if (word_load) begin
       words_taken <= words_taken + 5'd1;
     end
   end
 
+  // Window slots
+  // A slot is cleared only when a projection has reached it since its last clear over the full grid width.
+  // A narrower clear keeps the mark, because the words past the field's width still hold what they held.
+  logic [31:0] slot_dirty;
+  logic        open_move;
+  logic [8:0]  open_row;
+
+  assign clear_skip = (phase == PHASE_CLEAR) & clear_needed & ~slot_dirty[clear_row[4:0]];
+
   always_ff @(posedge clk) begin
-    if (rst | pass_start | proj_start) begin
-      proj_rows_done <= '0;
-      proj_done      <= 1'b0;
-    end else if (row_complete) begin
-      proj_rows_done <= source_row + 9'd1;
-      proj_done      <= source_row == grid_height_m1;
+    if (rst) begin
+      slot_dirty <= '0;
+    end else begin
+      if (open_move) begin
+        slot_dirty[open_row[4:0]] <= 1'b1;
+      end
+      if (clear_load && clear_word == words_m1 && words_m1 == 5'(GRID_WORDS - 1)) begin
+        slot_dirty[clear_row[4:0]] <= 1'b0;
+      end
     end
   end
 
-  assign proj_idle = idle;
+  always_ff @(posedge clk) begin
+    if (rst | pass_start) begin
+      rows_done <= '0;
+      all_done  <= 1'b0;
+    end else if (row_complete) begin
+      rows_done <= source_row + 9'd1;
+      all_done  <= source_row == grid_height_m1;
+    end
+  end
+
+  assign proj_rows_done = started ? rows_done : 9'd0;
+  assign proj_done      = started & all_done;
+
+  assign proj_idle = ~models_held;
 
   // ===============================================================
   // Label map input
   // ===============================================================
+  // Two words behind the pins, so that the registered lmi_ready can stay high at one word per cycle.
+  logic [127:0] map_entry [2];
+  logic         map_write;
+  logic         map_read;
+  logic [1:0]   map_count;
+  logic [1:0]   map_count_next;
+  logic         map_take;
   logic         map_valid;
   logic [127:0] map_word;
-  logic         map_take;
-  logic         map_valid_next;
   logic [4:0]   accept_word;
   logic [8:0]   accept_row;
   logic         accept_end;
   logic         accept_end_next;
 
   assign map_take        = lmi_valid & lmi_ready;
-  assign map_valid_next  = map_take | (map_valid & ~word_load);
+  assign map_count_next  = map_count + 2'(map_take) - 2'(word_load);
+  assign map_valid       = map_count != 2'd0;
+  assign map_word        = map_entry[map_read];
   assign accept_end_next = accept_end | (map_take & (accept_word == words_m1) & (accept_row == grid_height_m1));
 
   always_ff @(posedge clk) begin
     if (map_take) begin
-      map_word <= lmi_data;
+      map_entry[map_write] <= lmi_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      map_valid <= 1'b0;
+      map_write <= 1'b0;
+      map_read  <= 1'b0;
+      map_count <= 2'd0;
     end else begin
-      map_valid <= map_valid_next;
+      map_write <= map_write ^ map_take;
+      map_read  <= map_read ^ word_load;
+      map_count <= map_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (proj_start) begin
+    if (pass_start) begin
       accept_word <= '0;
       accept_row  <= '0;
       accept_end  <= 1'b0;
@@ -216,7 +275,7 @@ module sgt_projector
     if (rst_port) begin
       lmi_ready <= 1'b0;
     end else begin
-      lmi_ready <= ~idle & ~map_valid_next & ~accept_end_next;
+      lmi_ready <= running & (map_count_next != 2'd2) & ~accept_end_next;
     end
   end
 
@@ -260,7 +319,8 @@ module sgt_projector
   // The multiplier takes four cycles per cell in pass 0, and every issued cell owns a queue place.
   assign spacing_ok = pass | ~(step[1] | step[2] | step[3]);
   assign credit_ok  = (3'(queue_count) + in_flight) < 3'(QUEUE_DEPTH);
-  assign issue      = (phase == PHASE_PROJECT) & (cell_pending != 16'd0) & spacing_ok & credit_ok;
+  assign issue      = (phase == PHASE_PROJECT) & (cell_pending != 16'd0) & (pass | models_held) & spacing_ok &
+                      credit_ok;
   assign word_load  = (phase == PHASE_PROJECT) & map_valid & (words_taken <= words_m1) &
                       ((cell_pending == 16'd0) | (issue & (cell_rest == 16'd0)));
 
@@ -272,7 +332,7 @@ module sgt_projector
   end
 
   always_ff @(posedge clk) begin
-    if (rst | proj_start) begin
+    if (rst | pass_start) begin
       cell_pending <= '0;
     end else if (word_load) begin
       cell_pending <= word_cells;
@@ -284,8 +344,8 @@ module sgt_projector
   // ===============================================================
   // History memories
   // ===============================================================
-  // The sequencer drives the macros through one multiplexer while the projector is idle, so that its read
-  // data returns the cycle after hist_en.
+  // The sequencer drives the macros through one multiplexer while it holds the port, so that its read data
+  // returns the cycle after hist_en.
   logic         own_en;
   logic [7:0]   own_addr;
   logic         hist_sel_d;
@@ -309,9 +369,9 @@ module sgt_projector
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_hist_port
-    assign ram_en[d]   = idle ? (hist_en & (hist_sel == 1'(d))) : (own_en & (dir == 1'(d)));
-    assign ram_we[d]   = idle & hist_we;
-    assign ram_addr[d] = idle ? hist_addr : own_addr;
+    assign ram_en[d]   = models_held ? (own_en & (dir == 1'(d))) : (hist_en & (hist_sel == 1'(d)));
+    assign ram_we[d]   = ~models_held & hist_we;
+    assign ram_addr[d] = models_held ? own_addr : hist_addr;
   end
 
   sgt_sram_256x128 u_hist0 (
@@ -546,7 +606,7 @@ module sgt_projector
   end
 
   always_ff @(posedge clk) begin
-    if (rst | proj_start) begin
+    if (rst | pass_start) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
@@ -581,12 +641,10 @@ module sgt_projector
   logic         store_free;
   logic         store_load;
   logic         open_valid;
-  logic [8:0]   open_row;
   logic [4:0]   open_word;
   logic [127:0] open_data;
   logic [15:0]  open_mask;
   logic         same_word;
-  logic         open_move;
   logic         end_flush;
   logic         engine_empty;
 
@@ -596,7 +654,7 @@ module sgt_projector
   assign engine_empty = (words_taken > words_m1) & (cell_pending == 16'd0) & (in_flight == 3'd0);
   assign end_flush    = (phase == PHASE_PROJECT) & open_valid & ~head_valid & engine_empty & store_free;
   assign open_move    = (queue_pop & open_valid & ~same_word) | end_flush;
-  assign clear_load   = (phase == PHASE_CLEAR) & clear_needed & store_free;
+  assign clear_load   = (phase == PHASE_CLEAR) & clear_needed & slot_dirty[clear_row[4:0]] & store_free;
   assign store_load   = clear_load | open_move;
   assign row_complete = (phase == PHASE_PROJECT) & engine_empty & ~head_valid & ~open_valid &
                         (store_state == STORE_IDLE);
@@ -615,7 +673,7 @@ module sgt_projector
   end
 
   always_ff @(posedge clk) begin
-    if (rst | proj_start) begin
+    if (rst | pass_start) begin
       open_valid <= 1'b0;
     end else if (queue_pop) begin
       open_valid <= 1'b1;
@@ -656,7 +714,7 @@ module sgt_projector
   end
 
   always_ff @(posedge clk) begin
-    if (rst | proj_start) begin
+    if (rst | pass_start) begin
       store_state <= STORE_IDLE;
     end else if (store_load) begin
       store_state <= (clear_load | (open_mask == 16'hffff)) ? STORE_WRITE : STORE_READ;
@@ -694,11 +752,11 @@ module sgt_projector
   // ===============================================================
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(hist_en && !idle));
-      assert (!(proj_start && !idle));
+      assert (!(hist_en && models_held));
+      assert (!(pass_start && running));
       assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
       assert (!(store_load && !store_free));
-      assert (!(map_take && map_valid && !word_load));
+      assert (!(map_take && map_count == 2'd2));
     end
   end
 
