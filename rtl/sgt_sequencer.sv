@@ -1,0 +1,1342 @@
+// ---------------------------------------------------------------
+// sgt_sequencer.sv  sweep, refit, merge and split between passes
+// ---------------------------------------------------------------
+
+module sgt_sequencer
+  import sgt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  input  logic                  pass_start,
+  input  logic                  pass_pass,
+  input  logic                  pass_dir,
+  input  config_t               pass_cfg,
+  input  logic                  pass_end,
+  input  logic                  proj_idle,
+
+  output logic                  seq_ready,
+  output logic                  sweep_done,
+  output logic                  sweeping,
+  output logic                  refitting,
+  output logic                  proj_start,
+
+  output logic                  seq_en    [LANES],
+  output logic                  seq_we,
+  output logic [7:0]            seq_addr  [LANES],
+  output model_t                seq_wdata,
+  input  model_t                seq_rdata [LANES],
+
+  output logic                  seq_mom_en,
+  output logic                  seq_mom_we,
+  output logic [7:0]            seq_mom_addr,
+  input  logic [511:0]          seq_mom_rdata0,
+  input  logic [511:0]          seq_mom_rdata1,
+
+  output logic                  hist_en,
+  output logic                  hist_we,
+  output logic                  hist_sel,
+  output logic [7:0]            hist_addr,
+  output model_t                hist_wdata,
+  input  model_t                hist_rdata,
+
+  output logic                  sweep_we,
+  output logic [7:0]            sweep_addr,
+
+  output logic [LABEL_BITS-1:0] free_list   [NEW_ENTRIES],
+  output logic [3:0]            free_count,
+  output split_pair_t           split_table [SPLIT_PAIRS],
+  output merge_pair_t           merge_table [MERGE_PAIRS],
+
+  output logic                  ev_split,
+  output logic                  ev_merge,
+  output logic                  ev_pass_done,
+  output logic [8:0]            live_count
+);
+
+  // ===============================================================
+  // Widths
+  // ===============================================================
+  // The slope numerators stay below 2^83 and det below 2^81 for any field of 1920 x 1080.
+  localparam int ACC_BITS     = 88;
+  localparam int OPERAND_BITS = 44;
+  localparam int DIGIT_BITS   = 9;
+  localparam int FACTOR_BITS  = 48;
+  localparam int PRODUCT_BITS = OPERAND_BITS + DIGIT_BITS;
+  localparam int DET_BITS     = 84;
+  localparam int REMAIN_BITS  = 85;
+  localparam int MEAN_BITS    = 13;
+
+  // ===============================================================
+  // Phases
+  // ===============================================================
+  typedef enum logic [3:0] {
+    PH_SETTLE,
+    PH_SWEEP,
+    PH_IDLE,
+    PH_COPY,
+    PH_LIST,
+    PH_START,
+    PH_RUN,
+    PH_WAIT,
+    PH_REFIT,
+    PH_MERGE,
+    PH_SCAN,
+    PH_CHILD
+  } phase_t;
+
+  phase_t     phase;
+  phase_t     phase_next;
+  logic [9:0] sweep_count;
+  logic [1:0] settle_count;
+  logic [8:0] copy_count;
+  logic       pass_bit;
+  logic       pass_direction;
+  logic       datapath_on;
+
+  // ===============================================================
+  // Refit program
+  // ===============================================================
+  typedef enum logic [2:0] {
+    OP_SPECIAL,
+    OP_FETCH,
+    OP_MAC,
+    OP_MOVE,
+    OP_DIVIDE,
+    OP_SYNC
+  } op_t;
+
+  typedef enum logic [3:0] {
+    F_N,
+    F_SX,
+    F_SY,
+    F_SXX,
+    F_SXY,
+    F_SYY,
+    F_SVX,
+    F_SVY,
+    F_SXVX,
+    F_SYVX,
+    F_SXVY,
+    F_SYVY,
+    F_SR,
+    F_SRR
+  } field_t;
+
+  typedef enum logic [3:0] {
+    A_SR,
+    A_N,
+    A_SX,
+    A_SY,
+    A_DXX,
+    A_DXY,
+    A_CXU,
+    A_CYU,
+    A_CXV,
+    A_CYV,
+    A_A1,
+    A_A2,
+    A_A4,
+    A_A5
+  } multiplicand_t;
+
+  typedef enum logic [3:0] {
+    B_SR,
+    B_SR_SQUARE,
+    B_MX,
+    B_MY,
+    B_MVX,
+    B_MVY,
+    B_DXX,
+    B_DYY,
+    B_DXY
+  } factor_t;
+
+  typedef enum logic [3:0] {
+    Q_MX,
+    Q_MY,
+    Q_MVX,
+    Q_MVY,
+    Q_RES,
+    Q_A1,
+    Q_A2,
+    Q_A4,
+    Q_A5
+  } quotient_t;
+
+  typedef struct packed {
+    op_t           op;
+    field_t        field;
+    multiplicand_t multiplicand;
+    factor_t       factor;
+    logic [2:0]    digits;
+    logic          first;
+    logic          negate;
+    quotient_t     quotient;
+  } micro_t;
+
+  typedef enum logic [5:0] {
+    R_SQUARE,
+    R_MOVE_SQUARE,
+    R_FETCH_N,
+    R_MOVE_N,
+    R_CHECK,
+    R_FETCH_RR,
+    R_MAC_RR,
+    R_TEST_SPLIT,
+    R_FETCH_X,
+    R_DIVIDE_X,
+    R_FETCH_Y,
+    R_DIVIDE_Y,
+    R_FETCH_XX,
+    R_MAC_XX,
+    R_MOVE_XX,
+    R_FETCH_VX,
+    R_DIVIDE_VX,
+    R_FETCH_YY,
+    R_MAC_YY,
+    R_MOVE_YY,
+    R_FETCH_XY,
+    R_MAC_XY,
+    R_MOVE_XY,
+    R_FETCH_VY,
+    R_DIVIDE_VY,
+    R_FETCH_XVX,
+    R_MAC_XVX,
+    R_MOVE_XVX,
+    R_FETCH_YVX,
+    R_MAC_YVX,
+    R_MOVE_YVX,
+    R_FETCH_R,
+    R_DIVIDE_R,
+    R_FETCH_XVY,
+    R_MAC_XVY,
+    R_MOVE_XVY,
+    R_FETCH_YVY,
+    R_MAC_YVY,
+    R_MOVE_YVY,
+    R_MAC_DET_P,
+    R_MAC_DET_N,
+    R_MOVE_DET,
+    R_MAC_A1_P,
+    R_MAC_A1_N,
+    R_DIVIDE_A1,
+    R_MAC_A2_P,
+    R_MAC_A2_N,
+    R_DIVIDE_A2,
+    R_MAC_A4_P,
+    R_MAC_A4_N,
+    R_DIVIDE_A4,
+    R_MAC_A5_P,
+    R_MAC_A5_N,
+    R_DIVIDE_A5,
+    R_SYNC,
+    R_MAC_A0_X,
+    R_MAC_A0_Y,
+    R_OFFSET_A0,
+    R_MAC_A3_X,
+    R_MAC_A3_Y,
+    R_OFFSET_A3,
+    R_HIST_DIFF,
+    R_HIST_SUM,
+    R_WRITE
+  } step_t;
+
+  function automatic micro_t fetch(field_t field);
+    fetch       = '0;
+    fetch.op    = OP_FETCH;
+    fetch.field = field;
+  endfunction
+
+  function automatic micro_t mac(multiplicand_t multiplicand, factor_t factor, logic [2:0] digits,
+                                 logic first, logic negate);
+    mac              = '0;
+    mac.op           = OP_MAC;
+    mac.multiplicand = multiplicand;
+    mac.factor       = factor;
+    mac.digits       = digits;
+    mac.first        = first;
+    mac.negate       = negate;
+  endfunction
+
+  function automatic micro_t divide(quotient_t quotient);
+    divide          = '0;
+    divide.op       = OP_DIVIDE;
+    divide.quotient = quotient;
+  endfunction
+
+  function automatic micro_t plain(op_t op);
+    plain    = '0;
+    plain.op = op;
+  endfunction
+
+  // Program
+  // A fetch and a multiply-accumulate reach the accumulator after the same four edges, so they may
+  // follow each other freely. Divisions run beside them and are waited for only where used.
+  step_t  step;
+  micro_t micro;
+
+  always_comb begin
+    case (step)
+      R_SQUARE      : micro = mac(A_SR, B_SR, 3'd2, 1'b1, 1'b0);
+      R_MOVE_SQUARE : micro = plain(OP_MOVE);
+      R_FETCH_N     : micro = fetch(F_N);
+      R_MOVE_N      : micro = plain(OP_MOVE);
+      R_FETCH_RR    : micro = fetch(F_SRR);
+      R_MAC_RR      : micro = mac(A_N, B_SR_SQUARE, 3'd3, 1'b0, 1'b1);
+      R_FETCH_X     : micro = fetch(F_SX);
+      R_DIVIDE_X    : micro = divide(Q_MX);
+      R_FETCH_Y     : micro = fetch(F_SY);
+      R_DIVIDE_Y    : micro = divide(Q_MY);
+      R_FETCH_XX    : micro = fetch(F_SXX);
+      R_MAC_XX      : micro = mac(A_SX, B_MX, 3'd2, 1'b0, 1'b1);
+      R_MOVE_XX     : micro = plain(OP_MOVE);
+      R_FETCH_VX    : micro = fetch(F_SVX);
+      R_DIVIDE_VX   : micro = divide(Q_MVX);
+      R_FETCH_YY    : micro = fetch(F_SYY);
+      R_MAC_YY      : micro = mac(A_SY, B_MY, 3'd2, 1'b0, 1'b1);
+      R_MOVE_YY     : micro = plain(OP_MOVE);
+      R_FETCH_XY    : micro = fetch(F_SXY);
+      R_MAC_XY      : micro = mac(A_SX, B_MY, 3'd2, 1'b0, 1'b1);
+      R_MOVE_XY     : micro = plain(OP_MOVE);
+      R_FETCH_VY    : micro = fetch(F_SVY);
+      R_DIVIDE_VY   : micro = divide(Q_MVY);
+      R_FETCH_XVX   : micro = fetch(F_SXVX);
+      R_MAC_XVX     : micro = mac(A_SX, B_MVX, 3'd2, 1'b0, 1'b1);
+      R_MOVE_XVX    : micro = plain(OP_MOVE);
+      R_FETCH_YVX   : micro = fetch(F_SYVX);
+      R_MAC_YVX     : micro = mac(A_SY, B_MVX, 3'd2, 1'b0, 1'b1);
+      R_MOVE_YVX    : micro = plain(OP_MOVE);
+      R_FETCH_R     : micro = fetch(F_SR);
+      R_DIVIDE_R    : micro = divide(Q_RES);
+      R_FETCH_XVY   : micro = fetch(F_SXVY);
+      R_MAC_XVY     : micro = mac(A_SX, B_MVY, 3'd2, 1'b0, 1'b1);
+      R_MOVE_XVY    : micro = plain(OP_MOVE);
+      R_FETCH_YVY   : micro = fetch(F_SYVY);
+      R_MAC_YVY     : micro = mac(A_SY, B_MVY, 3'd2, 1'b0, 1'b1);
+      R_MOVE_YVY    : micro = plain(OP_MOVE);
+      R_MAC_DET_P   : micro = mac(A_DXX, B_DYY, 3'd6, 1'b1, 1'b0);
+      R_MAC_DET_N   : micro = mac(A_DXY, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_MAC_A1_P    : micro = mac(A_CXU, B_DYY, 3'd6, 1'b1, 1'b0);
+      R_MAC_A1_N    : micro = mac(A_CYU, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_DIVIDE_A1   : micro = divide(Q_A1);
+      R_MAC_A2_P    : micro = mac(A_CYU, B_DXX, 3'd6, 1'b1, 1'b0);
+      R_MAC_A2_N    : micro = mac(A_CXU, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_DIVIDE_A2   : micro = divide(Q_A2);
+      R_MAC_A4_P    : micro = mac(A_CXV, B_DYY, 3'd6, 1'b1, 1'b0);
+      R_MAC_A4_N    : micro = mac(A_CYV, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_DIVIDE_A4   : micro = divide(Q_A4);
+      R_MAC_A5_P    : micro = mac(A_CYV, B_DXX, 3'd6, 1'b1, 1'b0);
+      R_MAC_A5_N    : micro = mac(A_CXV, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_DIVIDE_A5   : micro = divide(Q_A5);
+      R_SYNC        : micro = plain(OP_SYNC);
+      R_MAC_A0_X    : micro = mac(A_A1, B_MX, 3'd2, 1'b1, 1'b0);
+      R_MAC_A0_Y    : micro = mac(A_A2, B_MY, 3'd2, 1'b0, 1'b0);
+      R_MAC_A3_X    : micro = mac(A_A4, B_MX, 3'd2, 1'b1, 1'b0);
+      R_MAC_A3_Y    : micro = mac(A_A5, B_MY, 3'd2, 1'b0, 1'b0);
+      default       : micro = plain(OP_SPECIAL);
+    endcase
+  end
+
+  // ===============================================================
+  // Refit engine control
+  // ===============================================================
+  logic                         refit_active;
+  logic [LABEL_BITS-1:0]        label;
+  logic [2:0]                   beat;
+  logic                         drained;
+  logic                         execute;
+  logic                         advance;
+  logic                         issue_fetch;
+  logic                         issue_mac;
+  logic                         start_divide;
+  logic                         label_done;
+  step_t                        step_next;
+
+  logic                         fetch_valid   [1:3];
+  logic                         mac_valid     [1:3];
+  logic                         history_valid [1:2];
+  logic                         divider_busy;
+
+  logic [20:0]                  n;
+  logic signed [ACC_BITS-1:0]   accumulator;
+  logic                         fit_live;
+  logic                         split_hit;
+  logic                         det_positive;
+  logic [3:0]                   candidate_count;
+
+  assign refit_active = (phase == PH_REFIT);
+  assign drained      = !(fetch_valid[1] || fetch_valid[2] || fetch_valid[3]
+                          || mac_valid[1] || mac_valid[2] || mac_valid[3]);
+  assign det_positive = !accumulator[ACC_BITS-1] && (accumulator != '0);
+
+  always_comb begin
+    case (micro.op)
+      OP_FETCH  : execute = 1'b1;
+      OP_MAC    : execute = 1'b1;
+      OP_MOVE   : execute = drained;
+      OP_DIVIDE : execute = drained && !divider_busy;
+      OP_SYNC   : execute = !divider_busy;
+      default   : execute = drained;
+    endcase
+  end
+
+  assign advance      = refit_active && execute && ((micro.op != OP_MAC) || (beat == micro.digits - 3'd1));
+  assign issue_fetch  = refit_active && (micro.op == OP_FETCH);
+  assign issue_mac    = refit_active && (micro.op == OP_MAC);
+  assign start_divide = refit_active && (micro.op == OP_DIVIDE) && execute;
+  assign label_done   = advance && (step == R_WRITE);
+
+  // Branches
+  logic fit_check;
+  logic split_check;
+
+  assign fit_check   = (n != '0) && (n >= 21'(pass_cfg.min_count));
+  assign split_check = !pass_bit && (n != '0) && (n >= 21'(pass_cfg.split_count)) && (candidate_count != 4'd8);
+
+  always_comb begin
+    case (step)
+      R_CHECK      : step_next = split_check ? R_FETCH_RR : (fit_check ? R_FETCH_X : R_WRITE);
+      R_TEST_SPLIT : step_next = fit_live ? R_FETCH_X : R_WRITE;
+      R_MOVE_DET   : step_next = det_positive ? R_MAC_A1_P : R_SYNC;
+      R_WRITE      : step_next = R_FETCH_N;
+      default      : step_next = step_t'(step + 6'd1);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PH_WAIT) begin
+      step  <= R_SQUARE;
+      beat  <= 3'd0;
+      label <= 8'd1;
+    end else if (refit_active && execute) begin
+      if (advance) begin
+        step <= step_next;
+        beat <= 3'd0;
+      end else begin
+        beat <= beat + 3'd1;
+      end
+      if (label_done) begin
+        label <= label + 8'd1;
+      end
+    end
+  end
+
+  // Pipeline occupancy
+  always_ff @(posedge clk) begin
+    fetch_valid[1]   <= issue_fetch;
+    fetch_valid[2]   <= fetch_valid[1];
+    fetch_valid[3]   <= fetch_valid[2];
+    mac_valid[1]     <= issue_mac;
+    mac_valid[2]     <= mac_valid[1];
+    mac_valid[3]     <= mac_valid[2];
+    history_valid[1] <= issue_fetch && (step == R_FETCH_N);
+    history_valid[2] <= history_valid[1];
+    if (rst) begin
+      for (int k = 1; k <= 3; k++) begin
+        fetch_valid[k] <= 1'b0;
+        mac_valid[k]   <= 1'b0;
+      end
+      for (int k = 1; k <= 2; k++) begin
+        history_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Datapath clock
+  // ===============================================================
+  // The refit, merge and scan registers hold no state across a pass, so their clock stops outside
+  // those phases. They have no reset and are loaded before they are read.
+  logic datapath_clk;
+
+  sgt_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_on),
+    .test_enable (scan_en),
+    .gclk        (datapath_clk)
+  );
+
+  // ===============================================================
+  // Moment fetch
+  // ===============================================================
+  field_t                         fetch_field [1:2];
+  logic signed [OPERAND_BITS-1:0] fetch_pair0;
+  logic signed [OPERAND_BITS-1:0] fetch_pair1;
+
+  function automatic logic signed [OPERAND_BITS-1:0] moment_field(logic [511:0] word, field_t field);
+    moment_t sums;
+    sums = moment_t'(word[$bits(moment_t)-1:0]);
+    case (field)
+      F_N     : moment_field = OPERAND_BITS'({1'b0, sums.n});
+      F_SX    : moment_field = OPERAND_BITS'(sums.sx);
+      F_SY    : moment_field = OPERAND_BITS'(sums.sy);
+      F_SXX   : moment_field = OPERAND_BITS'({1'b0, sums.sxx});
+      F_SXY   : moment_field = OPERAND_BITS'(sums.sxy);
+      F_SYY   : moment_field = OPERAND_BITS'({1'b0, sums.syy});
+      F_SVX   : moment_field = OPERAND_BITS'(sums.svx);
+      F_SVY   : moment_field = OPERAND_BITS'(sums.svy);
+      F_SXVX  : moment_field = OPERAND_BITS'(sums.sxvx);
+      F_SYVX  : moment_field = OPERAND_BITS'(sums.syvx);
+      F_SXVY  : moment_field = OPERAND_BITS'(sums.sxvy);
+      F_SYVY  : moment_field = OPERAND_BITS'(sums.syvy);
+      F_SR    : moment_field = OPERAND_BITS'({1'b0, sums.sr});
+      default : moment_field = OPERAND_BITS'({1'b0, sums.srr});
+    endcase
+  endfunction
+
+  always_ff @(posedge datapath_clk) begin
+    fetch_field[1] <= micro.field;
+    fetch_field[2] <= fetch_field[1];
+    fetch_pair0    <= moment_field(seq_mom_rdata0, fetch_field[2]);
+    fetch_pair1    <= moment_field(seq_mom_rdata1, fetch_field[2]);
+  end
+
+  // ===============================================================
+  // Refit registers
+  // ===============================================================
+  logic signed [31:0]             sx;
+  logic signed [31:0]             sy;
+  logic signed [MEAN_BITS-1:0]    mx;
+  logic signed [MEAN_BITS-1:0]    my;
+  logic signed [MEAN_BITS-1:0]    mvx;
+  logic signed [MEAN_BITS-1:0]    mvy;
+  logic signed [OPERAND_BITS-1:0] dxx;
+  logic signed [OPERAND_BITS-1:0] dyy;
+  logic signed [OPERAND_BITS-1:0] dxy;
+  logic signed [OPERAND_BITS-1:0] cxu;
+  logic signed [OPERAND_BITS-1:0] cyu;
+  logic signed [OPERAND_BITS-1:0] cxv;
+  logic signed [OPERAND_BITS-1:0] cyv;
+  logic signed [DET_BITS-1:0]     det;
+  logic signed [PARAM_BITS-1:0]   a0;
+  logic signed [PARAM_BITS-1:0]   a1;
+  logic signed [PARAM_BITS-1:0]   a2;
+  logic signed [PARAM_BITS-1:0]   a3;
+  logic signed [PARAM_BITS-1:0]   a4;
+  logic signed [PARAM_BITS-1:0]   a5;
+  logic [7:0]                     res;
+  logic [7:0]                     hist;
+  logic [15:0]                    sr_square;
+  logic signed [PARAM_BITS-1:0]   history_a0;
+  logic signed [PARAM_BITS-1:0]   history_a3;
+  logic                           history_live;
+  logic [16:0]                    hist_x;
+  logic [16:0]                    hist_y;
+
+  // ===============================================================
+  // Multiply-accumulate
+  // ===============================================================
+  // The factor is taken one 8-bit digit a cycle from the low end, the top digit signed, and each
+  // product is added at its digit's weight.
+  logic signed [OPERAND_BITS-1:0] multiplicand_source;
+  logic signed [FACTOR_BITS-1:0]  factor_source;
+  logic [7:0]                     digit_bits;
+  logic signed [DIGIT_BITS-1:0]   digit_source;
+
+  always_comb begin
+    case (micro.multiplicand)
+      A_SR    : multiplicand_source = OPERAND_BITS'({1'b0, pass_cfg.split_residual});
+      A_N     : multiplicand_source = OPERAND_BITS'({1'b0, n});
+      A_SX    : multiplicand_source = OPERAND_BITS'(sx);
+      A_SY    : multiplicand_source = OPERAND_BITS'(sy);
+      A_DXX   : multiplicand_source = dxx;
+      A_DXY   : multiplicand_source = dxy;
+      A_CXU   : multiplicand_source = cxu;
+      A_CYU   : multiplicand_source = cyu;
+      A_CXV   : multiplicand_source = cxv;
+      A_CYV   : multiplicand_source = cyv;
+      A_A1    : multiplicand_source = OPERAND_BITS'(a1);
+      A_A2    : multiplicand_source = OPERAND_BITS'(a2);
+      A_A4    : multiplicand_source = OPERAND_BITS'(a4);
+      default : multiplicand_source = OPERAND_BITS'(a5);
+    endcase
+  end
+
+  always_comb begin
+    case (micro.factor)
+      B_SR        : factor_source = FACTOR_BITS'({1'b0, pass_cfg.split_residual});
+      B_SR_SQUARE : factor_source = FACTOR_BITS'({1'b0, sr_square});
+      B_MX        : factor_source = FACTOR_BITS'(mx);
+      B_MY        : factor_source = FACTOR_BITS'(my);
+      B_MVX       : factor_source = FACTOR_BITS'(mvx);
+      B_MVY       : factor_source = FACTOR_BITS'(mvy);
+      B_DXX       : factor_source = FACTOR_BITS'(dxx);
+      B_DYY       : factor_source = FACTOR_BITS'(dyy);
+      default     : factor_source = FACTOR_BITS'(dxy);
+    endcase
+  end
+
+  always_comb begin
+    case (beat)
+      3'd0    : digit_bits = factor_source[7:0];
+      3'd1    : digit_bits = factor_source[15:8];
+      3'd2    : digit_bits = factor_source[23:16];
+      3'd3    : digit_bits = factor_source[31:24];
+      3'd4    : digit_bits = factor_source[39:32];
+      default : digit_bits = factor_source[47:40];
+    endcase
+  end
+
+  assign digit_source = (beat == micro.digits - 3'd1) ? DIGIT_BITS'(signed'(digit_bits))
+                                                       : DIGIT_BITS'({1'b0, digit_bits});
+
+  logic signed [OPERAND_BITS-1:0] multiplicand;
+  logic signed [DIGIT_BITS-1:0]   digit;
+  logic signed [PRODUCT_BITS-1:0] product;
+  logic signed [ACC_BITS-1:0]     addend;
+  logic [2:0]                     weight [1:2];
+  logic                           first  [1:3];
+
+  always_ff @(posedge datapath_clk) begin
+    multiplicand <= multiplicand_source;
+    digit        <= micro.negate ? -digit_source : digit_source;
+    weight[1]    <= beat;
+    first[1]     <= micro.first && (beat == 3'd0);
+    product      <= multiplicand * digit;
+    weight[2]    <= weight[1];
+    first[2]     <= first[1];
+    addend       <= ACC_BITS'(product) <<< (8 * weight[2]);
+    first[3]     <= first[2];
+  end
+
+  // Accumulator
+  logic signed [ACC_BITS-1:0] sum_left;
+  logic signed [ACC_BITS-1:0] sum_right;
+
+  assign sum_left  = fetch_valid[3] ? ACC_BITS'(fetch_pair0) : (first[3] ? '0 : accumulator);
+  assign sum_right = fetch_valid[3] ? ACC_BITS'(fetch_pair1) : addend;
+
+  always_ff @(posedge datapath_clk) begin
+    if (fetch_valid[3] || mac_valid[3]) begin
+      accumulator <= sum_left + sum_right;
+    end
+  end
+
+  // ===============================================================
+  // Divider
+  // ===============================================================
+  // Restoring division of |accumulator|, one quotient bit a cycle, after a first cycle that checks
+  // for a quotient too wide for the result. Means take 12 bits. Slopes are scaled by 2^14, take 15
+  // bits and saturate to 16.
+  localparam logic [4:0] MEAN_STEPS  = 5'd12;
+  localparam logic [4:0] SLOPE_STEPS = 5'd15;
+
+  logic [ACC_BITS-1:0]    magnitude;
+  logic                   slope_source;
+  logic [4:0]             divider_count;
+  logic                   divider_slope;
+  quotient_t              divider_target;
+  logic [REMAIN_BITS-1:0] remainder;
+  logic [14:0]            dividend_low;
+  logic [14:0]            quotient;
+  logic                   quotient_negative;
+  logic                   quotient_wide;
+  logic [REMAIN_BITS-1:0] remainder_shifted;
+  logic [REMAIN_BITS:0]   difference;
+  logic [DET_BITS-1:0]    divisor;
+  logic [4:0]             divider_steps;
+  logic                   divider_check;
+  logic                   divider_finish;
+
+  assign magnitude         = accumulator[ACC_BITS-1] ? ACC_BITS'(-accumulator) : ACC_BITS'(accumulator);
+  assign slope_source      = (micro.quotient == Q_A1) || (micro.quotient == Q_A2)
+                             || (micro.quotient == Q_A4) || (micro.quotient == Q_A5);
+  assign divisor           = divider_slope ? DET_BITS'(det) : DET_BITS'(n);
+  assign divider_check     = (divider_count == 5'd0);
+  assign divider_steps     = divider_slope ? SLOPE_STEPS : MEAN_STEPS;
+  assign divider_finish    = (divider_count == divider_steps + 5'd1);
+  assign remainder_shifted = divider_check ? remainder : {remainder[REMAIN_BITS-2:0], dividend_low[14]};
+  assign difference        = {1'b0, remainder_shifted} - (REMAIN_BITS + 1)'(divisor);
+
+  always_ff @(posedge clk) begin
+    if (start_divide) begin
+      divider_busy   <= 1'b1;
+      divider_count  <= 5'd0;
+      divider_slope  <= slope_source;
+      divider_target <= micro.quotient;
+    end else if (divider_busy) begin
+      divider_count <= divider_count + 5'd1;
+      if (divider_finish) begin
+        divider_busy <= 1'b0;
+      end
+    end
+    if (rst) begin
+      divider_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (start_divide) begin
+      remainder         <= slope_source ? REMAIN_BITS'(magnitude >> 1) : REMAIN_BITS'(magnitude >> 12);
+      dividend_low      <= slope_source ? {magnitude[0], 14'd0} : {magnitude[11:0], 3'd0};
+      quotient          <= '0;
+      quotient_negative <= accumulator[ACC_BITS-1];
+    end else if (divider_busy && divider_check) begin
+      quotient_wide <= !difference[REMAIN_BITS];
+    end else if (divider_busy && !divider_finish) begin
+      remainder    <= difference[REMAIN_BITS] ? remainder_shifted : difference[REMAIN_BITS-1:0];
+      dividend_low <= dividend_low << 1;
+      quotient     <= {quotient[13:0], !difference[REMAIN_BITS]};
+    end
+  end
+
+  // Quotient results
+  logic signed [15:0]          quotient_signed;
+  logic signed [PARAM_BITS-1:0] slope_result;
+
+  assign quotient_signed = quotient_negative ? -signed'({1'b0, quotient}) : signed'({1'b0, quotient});
+  assign slope_result    = quotient_wide ? (quotient_negative ? -16'sd32768 : 16'sd32767) : quotient_signed;
+
+  // ===============================================================
+  // Refit steps
+  // ===============================================================
+  // The offsets stay within 13 bits of magnitude (|a1*mx + a2*my| < 2^26), so their sat16 never acts.
+  logic signed [17:0]          offset_term;
+  logic signed [17:0]          hist_sum;
+  logic signed [16:0]          hist_dx;
+  logic signed [16:0]          hist_dy;
+
+  assign offset_term = 18'(accumulator >>> 14);
+  assign hist_dx     = 17'(a0) - 17'(history_a0);
+  assign hist_dy     = 17'(a3) - 17'(history_a3);
+  assign hist_sum    = 18'(hist_x) + 18'(hist_y);
+
+  always_ff @(posedge datapath_clk) begin
+    if (refit_active && execute) begin
+      case (step)
+        R_MOVE_SQUARE : sr_square <= accumulator[15:0];
+        R_MOVE_N      : n         <= accumulator[20:0];
+        R_CHECK       : fit_live  <= fit_check;
+        R_DIVIDE_X    : sx        <= accumulator[31:0];
+        R_DIVIDE_Y    : sy        <= accumulator[31:0];
+        R_MOVE_XX     : dxx       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_YY     : dyy       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_XY     : dxy       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_XVX    : cxu       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_YVX    : cyu       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_XVY    : cxv       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_YVY    : cyv       <= accumulator[OPERAND_BITS-1:0];
+        R_MOVE_DET    : det       <= accumulator[DET_BITS-1:0];
+        R_OFFSET_A0   : a0        <= PARAM_BITS'(18'(mvx) - offset_term);
+        R_OFFSET_A3   : a3        <= PARAM_BITS'(18'(mvy) - offset_term);
+        default       : ;
+      endcase
+      if (step == R_CHECK) begin
+        split_hit <= 1'b0;
+      end
+      if (step == R_TEST_SPLIT) begin
+        split_hit <= !accumulator[ACC_BITS-1];
+      end
+      if (step == R_HIST_DIFF) begin
+        hist_x <= hist_dx[16] ? 17'(-hist_dx) : 17'(hist_dx);
+        hist_y <= hist_dy[16] ? 17'(-hist_dy) : 17'(hist_dy);
+      end
+      if (step == R_HIST_SUM) begin
+        hist <= !history_live ? 8'd0 : ((hist_sum[17:2] > 16'd255) ? 8'd255 : hist_sum[9:2]);
+      end
+      if (step == R_MOVE_DET && !det_positive) begin
+        a1 <= '0;
+        a2 <= '0;
+        a4 <= '0;
+        a5 <= '0;
+      end
+    end
+    if (divider_busy && divider_finish) begin
+      case (divider_target)
+        Q_MX    : mx  <= MEAN_BITS'(quotient_signed);
+        Q_MY    : my  <= MEAN_BITS'(quotient_signed);
+        Q_MVX   : mvx <= MEAN_BITS'(quotient_signed);
+        Q_MVY   : mvy <= MEAN_BITS'(quotient_signed);
+        Q_RES   : res <= (quotient > 15'd255) ? 8'd255 : quotient[7:0];
+        Q_A1    : a1  <= slope_result;
+        Q_A2    : a2  <= slope_result;
+        Q_A4    : a4  <= slope_result;
+        default : a5  <= slope_result;
+      endcase
+    end
+    if (history_valid[2]) begin
+      history_a0   <= hist_rdata.a0;
+      history_a3   <= hist_rdata.a3;
+      history_live <= hist_rdata.live;
+    end
+  end
+
+  // ===============================================================
+  // Split candidates
+  // ===============================================================
+  logic                  candidate_pending [SPLIT_PAIRS];
+  logic                  candidate_served  [SPLIT_PAIRS];
+  logic [LABEL_BITS-1:0] candidate_label   [SPLIT_PAIRS];
+  logic signed [MEAN_BITS-1:0] candidate_mvx [SPLIT_PAIRS];
+  logic signed [MEAN_BITS-1:0] candidate_mvy [SPLIT_PAIRS];
+  logic                  candidate_record;
+
+  assign candidate_record = label_done && split_hit;
+
+  always_ff @(posedge datapath_clk) begin
+    if (candidate_record) begin
+      candidate_label[candidate_count[2:0]] <= label;
+      candidate_mvx[candidate_count[2:0]]   <= mvx;
+      candidate_mvy[candidate_count[2:0]]   <= mvy;
+    end
+  end
+
+  // ===============================================================
+  // Lane reads for the merge and the scan
+  // ===============================================================
+  typedef struct packed {
+    logic signed [PARAM_BITS-1:0] a5;
+    logic signed [PARAM_BITS-1:0] a4;
+    logic signed [PARAM_BITS-1:0] a3;
+    logic signed [PARAM_BITS-1:0] a2;
+    logic signed [PARAM_BITS-1:0] a1;
+    logic signed [PARAM_BITS-1:0] a0;
+  } parameters_t;
+
+  typedef enum logic [1:0] {
+    K_SCAN,
+    K_MERGE_J,
+    K_MERGE_I
+  } read_kind_t;
+
+  logic                  read_issue;
+  read_kind_t            read_issue_kind;
+  logic [LABEL_BITS-1:0] read_issue_label;
+  logic                  read_flush;
+  logic                  read_valid [1:3];
+  read_kind_t            read_kind  [1:3];
+  logic [LABEL_BITS-1:0] read_label [1:3];
+  parameters_t           lane_data;
+  logic                  lane_live;
+  logic                  read_busy;
+
+  always_ff @(posedge clk) begin
+    read_valid[1] <= read_issue;
+    read_kind[1]  <= read_issue_kind;
+    read_label[1] <= read_issue_label;
+    for (int k = 2; k <= 3; k++) begin
+      read_valid[k] <= read_valid[k-1];
+      read_kind[k]  <= read_kind[k-1];
+      read_label[k] <= read_label[k-1];
+    end
+    if (rst || read_flush) begin
+      for (int k = 1; k <= 3; k++) begin
+        read_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (read_valid[2]) begin
+      lane_data <= parameters_t'(seq_rdata[0][95:0]);
+      lane_live <= seq_rdata[0].live;
+    end
+  end
+
+  // ===============================================================
+  // Merge distance
+  // ===============================================================
+  // A difference is kept as its ones' complement magnitude and sign, and the signs are added back
+  // as carries in the sums that follow.
+  typedef enum logic [1:0] {
+    M_READ_J,
+    M_WAIT_J,
+    M_STREAM,
+    M_DRAIN
+  } merge_state_t;
+
+  merge_state_t          merge_state;
+  logic [LABEL_BITS-1:0] merge_j;
+  logic [LABEL_BITS-1:0] merge_i;
+  logic [4:0]            merge_count;
+  logic                  merge_hit;
+  logic                  merge_next;
+  logic                  merge_done;
+  parameters_t           model_j;
+
+  logic                  distance_valid [4:6];
+  logic [LABEL_BITS-1:0] distance_label [4:6];
+  logic [15:0]           magnitude_part [6];
+  logic [5:0]            magnitude_sign;
+  logic                  distance_live  [4:5];
+  logic [16:0]           offset_sum;
+  logic [17:0]           slope_sum;
+  logic                  distance_match;
+  logic signed [16:0]    parameter_difference [6];
+
+  assign parameter_difference[0] = 17'(lane_data.a0) - 17'(model_j.a0);
+  assign parameter_difference[1] = 17'(lane_data.a1) - 17'(model_j.a1);
+  assign parameter_difference[2] = 17'(lane_data.a2) - 17'(model_j.a2);
+  assign parameter_difference[3] = 17'(lane_data.a3) - 17'(model_j.a3);
+  assign parameter_difference[4] = 17'(lane_data.a4) - 17'(model_j.a4);
+  assign parameter_difference[5] = 17'(lane_data.a5) - 17'(model_j.a5);
+
+  always_ff @(posedge datapath_clk) begin
+    for (int k = 0; k < 6; k++) begin
+      magnitude_part[k] <= parameter_difference[k][15:0] ^ {16{parameter_difference[k][16]}};
+      magnitude_sign[k] <= parameter_difference[k][16];
+    end
+    distance_live[4] <= lane_live;
+    offset_sum       <= 17'(magnitude_part[0]) + 17'(magnitude_part[3])
+                        + 17'(magnitude_sign[0]) + 17'(magnitude_sign[3]);
+    slope_sum        <= 18'(magnitude_part[1]) + 18'(magnitude_part[2])
+                        + 18'(magnitude_part[4]) + 18'(magnitude_part[5])
+                        + 18'(magnitude_sign[1]) + 18'(magnitude_sign[2])
+                        + 18'(magnitude_sign[4]) + 18'(magnitude_sign[5]);
+    distance_live[5] <= distance_live[4];
+    distance_match   <= distance_live[5]
+                        && (19'(offset_sum) + 19'(slope_sum[17:4]) <= 19'(pass_cfg.merge_distance));
+    if (merge_state == M_WAIT_J && read_valid[3]) begin
+      model_j <= lane_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    distance_valid[4] <= read_valid[3] && (read_kind[3] == K_MERGE_I);
+    distance_label[4] <= read_label[3];
+    for (int k = 5; k <= 6; k++) begin
+      distance_valid[k] <= distance_valid[k-1];
+      distance_label[k] <= distance_label[k-1];
+    end
+    if (rst || read_flush) begin
+      for (int k = 4; k <= 6; k++) begin
+        distance_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+  // Merge control
+  // j is taken in rising order and i streams from 1 to j - 1. The first match in stream order is
+  // the lowest live i, and the reads behind it are dropped.
+  assign merge_hit  = (phase == PH_MERGE) && distance_valid[6] && distance_match;
+  assign read_busy  = read_valid[1] || read_valid[2] || read_valid[3]
+                      || distance_valid[4] || distance_valid[5] || distance_valid[6];
+  assign merge_next = (phase == PH_MERGE)
+                      && (merge_hit
+                          || (merge_state == M_WAIT_J && read_valid[3] && !lane_live)
+                          || (merge_state == M_DRAIN && !read_busy));
+  assign merge_done = merge_next && ((merge_j == 8'd255) || (merge_hit && merge_count == 5'd15));
+  assign read_flush = merge_hit;
+
+  always_ff @(posedge clk) begin
+    if (phase == PH_REFIT) begin
+      merge_state <= M_READ_J;
+      merge_j     <= 8'd2;
+      merge_count <= 5'd0;
+    end else if (phase == PH_MERGE) begin
+      if (merge_next) begin
+        merge_state <= M_READ_J;
+        merge_j     <= merge_j + 8'd1;
+      end else begin
+        case (merge_state)
+          M_READ_J : merge_state <= M_WAIT_J;
+          M_WAIT_J : begin
+            if (read_valid[3]) begin
+              merge_state <= M_STREAM;
+              merge_i     <= 8'd1;
+            end
+          end
+          M_STREAM : begin
+            merge_i <= merge_i + 8'd1;
+            if (merge_i == merge_j - 8'd1) begin
+              merge_state <= M_DRAIN;
+            end
+          end
+          default  : ;
+        endcase
+      end
+      if (merge_hit) begin
+        merge_count <= merge_count + 5'd1;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Scan for free labels
+  // ===============================================================
+  // The lowest free labels go first to the children of live split candidates in their order and
+  // then to the free list, so one rising scan serves both.
+  logic [8:0]  scan_count;
+  logic        list_clear;
+  logic        scan_done;
+  logic        scan_spawn;
+  logic        scan_take;
+  logic        scan_child;
+  logic [2:0]  pending_index;
+  logic        pending_any;
+  logic [8:0]  live_seen;
+  logic [3:0]  child_total;
+  logic [3:0]  child_index;
+  logic [3:0]  child_entry;
+
+  always_comb begin
+    pending_any   = 1'b0;
+    pending_index = 3'd0;
+    for (int k = SPLIT_PAIRS - 1; k >= 0; k--) begin
+      if (candidate_pending[k]) begin
+        pending_any   = 1'b1;
+        pending_index = 3'(k);
+      end
+    end
+  end
+
+  assign list_clear = (phase_next == PH_LIST || phase_next == PH_SCAN) && (phase != phase_next);
+  assign scan_spawn = (phase == PH_SCAN) && !pass_bit;
+  assign scan_take  = read_valid[3] && (read_kind[3] == K_SCAN) && !lane_live;
+  assign scan_child = scan_take && scan_spawn && pending_any;
+  assign scan_done  = (scan_count == 9'd256) && !read_busy;
+
+  always_ff @(posedge clk) begin
+    if (list_clear) begin
+      scan_count  <= 9'd1;
+      live_seen   <= 9'd0;
+      child_total <= 4'd0;
+    end else if (phase == PH_LIST || phase == PH_SCAN) begin
+      if (scan_count != 9'd256) begin
+        scan_count <= scan_count + 9'd1;
+      end
+      if (read_valid[3] && lane_live) begin
+        live_seen <= live_seen + 9'd1;
+      end
+      if (scan_child) begin
+        child_total <= child_total + 4'd1;
+      end
+    end
+  end
+
+  // Children
+  always_ff @(posedge clk) begin
+    if (phase == PH_SCAN) begin
+      child_index <= 4'd0;
+      child_entry <= 4'd0;
+    end else if (phase == PH_CHILD) begin
+      child_index <= child_index + 4'd1;
+      if (candidate_served[child_index[2:0]]) begin
+        child_entry <= child_entry + 4'd1;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Tables
+  // ===============================================================
+  logic tables_clear;
+
+  assign tables_clear = (phase == PH_IDLE && pass_start && !pass_pass)
+                        || (phase == PH_REFIT && label_done && label == 8'd255 && pass_bit);
+
+  always_ff @(posedge clk) begin
+    if (tables_clear) begin
+      for (int k = 0; k < SPLIT_PAIRS; k++) begin
+        split_table[k].valid <= 1'b0;
+      end
+      for (int k = 0; k < MERGE_PAIRS; k++) begin
+        merge_table[k].valid <= 1'b0;
+      end
+    end
+    if (merge_hit) begin
+      merge_table[merge_count[3:0]].valid <= 1'b1;
+      merge_table[merge_count[3:0]].from  <= merge_j;
+      merge_table[merge_count[3:0]].into  <= distance_label[6];
+    end
+    if (scan_child) begin
+      split_table[child_total[2:0]].valid  <= 1'b1;
+      split_table[child_total[2:0]].parent <= candidate_label[pending_index];
+      split_table[child_total[2:0]].child  <= read_label[3];
+    end
+    if (list_clear) begin
+      free_count <= 4'd0;
+    end else if (scan_take && !scan_child && free_count != 4'd8) begin
+      free_list[free_count[2:0]] <= read_label[3];
+      free_count                 <= free_count + 4'd1;
+    end
+    if (phase == PH_SCAN && scan_done) begin
+      live_count <= live_seen + 9'(child_total);
+    end
+    if (rst) begin
+      for (int k = 0; k < SPLIT_PAIRS; k++) begin
+        split_table[k].valid <= 1'b0;
+      end
+      for (int k = 0; k < MERGE_PAIRS; k++) begin
+        merge_table[k].valid <= 1'b0;
+      end
+      for (int k = 0; k < NEW_ENTRIES; k++) begin
+        free_list[k] <= LABEL_BITS'(k + 1);
+      end
+      free_count <= 4'd8;
+      live_count <= 9'd0;
+    end
+  end
+
+  // Candidate flags
+  always_ff @(posedge clk) begin
+    if (rst || phase == PH_WAIT) begin
+      candidate_count <= 4'd0;
+      for (int k = 0; k < SPLIT_PAIRS; k++) begin
+        candidate_pending[k] <= 1'b0;
+        candidate_served[k]  <= 1'b0;
+      end
+    end else begin
+      if (candidate_record) begin
+        candidate_count                          <= candidate_count + 4'd1;
+        candidate_pending[candidate_count[2:0]] <= fit_live;
+      end
+      for (int k = 0; k < SPLIT_PAIRS; k++) begin
+        if (merge_hit && k < candidate_count && candidate_label[k] == merge_j) begin
+          candidate_pending[k] <= 1'b0;
+        end
+      end
+      if (scan_child) begin
+        candidate_pending[pending_index] <= 1'b0;
+        candidate_served[pending_index]  <= 1'b1;
+      end
+    end
+  end
+
+  // ===============================================================
+  // Phase sequence
+  // ===============================================================
+  logic copy_step;
+
+  assign copy_step = (copy_count != 9'd0) || proj_idle;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      // The sweep starts three cycles after the reset, when the zero sums have reached the moment write data.
+      PH_SETTLE : if (settle_count == 2'd3 && proj_idle) phase_next = PH_SWEEP;
+      PH_SWEEP  : if (sweep_count == 10'd511) phase_next = PH_IDLE;
+      PH_IDLE   : if (pass_start) phase_next = pass_pass ? PH_START : PH_COPY;
+      PH_COPY   : if (copy_count == 9'd257) phase_next = PH_LIST;
+      PH_LIST   : if (scan_done) phase_next = PH_START;
+      PH_START  : phase_next = PH_RUN;
+      PH_RUN    : if (pass_end) phase_next = PH_WAIT;
+      PH_WAIT   : if (proj_idle) phase_next = PH_REFIT;
+      PH_REFIT  : if (label_done && label == 8'd255) phase_next = pass_bit ? PH_SCAN : PH_MERGE;
+      PH_MERGE  : if (merge_done) phase_next = PH_SCAN;
+      PH_SCAN   : if (scan_done) phase_next = pass_bit ? PH_IDLE : PH_CHILD;
+      PH_CHILD  : if (child_index == 4'd7) phase_next = PH_IDLE;
+      default   : phase_next = PH_SETTLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    phase       <= phase_next;
+    datapath_on <= (phase_next == PH_LIST) || (phase_next == PH_WAIT) || (phase_next == PH_REFIT)
+                   || (phase_next == PH_MERGE) || (phase_next == PH_SCAN) || (phase_next == PH_CHILD);
+    seq_ready   <= (phase_next == PH_IDLE);
+    sweeping    <= (phase_next == PH_SETTLE) || (phase_next == PH_SWEEP);
+    refitting   <= (phase_next == PH_WAIT) || (phase_next == PH_REFIT) || (phase_next == PH_MERGE)
+                   || (phase_next == PH_SCAN) || (phase_next == PH_CHILD);
+    proj_start  <= (phase == PH_START);
+    if (phase == PH_SETTLE && settle_count != 2'd3) begin
+      settle_count <= settle_count + 2'd1;
+    end
+    if (phase == PH_SWEEP) begin
+      sweep_count <= sweep_count + 10'd1;
+    end
+    if (phase == PH_SWEEP && phase_next == PH_IDLE) begin
+      sweep_done <= 1'b1;
+    end
+    if (phase == PH_IDLE && pass_start) begin
+      pass_bit       <= pass_pass;
+      pass_direction <= pass_dir;
+      copy_count     <= 9'd0;
+    end else if (phase == PH_COPY && copy_step) begin
+      copy_count <= copy_count + 9'd1;
+    end
+    if (rst) begin
+      phase        <= PH_SETTLE;
+      datapath_on  <= 1'b0;
+      seq_ready    <= 1'b0;
+      sweeping     <= 1'b1;
+      refitting    <= 1'b0;
+      proj_start   <= 1'b0;
+      settle_count <= 2'd0;
+      sweep_count  <= 10'd0;
+      sweep_done     <= 1'b0;
+      pass_direction <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // Memory requests
+  // ===============================================================
+  typedef enum logic [1:0] {
+    W_NULL,
+    W_HISTORY,
+    W_FIT,
+    W_CHILD
+  } write_data_t;
+
+  logic                  lane_write;
+  logic [LABEL_BITS-1:0] lane_address;
+  write_data_t           write_data;
+  logic                  moment_request;
+  logic                  moment_write;
+  logic                  history_request;
+  logic                  history_write;
+  logic                  history_select;
+  logic [LABEL_BITS-1:0] history_address;
+  logic                  window_sweep;
+  logic                  merge_stream;
+  model_t                fit_model;
+  model_t                child_model;
+  model_t                write_model;
+
+  assign merge_stream = (merge_state == M_STREAM) && !merge_hit;
+
+  always_comb begin
+    read_issue       = 1'b0;
+    read_issue_kind  = K_SCAN;
+    read_issue_label = scan_count[7:0];
+    lane_write       = 1'b0;
+    lane_address     = 8'd0;
+    write_data       = W_NULL;
+    moment_request   = 1'b0;
+    moment_write     = 1'b0;
+    history_request  = 1'b0;
+    history_write    = 1'b0;
+    history_select   = pass_direction;
+    history_address  = 8'd0;
+    window_sweep     = 1'b0;
+    case (phase)
+      // Both histories share one port, so they take 256 cycles each and the sweep lasts 512.
+      PH_SWEEP : begin
+        lane_write      = !sweep_count[8];
+        lane_address    = sweep_count[7:0];
+        moment_request  = !sweep_count[8];
+        moment_write    = 1'b1;
+        window_sweep    = !sweep_count[8];
+        history_request = 1'b1;
+        history_write   = 1'b1;
+        history_select  = sweep_count[8];
+        history_address = sweep_count[7:0];
+      end
+      PH_COPY : begin
+        lane_write      = (copy_count >= 9'd2);
+        lane_address    = 8'(copy_count - 9'd2);
+        write_data      = W_HISTORY;
+        history_request = !copy_count[8] && copy_step;
+        history_address = copy_count[7:0];
+      end
+      PH_LIST, PH_SCAN : begin
+        read_issue       = (scan_count != 9'd256);
+        read_issue_label = scan_count[7:0];
+        lane_address     = scan_count[7:0];
+      end
+      PH_MERGE : begin
+        read_issue       = (merge_state == M_READ_J) || merge_stream;
+        read_issue_kind  = (merge_state == M_READ_J) ? K_MERGE_J : K_MERGE_I;
+        read_issue_label = (merge_state == M_READ_J) ? merge_j : merge_i;
+        lane_write       = merge_hit;
+        lane_address     = (merge_state == M_STREAM && !merge_hit) ? merge_i : merge_j;
+      end
+      PH_CHILD : begin
+        lane_write   = candidate_served[child_index[2:0]];
+        lane_address = split_table[child_entry[2:0]].child;
+        write_data   = W_CHILD;
+      end
+      PH_REFIT : begin
+        lane_write      = label_done;
+        lane_address    = label;
+        write_data      = W_FIT;
+        moment_request  = issue_fetch || label_done;
+        moment_write    = label_done;
+        history_request = (issue_fetch && step == R_FETCH_N) || (label_done && pass_bit);
+        history_write   = label_done;
+        history_address = label;
+      end
+      default : ;
+    endcase
+  end
+
+  always_comb begin
+    fit_model      = NULL_MODEL;
+    if (fit_live) begin
+      fit_model.live = 1'b1;
+      fit_model.hist = hist;
+      fit_model.res  = res;
+      fit_model.a0   = a0;
+      fit_model.a1   = a1;
+      fit_model.a2   = a2;
+      fit_model.a3   = a3;
+      fit_model.a4   = a4;
+      fit_model.a5   = a5;
+    end
+    child_model      = '0;
+    child_model.live = 1'b1;
+    child_model.a0   = PARAM_BITS'(candidate_mvx[child_index[2:0]]);
+    child_model.a3   = PARAM_BITS'(candidate_mvy[child_index[2:0]]);
+    case (write_data)
+      W_HISTORY : write_model = hist_rdata;
+      W_FIT     : write_model = fit_model;
+      W_CHILD   : write_model = child_model;
+      default   : write_model = NULL_MODEL;
+    endcase
+  end
+
+  // Request registers beside the macro ports
+  logic                  lane_first_q;
+  logic                  lane_write_q;
+  logic [LABEL_BITS-1:0] lane_address_q;
+  logic [112:0]          write_model_q;
+
+  always_ff @(posedge clk) begin
+    lane_first_q   <= read_issue || lane_write;
+    lane_write_q   <= lane_write;
+    lane_address_q <= lane_address;
+    write_model_q  <= write_model[112:0];
+    seq_mom_en     <= moment_request;
+    seq_mom_we     <= moment_write;
+    hist_en        <= history_request;
+    hist_we        <= history_write;
+    hist_sel       <= history_select;
+    hist_addr      <= history_address;
+    sweep_we       <= window_sweep;
+    if (rst) begin
+      lane_first_q <= 1'b0;
+      lane_write_q <= 1'b0;
+      seq_mom_en   <= 1'b0;
+      hist_en      <= 1'b0;
+      sweep_we     <= 1'b0;
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_port
+    assign seq_en[k]   = (k == 0) ? lane_first_q : lane_write_q;
+    assign seq_addr[k] = lane_address_q;
+  end
+
+  assign seq_we       = lane_write_q;
+  assign seq_wdata    = model_t'({15'd0, write_model_q});
+  assign hist_wdata   = seq_wdata;
+  assign seq_mom_addr = lane_address_q;
+  assign sweep_addr   = lane_address_q;
+
+  // ===============================================================
+  // Events
+  // ===============================================================
+  always_ff @(posedge clk) begin
+    ev_split     <= scan_child;
+    ev_merge     <= merge_hit;
+    ev_pass_done <= (phase == PH_RUN) && pass_end;
+    if (rst) begin
+      ev_split     <= 1'b0;
+      ev_merge     <= 1'b0;
+      ev_pass_done <= 1'b0;
+    end
+  end
+
+  // ===============================================================
+  // Assertions
+  // ===============================================================
+  a_start_when_idle : assert property (@(posedge clk) disable iff (rst) pass_start |-> (phase == PH_IDLE));
+  a_end_when_run    : assert property (@(posedge clk) disable iff (rst) pass_end |-> (phase == PH_RUN));
+  a_history_idle    : assert property (@(posedge clk) disable iff (rst) hist_en |-> proj_idle);
+  a_lane_single     : assert property (@(posedge clk) disable iff (rst) !(read_issue && lane_write));
+  a_divider_done    : assert property (@(posedge clk) disable iff (rst) label_done |-> !divider_busy);
+
+endmodule
