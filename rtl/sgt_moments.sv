@@ -264,10 +264,10 @@ module sgt_moments
     assign ram_wdata[p] = {(512 - MOMENT_BITS)'(0), sum_s19[p]};
     assign rdata_s17[p] = moment_t'(ram_rdata[p][MOMENT_BITS-1:0]);
 
-    a_read_or_write : assert property (@(posedge clk) disable iff (rst) !(read_s16[p] && write_s19[p]));
-    a_sequencer_alone : assert property (@(posedge clk) disable iff (rst)
+    a_read_or_write : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_s16[p] && write_s19[p]));
+    a_sequencer_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                          !(seq_mom_en && (read_s16[p] || write_s19[p])));
-    a_zero_clear : assert property (@(posedge clk) disable iff (rst)
+    a_zero_clear : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                     (seq_mom_en && seq_mom_we) |-> (sum_s19[p] == '0));
   end
 
@@ -311,6 +311,6 @@ module sgt_moments
   assign seq_mom_rdata1 = ram_rdata[1];
 
   // The decision register must be exactly two stages behind the products.
-  a_stage_count : assert property (@(posedge clk) disable iff (rst) decision.valid == $past(blk_valid_s14, 2));
+  a_stage_count : assert property (@(posedge clk) disable iff (rst !== 1'b0) decision.valid == $past(blk_valid_s14, 2));
 
 endmodule

@@ -1151,7 +1151,7 @@ module sgt_sequencer
       phase        <= PH_SETTLE;
       datapath_on  <= 1'b0;
       seq_ready    <= 1'b0;
-      sweeping     <= 1'b1;
+      sweeping     <= 1'b0;
       refitting    <= 1'b0;
       proj_start   <= 1'b0;
       settle_count <= 2'd0;
@@ -1333,10 +1333,10 @@ module sgt_sequencer
   // ===============================================================
   // Assertions
   // ===============================================================
-  a_start_when_idle : assert property (@(posedge clk) disable iff (rst) pass_start |-> (phase == PH_IDLE));
-  a_end_when_run    : assert property (@(posedge clk) disable iff (rst) pass_end |-> (phase == PH_RUN));
-  a_history_idle    : assert property (@(posedge clk) disable iff (rst) hist_en |-> proj_idle);
-  a_lane_single     : assert property (@(posedge clk) disable iff (rst) !(read_issue && lane_write));
-  a_divider_done    : assert property (@(posedge clk) disable iff (rst) label_done |-> !divider_busy);
+  a_start_when_idle : assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_start |-> (phase == PH_IDLE));
+  a_end_when_run    : assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_end |-> (phase == PH_RUN));
+  a_history_idle    : assert property (@(posedge clk) disable iff (rst !== 1'b0) hist_en |-> proj_idle);
+  a_lane_single     : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_issue && lane_write));
+  a_divider_done    : assert property (@(posedge clk) disable iff (rst !== 1'b0) label_done |-> !divider_busy);
 
 endmodule
