@@ -75,7 +75,7 @@ module sgt_lane
   assign model     = model_t'(ram_rdata);
   assign seq_rdata = model;
 
-  a_single_access : assert property (@(posedge clk) disable iff (rst) !(seq_en && valid_s6));
+  a_single_access : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(seq_en && valid_s6));
 
   // ===============================================================
   // S6: new-label entry match

@@ -266,7 +266,7 @@ module sgt_neighbor
   assign ev_refused   = decision.valid && reliable_s16
                       && (decision.kind == KIND_REFUSED || decision.kind == KIND_UNLABELED);
 
-  a_free_count_range  : assert property (@(posedge clk) disable iff (rst) free_count <= 4'(NEW_ENTRIES));
-  a_no_start_in_pass  : assert property (@(posedge clk) disable iff (rst) !(pass_start && valid_s15));
+  a_free_count_range  : assert property (@(posedge clk) disable iff (rst !== 1'b0) free_count <= 4'(NEW_ENTRIES));
+  a_no_start_in_pass  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pass_start && valid_s15));
 
 endmodule

@@ -54,8 +54,8 @@ module sgt_new_models
     end
   end
 
-  a_entry_written_once : assert property (@(posedge clk) disable iff (rst)
+  a_entry_written_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                           alloc_valid |-> !new_entries[alloc_index].valid);
-  a_no_clear_on_alloc  : assert property (@(posedge clk) disable iff (rst) !(alloc_valid && clear));
+  a_no_clear_on_alloc  : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(alloc_valid && clear));
 
 endmodule

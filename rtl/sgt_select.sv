@@ -112,6 +112,6 @@ module sgt_select
   assign best   = final_s14[0].score;
   assign second = final_s14[1].score;
 
-  a_second_needs_best : assert property (@(posedge clk) disable iff (rst) second.valid |-> best.valid);
+  a_second_needs_best : assert property (@(posedge clk) disable iff (rst !== 1'b0) second.valid |-> best.valid);
 
 endmodule
