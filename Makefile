@@ -2,6 +2,7 @@
 # Makefile  sgt_top from RTL through placement
 # ---------------------------------------------------------------
 include tools/tools.mk
+include verify.mk
 
 SHELL       := /bin/bash
 DESIGN_JSON ?= design.json

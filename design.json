@@ -11,6 +11,7 @@
     "rtl/sgt_projector.sv",
     "rtl/sgt_window.sv",
     "rtl/sgt_candidates.sv",
+    "rtl/sgt_product.sv",
     "rtl/sgt_lane.sv",
     "rtl/sgt_select.sv",
     "rtl/sgt_neighbor.sv",
@@ -23,16 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sgt_tb",
-    "files": ["tb/sgt_tb.sv"],
+    "files": [
+      "tb/sgt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +72,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sgt_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/sgt_func.sdc"]},
-  "goal": {"figure": "eight_lane_blocks_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/sgt_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "eight_lane_blocks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,6 +11,15 @@ def   = "build/sgt/final.def"
 gds   = "build/sgt/final.gds"
 
 # ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# ---------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------
 [[mode]]
