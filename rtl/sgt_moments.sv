@@ -310,6 +310,10 @@ module sgt_moments
   assign seq_mom_rdata0 = ram_rdata[0];
   assign seq_mom_rdata1 = ram_rdata[1];
 
+  // Two updates two cycles apart must fall on one pair, or the forwarded sum would be the other pair's.
+  a_pair_parity : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                   (accumulate_s16 && accumulate_s18) |-> (pair_s16 == pair_s18));
+
   // The decision register must be exactly two stages behind the products.
   a_stage_count : assert property (@(posedge clk) disable iff (rst !== 1'b0) decision.valid == $past(blk_valid_s14, 2));
 
