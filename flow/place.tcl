@@ -39,9 +39,11 @@ check_placement -disallow_one_site_gaps
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
 report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $out/paths.txt
 source [file dirname [info script]]/report_paths.tcl
-sgt_write_paths $out/worst_paths.tsv 50
+sgt_write_paths $out/worst_paths.tsv 20000
 
 write_db  $out/place.odb
 write_def $out/placed.def
