@@ -119,8 +119,10 @@ module sgt_field_out
 
   always_comb begin
     word_next = (blk_s16.bx[5:0] == 6'd0) ? '0 : pack;
-    if (blk_s16.bx[1:0] == 2'b00) begin
-      word_next[8 * blk_s16.bx[5:2] +: 8] = decision.label;
+    for (int slot = 0; slot < 16; slot++) begin
+      if ((blk_s16.bx[1:0] == 2'b00) && (blk_s16.bx[5:2] == 4'(slot))) begin
+        word_next[8 * slot +: 8] = decision.label;
+      end
     end
   end
 

@@ -661,9 +661,13 @@ module sgt_projector
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      open_data[8 * head_col[3:0] +: 8] <= head_label;
+      for (int slot = 0; slot < 16; slot++) begin
+        if (head_col[3:0] == 4'(slot)) begin
+          open_data[8 * slot +: 8] <= head_label;
+        end
+      end
       if (same_word) begin
-        open_mask[head_col[3:0]] <= 1'b1;
+        open_mask <= open_mask | (16'(1) << head_col[3:0]);
       end else begin
         open_mask <= 16'(1) << head_col[3:0];
         open_row  <= head_row;
