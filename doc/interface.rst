@@ -231,8 +231,8 @@ only on an edge of its own clock.
                                                                                         the configuration
    STATUS             bit 3 set while the core is in reset; bits 1 and 0 follow          reset; rebuilt within 4 ``pclk`` cycles
    counters           0                                                                  unchanged
-   models, maps,      swept to null models, zero moments and an empty window over 256     unchanged
-   moments            cycles after ``rst_n`` rises
+   models, maps,      swept to null models, zero moments and an empty window within      unchanged
+   moments            520 cycles after the core leaves reset
    =================  ================================================================  ==============================================================
 
 A transfer that completes before a ready output falls is taken, and a core reset then discards it

@@ -278,8 +278,9 @@ merge. merge[s] is i for a pair (s, i) in the table and s for every other label.
 
 During the refit after a pass with pass bit 0, the first eight labels in rising order whose refit
 gives n >= ``SPLIT_COUNT`` and a mean squared residual tdiv(Srr, n) >= ``SPLIT_RESIDUAL``^2 are split
-candidates. After the merge, each
-candidate that is still live takes the lowest free label c as its child, while one is free. The child
+candidates, provided their refit gives a live model.
+After the merge, each candidate that was not merged into another label takes the lowest free label c
+as its child, while one is free. The child
 gets the translation model a0 = sat16(mvx), a3 = sat16(mvy) of its parent's refit, all other
 parameters 0, ``res`` = ``hist`` = 0, live. The pair enters the split table of the second pass (4.6) and
 ``SPLITS`` counts it.
@@ -287,9 +288,11 @@ parameters 0, ``res`` = ``hist`` = 0, live. The pair enters the split table of t
 4.14 Reset sweep
 ----------------
 
-After every core reset the sequencer writes all 18 macros in parallel over their 256 addresses:
-null models in the lanes and the histories, zero moments and an empty window. All ready outputs stay
-low until the sweep has ended and ``START`` has been taken.
+After every core reset the sequencer writes every address of all 18 macros: null models in the lanes
+and the histories, zero moments and an empty window. The lanes, the moments, the window and the first
+history are written together over 256 cycles, and the second history follows, because the two
+histories share one port of the projector. The sweep ends within 520 cycles after the core leaves
+reset. All ready outputs stay low until the sweep has ended and ``START`` has been taken.
 
 4.15 Fixed depth and memory ordering
 ------------------------------------

@@ -596,7 +596,7 @@ class Tracker:
 
             n = sums[0]
             srr = sums[13]
-            if (check_splits and len(candidates) < SPLIT_PARENTS and n > 0
+            if (check_splits and model.live and len(candidates) < SPLIT_PARENTS and n > 0
                     and n >= config.split_count
                     and tdiv(srr, n) >= config.split_residual ** 2):
                 candidates.append((label, means))
@@ -678,8 +678,9 @@ class Tracker:
 
     def split(self, candidates, report):
         self.split_table = []
+        # A parent merged away in this refit keeps no child, even where an earlier child took its number.
         for parent, means in candidates:
-            if not self.models[parent].live:
+            if parent in self.merge_map:
                 continue
             mvx, mvy = means
             free = [label for label in range(1, LABELS) if not self.models[label].live]
