@@ -11,7 +11,8 @@ sgt_timing_setup
 # ===============================================================
 # Global placement
 # ===============================================================
-global_placement -timing_driven -density $sgt_place_density -random_seed $sgt_place_seed
+global_placement -timing_driven -density $sgt_place_density -random_seed $sgt_place_seed \
+    -timing_driven_net_weight_max $sgt_place_weight_max -timing_driven_nets_percentage $sgt_place_weight_nets
 
 # ===============================================================
 # Scan chains

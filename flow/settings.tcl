@@ -34,6 +34,8 @@ set sgt_async_ports       {rst_n presetn}
 # ===============================================================
 # Placement
 # ===============================================================
-set sgt_place_density     0.70
+set sgt_place_density     0.85
 set sgt_place_seed        1
+set sgt_place_weight_max  10
+set sgt_place_weight_nets 20
 set sgt_scan_and_cell     AND2x2_ASAP7_75t_R
