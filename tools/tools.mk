@@ -25,3 +25,6 @@ signoff_early = signoff run $(1) --early $(2)
 
 # Four-state simulation: file list, top module.
 simulate_4state = poppy sim -f $(1) --top $(2)
+
+# Commands that the build and the landing checks run.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad verilator yosys
