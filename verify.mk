@@ -2,7 +2,18 @@
 # verify.mk  verification and landing targets
 # ---------------------------------------------------------------
 
-.PHONY: cases model-check bench signoff-bench ci-tools ci-bench ci-xcheck ci-xcheck-fault ci-early
+.PHONY: ci cases model-check signoff-bench ci-tools ci-bench ci-mutants ci-xcheck ci-xcheck-fault ci-early
+
+# ===============================================================
+# Landing checks
+# ===============================================================
+ci:
+	bash scripts/ci_checks.sh
+
+ci-tools:
+	@status=0; for command in $(TOOL_COMMANDS); do \
+	    if command -v $$command >/dev/null 2>&1; then echo "found $$command"; else echo "MISSING $$command"; status=1; fi; \
+	done; exit $$status
 
 # ===============================================================
 # Reference model and cases
@@ -22,6 +33,9 @@ signoff-bench:
 	signoff run signoff/sgt.toml --only $(SIGNOFF_FAST) --out build/signoff/fast
 
 ci-bench: signoff-bench
+
+ci-mutants:
+	signoff run signoff/sgt.toml --only mutants -j 8 --out build/signoff/mutants
 
 # ===============================================================
 # Four-state run after reset

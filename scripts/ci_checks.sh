@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------
+# ci_checks.sh  landing checks, one make target a step
+# ---------------------------------------------------------------
+set -u
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures\n  $name"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# ===============================================================
+# Steps
+# ===============================================================
+step "tools present"                        make ci-tools
+step "reference model and cases"            make model-check
+step "sign-off: lock, design, bench"        make ci-bench
+step "sign-off: mutants"                    make ci-mutants
+step "four-state run after reset"           make ci-xcheck
+step "four-state run fails on a reset bug"  make ci-xcheck-fault
+step "flow through placement"               make ci-flow
+step "sign-off: early on the placed design" make ci-early
+
+if [ "$failed" -ne 0 ]; then
+  printf 'failed steps:%b\n' "$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
