@@ -2,7 +2,6 @@
 # Makefile  sgt_top from RTL through placement
 # ---------------------------------------------------------------
 include tools/tools.mk
-include verify.mk
 
 SHELL       := /bin/bash
 DESIGN_JSON ?= design.json
@@ -12,8 +11,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault early ci-flow clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault ci-flow clean FORCE
 all: place
+
+# The verification targets name the variables above in their prerequisites.
+include verify.mk
 
 # ===============================================================
 # Stage inputs
@@ -110,9 +112,6 @@ check-floorplan-fault: $(BUILD)/placed.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/check/moved_pin.def --netlist $(BUILD)/synth.v \
 	    --settings flow/settings.tcl > $(BUILD)/check/moved_pin.txt
 	grep -q "^MISS pins" $(BUILD)/check/moved_pin.txt
-
-early: $(BUILD)/placed.def
-	$(call signoff_early,signoff/sgt.toml,$(BUILD)/placed.def)
 
 ci-flow: place check-floorplan check-floorplan-fault
 
