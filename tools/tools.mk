@@ -20,9 +20,6 @@ layout = laypnr -exit $(1)
 # Layout picture: a Tcl script for OpenROAD's viewer, without a display.
 picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1)
 
-# Sign-off of the placed design, before routing.
-signoff_early = signoff run $(1) --early $(2)
-
 # Four-state simulation: file list, top module.
 simulate_4state = poppy sim -f $(1) --top $(2)
 
