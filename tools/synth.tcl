@@ -29,7 +29,7 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram7_256x256.lef
 
 # DFFHQx4 has no scan twin, and scan flip-flops are swapped in after the floorplan.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDF* TAPCELL* FILLER* DECAP*}
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF*}
 
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 set_thread_count $threads
