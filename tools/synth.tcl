@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # synth.tcl  gatesyn synthesis of sgt_top at the slow corner
 # ---------------------------------------------------------------
-# Words: result folder, thread count, SDC, RTL files in order.
+# Arguments
 lassign $argv result_dir threads sdc_file
 set rtl_files [lrange $argv 3 end]
 
