@@ -9,7 +9,7 @@ import sgt_design
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 
-# Cell estimates of the architecture plan, by unit.
+# Estimated cells by unit, before synthesis
 PLANNED = {
     "u_field_in": 1500, "u_projector": 4500, "u_window": 1500, "u_candidates": 2500, "u_select": 2500,
     "u_neighbor": 1500, "u_new_models": 1500, "u_moments": 11000, "u_sequencer": 6000, "u_field_out": 2500,

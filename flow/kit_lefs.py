@@ -2,8 +2,6 @@
 # ---------------------------------------------------------------
 # kit_lefs.py  run-time cell LEFs without the one-site filler
 # ---------------------------------------------------------------
-# The legalizer avoids one-site gaps only where the library has no one-site filler, so the flow reads copies of
-# the cell LEFs without FILLERxp5; the kit's own files stay as they are.
 import os
 import re
 import sys
@@ -14,6 +12,9 @@ import sgt_design
 def main():
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
+
+    # The legalizer avoids one-site gaps only where the library has no one-site filler, so the flow reads
+    # copies of the cell LEFs without FILLERxp5; the kit's own files stay as they are.
     for path in sgt_design.CELL_LEFS:
         vt = re.search(r"_28_(\w+?)_1x_", path).group(1)
         name = f"FILLERxp5_ASAP7_75t_{vt}"

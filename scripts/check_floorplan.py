@@ -13,7 +13,7 @@ import floorplan  # noqa: E402
 import sgt_design  # noqa: E402
 
 # ===============================================================
-# Targets of the specification
+# Targets
 # ===============================================================
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# move_pin.py  placed DEF with one pin moved to the wrong side
+# move_pin.py  placed DEF with a pin on the wrong side
 # ---------------------------------------------------------------
 # make check-floorplan-fault moves lf_valid from the south edge to the north edge of a copy of the placed DEF
 # and expects the floorplan check to report the pin side as a miss and to exit non-zero.
