@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import argparse
+import copy
 import random
 import shutil
 import sys
@@ -14,8 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from sgt_model import (                                     # noqa: E402
-    COUNTERS, CONFIDENCE, FIELD_SIZE, LABEL, MERGE, REFIT, SPLIT,
-    Config, Tracker, counter_values, decode_labeled_word, encode_motion_word,
+    COUNTERS, CONFIDENCE, ENTRIES, FIELD_SIZE, LABEL, LABELS, MERGE, REFIT, SPLIT,
+    Config, PassReport, Tracker, counter_values, decode_labeled_word, encode_motion_word, pack_map,
 )
 
 CASES_DIR = ROOT / "tests" / "cases"
@@ -264,6 +265,16 @@ class CaseData:
     reports:  list = field(default_factory=list)
     counters: list = None
 
+    def play(self, tracker, mf, lmi):
+        result = tracker.run_pass(self.regs, mf, lmi)
+        self.mf += mf
+        self.lmi += lmi
+        self.lf += result.lf_words
+        self.lmo += result.lmo_words
+        self.reports.append(result.report)
+        self.passes += 1
+        return result
+
 
 def motion_words(scene, pass_bit, rng):
     words = []
@@ -277,6 +288,8 @@ def motion_words(scene, pass_bit, rng):
 
 def build_case(name):
     rng = random.Random(f"sgt-{name}")
+    if name in BUILDERS:
+        return BUILDERS[name](rng)
     regs, fields = CASES[name](rng)
     config = Config.from_registers(regs)
     map_size = config.grid_height * config.map_words
@@ -292,21 +305,410 @@ def build_case(name):
             else:
                 lmi = first_map
             mf = motion_words(scene, pass_bit, rng)
-            result = tracker.run_pass(regs, mf, lmi)
+            result = data.play(tracker, mf, lmi)
             if pass_bit == 0:
                 first_map = result.lmo_words
             else:
                 last_second[scene.direction] = result.lmo_words
 
-            data.mf += mf
-            data.lmi += lmi
-            data.lf += result.lf_words
-            data.lmo += result.lmo_words
-            data.reports.append(result.report)
-            data.passes += 1
+    data.counters = counter_values(tracker)
+    return data
+
+
+# ---------------------------------------------------------------
+# Mosaic: many live labels around every block
+# ---------------------------------------------------------------
+
+# The mosaic case writes its own label maps instead of following the DMA's rule. Every label first
+# gets a home cell with a translation of its own. Eight cells a pass allocate on their last block
+# row only, the rest of every unlabeled cell being unreliable, and each split child of a first
+# pass is handed a cell of its own in the second. Once more than 128 labels are live, two mosaic
+# passes scatter them over the map and draw every block's vector from one of its candidates.
+
+MOSAIC_WIDTH   = 67
+MOSAIC_HEIGHT  = 48
+MOSAIC_LABELS  = 150
+SPACING        = 20
+REACH          = 31
+TWIN_VECTOR    = (3, -5)
+UNRELIABLE     = 255
+
+NEIGHBOURS    = tuple((dx, dy) for dy in (-1, 0, 1) for dx in (-1, 0, 1) if (dx, dy) != (0, 0))
+CHILD_OFFSETS = ((2, 0), (0, 2), (-2, 0), (0, -2), (1, 1), (-1, 1), (1, -1), (-1, -1), (3, 0), (0, 3))
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def clamp_vector(vx, vy):
+    return max(-2048, min(2047, vx)), max(-2048, min(2047, vy))
+
+
+class MosaicCase:
+    def __init__(self, rng):
+        self.rng = rng
+        self.regs = registers(MOSAIC_WIDTH, MOSAIC_HEIGHT, accept=4, penalty=2, new_distance=8,
+                              match_limit=128, min_count=1, split_residual=0, split_count=12)
+        self.config = Config.from_registers(self.regs)
+        self.columns = self.config.grid_width
+        self.rows = self.config.grid_height
+        self.cells = [(gx, gy) for gy in range(self.rows) for gx in range(self.columns)]
+        self.twins = [(gx, gy) for gy in (1, 3, 5) for gx in range(1, self.columns, 3)]
+        self.vector = {}
+        self.home = {}
+        self.tracker = Tracker()
+        self.data = CaseData("mosaic", self.regs)
+        self.draw_vectors()
+
+    # -----------------------------------------------------------
+    # Cell vectors
+    # -----------------------------------------------------------
+
+    def neighbours(self, cell):
+        gx, gy = cell
+        for dx, dy in NEIGHBOURS:
+            if 0 <= gx + dx < self.columns and 0 <= gy + dy < self.rows:
+                yield gx + dx, gy + dy
+
+    def spaced(self, cell, vector):
+        if max(abs(vector[0]), abs(vector[1])) > REACH:
+            return False
+        if any(other != cell and used == vector for other, used in self.vector.items()):
+            return False
+        return all(distance(vector, self.vector[other]) >= SPACING
+                   for other in self.neighbours(cell) if other in self.vector)
+
+    def draw_vectors(self):
+        # Twins stay within 3 of one vector, which every block of theirs takes in the mosaic.
+        offsets = [(i, j) for i in range(-3, 4) for j in range(-3, 4) if abs(i) + abs(j) <= 3]
+        self.rng.shuffle(offsets)
+        for cell, (i, j) in zip(self.twins, offsets):
+            self.vector[cell] = (TWIN_VECTOR[0] + i, TWIN_VECTOR[1] + j)
+        for cell in self.cells:
+            while cell not in self.vector:
+                vector = (self.rng.randint(-REACH, REACH), self.rng.randint(-REACH, REACH))
+                if self.spaced(cell, vector):
+                    self.vector[cell] = vector
+
+    # -----------------------------------------------------------
+    # Stream words
+    # -----------------------------------------------------------
+
+    def motion(self, pass_bit, vectors, matches):
+        words = []
+        for index, ((vx, vy), match) in enumerate(zip(vectors, matches)):
+            tag = self.rng.getrandbits(21)
+            words.append(encode_motion_word(vx, vy, match, 1 if index == 0 else 0, pass_bit, 0, tag))
+        return words
+
+    def label_map(self, labels):
+        cells = [[labels.get((gx, gy), 0) for gx in range(self.columns)] for gy in range(self.rows)]
+        return pack_map(cells, self.config)
+
+    def block_cells(self):
+        for by in range(self.config.height):
+            for bx in range(self.config.width):
+                yield bx, by, (bx >> 2, by >> 2)
+
+    # -----------------------------------------------------------
+    # Build-up
+    # -----------------------------------------------------------
+
+    def place_children(self, children, pending):
+        placed = {}
+        for number, (_, child) in enumerate(children):
+            model = self.tracker.models[child]
+            for step in range(len(CHILD_OFFSETS)):
+                ox, oy = CHILD_OFFSETS[(number + step) % len(CHILD_OFFSETS)]
+                vector = (model.a[0] + ox, model.a[3] + oy)
+                cell = next((cell for cell in reversed(pending)
+                             if cell not in placed and cell not in self.twins and self.spaced(cell, vector)), None)
+                if cell is not None:
+                    self.vector[cell] = vector
+                    placed[cell] = child
+                    break
+            else:
+                raise RuntimeError(f"mosaic: no cell for child {child}")
+        return placed
+
+    def build_pass(self, pass_bit, children):
+        width = self.config.width
+        if pass_bit == 0:
+            free = [label for label in range(1, LABELS) if not self.tracker.history[0][label].live][:ENTRIES]
+        else:
+            free = list(self.tracker.free_list)
+        pending = [cell for cell in self.cells if cell not in self.home]
+        placed = self.place_children(children, pending)
+
+        # New-entry distance: an allocation in the last cell of a grid row is followed 15 and 16
+        # blocks later by two blocks of the cell below the fourth column. That cell is kept from
+        # allocating, holds the new label in the map and gives both blocks the allocating vector.
+        designated = []
+        shown = {}
+        for cell in pending:
+            if len(designated) == len(free):
+                break
+            if cell in placed or cell in shown:
+                continue
+            designated.append(cell)
+            below = (3, cell[1] + 1)
+            if cell[0] == self.columns - 1 and below in pending and below not in placed:
+                shown[below] = cell
+        labels = dict(self.home)
+        labels.update(placed)
+
+        vectors = []
+        matches = []
+        for bx, by, cell in self.block_cells():
+            vectors.append(self.vector[cell])
+            reliable = cell in labels or (cell in designated and by % 4 == 3)
+            matches.append(0 if reliable else UNRELIABLE)
+
+        for below, (gx, gy) in shown.items():
+            if (gx, gy) not in designated or below in designated:
+                continue
+            allocation = (4 * gy + 3) * width + 4 * gx
+            for index in (allocation + 15, allocation + 16):
+                vectors[index] = self.vector[(gx, gy)]
+            labels[below] = free[designated.index((gx, gy))]
+
+        result = self.data.play(self.tracker, self.motion(pass_bit, vectors, matches), self.label_map(labels))
+
+        expected = [(free[number], 4 * gx, 4 * gy + 3) for number, (gx, gy) in enumerate(designated)]
+        if result.report.allocations != expected:
+            raise RuntimeError(f"mosaic pass {self.data.passes}: allocations {result.report.allocations}, "
+                               f"expected {expected}")
+        for number, cell in enumerate(designated):
+            self.home[cell] = free[number]
+        self.home.update(placed)
+        lost = [label for label in self.home.values() if not self.tracker.models[label].live]
+        if lost:
+            raise RuntimeError(f"mosaic pass {self.data.passes}: labels {lost} lost their models")
+
+    def build_up(self):
+        while sum(model.live for model in self.tracker.models) < MOSAIC_LABELS:
+            self.build_pass(0, [])
+            self.build_pass(1, list(self.tracker.split_table))
+
+    # -----------------------------------------------------------
+    # Mosaic passes
+    # -----------------------------------------------------------
+
+    # Every label once and some twice, six cells empty and six with a free label
+    def scatter(self, labels, fixed, avoid):
+        rng = self.rng
+        cells = [cell for cell in self.cells if cell not in fixed]
+        rng.shuffle(cells)
+        cells.sort(key=lambda cell: cell in avoid)
+        free = [label for label in range(LABELS - 1, 0, -1) if label not in labels][:6]
+        layout = dict(fixed)
+        for cell in cells[:6]:
+            layout[cell] = 0
+        for cell, label in zip(cells[6:12], free):
+            layout[cell] = label
+        queue = list(labels)
+        rng.shuffle(queue)
+        for cell in cells[12:]:
+            banned = avoid.get(cell, ())
+            allowed = [label for label in queue if label not in banned]
+            if allowed:
+                layout[cell] = allowed[0]
+                queue.remove(allowed[0])
+            else:
+                layout[cell] = rng.choice([label for label in labels if label not in banned])
+        return layout
+
+    def window_candidates(self, window, children, bx, by):
+        grid = [[window.get((gx, gy), 0) for gx in range(self.columns)] for gy in range(self.rows)]
+        empty = [[0] * self.config.width for _ in range(self.config.height)]
+        return Tracker.candidates(self.config, grid, empty, children, bx, by)
+
+    def draw_block(self, models, options, x, y):
+        rng = self.rng
+        live = [label for label in options if models[label].live]
+        draw = rng.random()
+        if not live or draw < 0.02:
+            return rng.choice((-1, 1)) * rng.randint(1500, 3000), rng.choice((-1, 1)) * rng.randint(1500, 3000)
+        px, py = models[rng.choice(live)].predict(x, y)
+
+        # Far from every candidate, so that costs of 128 and more are compared
+        if draw < 0.10:
+            total = rng.randint(520, 1000)
+            ox = rng.randint(0, total)
+            return clamp_vector(px + rng.choice((-1, 1)) * ox, py + rng.choice((-1, 1)) * (total - ox))
+
+        # Halfway between two candidates, so that costs tie
+        if draw < 0.20 and len(live) > 1:
+            qx, qy = models[rng.choice(live)].predict(x, y)
+            return clamp_vector((px + qx) >> 1, (py + qy) >> 1)
+
+        return clamp_vector(px + rng.randint(-1, 1), py + rng.randint(-1, 1))
+
+    def block_match(self):
+        return self.rng.randint(128, 255) if self.rng.random() < 0.04 else self.rng.randint(0, 127)
+
+    def first_mosaic(self):
+        rng = self.rng
+        models = self.tracker.history[0]
+        half_width = self.config.width >> 1
+        half_height = self.config.height >> 1
+        twin_labels = {self.home[cell] for cell in self.twins}
+        live = [label for label in range(1, LABELS) if models[label].live and label not in twin_labels]
+
+        # Twins keep their cells, and their neighbours hold labels far from the twin vector.
+        fixed = {cell: self.home[cell] for cell in self.twins}
+        near = {label for label in live if distance(models[label].predict(0, 0), TWIN_VECTOR) < 16}
+        beside = {cell for twin in self.twins for cell in self.neighbours(twin)}
+        avoid = dict.fromkeys(beside, near)
+        # Two cells of the first row allocate labels with large vectors, some beyond the clamp.
+        wild = {}
+        for gx in rng.sample(range(2, self.columns - 2, 3), 2):
+            sign_x, sign_y = rng.choice((-1, 1)), rng.choice((-1, 1))
+            wild[(gx, 0)] = (sign_x * rng.randint(1200, 3000), sign_y * rng.randint(1200, 3000))
+        layout = self.scatter(live, fixed, avoid)
+
+        sloped = {}
+        for cell in rng.sample([cell for cell in self.cells
+                                if layout.get(cell) in live and cell not in wild and cell not in beside], 24):
+            slopes = [rng.randint(-3, 3) for _ in range(4)]
+            slopes[rng.randrange(4)] = rng.choice((-3, -2, 2, 3))
+            sloped[cell] = slopes
+
+        vectors = []
+        matches = []
+        for bx, by, cell in self.block_cells():
+            x = bx - half_width
+            y = by - half_height
+            if cell in self.twins:
+                vectors.append(TWIN_VECTOR)
+                matches.append(0)
+                continue
+            if cell in wild:
+                vectors.append(wild[cell])
+                matches.append(0)
+                continue
+            if cell in sloped and rng.random() < 0.7:
+                sxx, sxy, syx, syy = sloped[cell]
+                lx = (bx & 3) - 1
+                ly = (by & 3) - 1
+                px, py = models[layout[cell]].predict(x, y)
+                vectors.append(clamp_vector(px + sxx * lx + sxy * ly, py + syx * lx + syy * ly))
+                matches.append(self.block_match())
+                continue
+            # Beside a twin only the cell's own label is drawn, close to its model.
+            if cell in beside:
+                px, py = models[layout[cell]].predict(x, y)
+                vectors.append((px + rng.randint(-1, 1), py + rng.randint(-1, 1)))
+                matches.append(self.block_match())
+                continue
+            options = [label for label in self.window_candidates(layout, {}, bx, by)[:7]
+                       if label not in twin_labels]
+            vectors.append(self.draw_block(models, options, x, y))
+            matches.append(self.block_match())
+
+        self.data.play(self.tracker, self.motion(0, vectors, matches), self.label_map(layout))
+
+    def second_mosaic(self):
+        rng = self.rng
+        models = self.tracker.models
+        half_width = self.config.width >> 1
+        half_height = self.config.height >> 1
+        merged = sorted(self.tracker.merge_map)
+        live = [label for label in range(1, LABELS) if models[label].live and label not in merged]
+        layout = self.scatter(live, {}, {})
+        for cell, label in zip(rng.sample([cell for cell in self.cells if layout[cell]], len(merged[:6])), merged):
+            layout[cell] = label
+        window = {cell: self.tracker.merge_map.get(label, label) for cell, label in layout.items()}
+        children = dict(self.tracker.split_table)
+
+        vectors = []
+        matches = []
+        for bx, by, _ in self.block_cells():
+            options = self.window_candidates(window, children, bx, by)
+            vectors.append(self.draw_block(models, options, bx - half_width, by - half_height))
+            matches.append(self.block_match())
+
+        self.data.play(self.tracker, self.motion(1, vectors, matches), self.label_map(layout))
+
+
+def build_mosaic(rng):
+    mosaic = MosaicCase(rng)
+    mosaic.build_up()
+    mosaic.first_mosaic()
+    mosaic.second_mosaic()
+    mosaic.data.counters = counter_values(mosaic.tracker)
+    return mosaic.data
+
+
+# ---------------------------------------------------------------
+# Window: a wide field taller than the window
+# ---------------------------------------------------------------
+
+# Every cell of the first maps holds a label drawn at random, and every block takes the vector of its
+# cell's label, so that the labels decided depend on each word of the window. The field is five map
+# words wide and 36 grid rows tall, so every slot of every window bank is used and the first four are
+# used twice. The second field projects the map of the first by models that move labels by up to 16
+# grid rows, so some projections are dropped.
+
+WINDOW_WIDTH  = 260
+WINDOW_HEIGHT = 144
+
+
+def build_window(rng):
+    regs = registers(WINDOW_WIDTH, WINDOW_HEIGHT, accept=40, penalty=4, new_distance=8,
+                     match_limit=200, min_count=2)
+    config = Config.from_registers(regs)
+    columns = config.grid_width
+    rows = config.grid_height
+    data = CaseData("window", regs)
+    tracker = Tracker()
+
+    motion = {0: (0, 0)}
+    for label in range(1, LABELS):
+        reach = 40 if label % 2 else 1000
+        motion[label] = (rng.randint(-reach, reach), rng.randint(-reach, reach))
+
+    def random_map():
+        return [[rng.randrange(LABELS) if rng.random() < 0.95 else 0 for _ in range(columns)]
+                for _ in range(rows)]
+
+    def play(pass_bit, lmi, window):
+        words = []
+        for by in range(config.height):
+            for bx in range(config.width):
+                label = window[by >> 2][bx >> 2]
+                vx, vy = motion[label] if label else (rng.randint(-99, 99), rng.randint(-99, 99))
+                match = rng.randint(0, 199)
+                if rng.random() < 0.03:
+                    vx, vy = rng.randint(-2048, 2047), rng.randint(-2048, 2047)
+                    match = rng.randint(200, 255)
+                tag = rng.getrandbits(21)
+                words.append(encode_motion_word(vx, vy, match, 1 if by == bx == 0 else 0, pass_bit, 0, tag))
+        return data.play(tracker, words, lmi)
+
+    # First field: null histories leave both maps in place
+    first = random_map()
+    play(0, pack_map(first, config), first)
+    second = random_map()
+    merged = [[tracker.merge_map.get(label, label) for label in row] for row in second]
+    result = play(1, pack_map(second, config), merged)
+
+    # Second field: the map of the first, projected by its models
+    scratch = copy.deepcopy(tracker)
+    scratch.load_history(0)
+    projected = scratch.project(config, 0, 0, result.lmo_words, PassReport(0, 0, []))
+    play(0, result.lmo_words, projected)
 
     data.counters = counter_values(tracker)
     return data
+
+
+# Cases that write their own label maps instead of following the DMA's rule
+BUILDERS = {
+    "mosaic": build_mosaic,
+    "window": build_window,
+}
 
 
 # ---------------------------------------------------------------
@@ -346,7 +748,7 @@ def summary(data):
 
 def main():
     parser = argparse.ArgumentParser(description="write the test case folders")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(BUILDERS))
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--passes", action="store_true", help="print one line per pass too")
     args = parser.parse_args()

@@ -285,6 +285,115 @@ def check_small(case, results):
     assert case.blocks <= 16 and case.passes == 2, "small is one tiny field of two passes"
 
 
+# ---------------------------------------------------------------
+# Lanes of every decision
+# ---------------------------------------------------------------
+
+# Score (cost, label, residual) of every lane of every block, and the models after every refit
+class LaneRecorder(Tracker):
+    def __init__(self):
+        super().__init__()
+        self.lanes = []
+        self.refits = []
+
+    def select(self, lanes):
+        self.lanes.append(list(lanes))
+        return Tracker.select(lanes)
+
+    def run_pass(self, registers, mf_words, lmi_words):
+        result = super().run_pass(registers, mf_words, lmi_words)
+        self.refits.append(list(self.models))
+        return result
+
+
+def record_lanes(case):
+    tracker = LaneRecorder()
+    for number in range(case.passes):
+        tracker.run_pass(case.regs, case.stream(case.mf, case.blocks, number),
+                         case.stream(case.lmi, case.map_size, number))
+    return tracker
+
+
+# Lane and score of the label taken by every block of kinds 0, 1 and 4
+def decided_lanes(case, tracker):
+    decided = []
+    for index, word in enumerate(case.lf):
+        label, _, kind, _ = decode_labeled_word(word)
+        if kind in (0, 1, 4):
+            lanes = tracker.lanes[index]
+            lane = [score[1] for score in lanes].index(label)
+            decided.append((index, lane, lanes[lane]))
+    return decided
+
+
+def check_mosaic(case, results):
+    config = case.config
+    assert config.grid_width > 16 and config.width % 2 == 1, "mosaic needs two map words a row and an odd width"
+    tracker = record_lanes(case)
+    decided = decided_lanes(case, tracker)
+
+    # Every lane takes labels, labels above 127 and scores of 128 and more
+    for lane in range(8):
+        taken = [score for _, number, score in decided if number == lane]
+        assert len(taken) >= 100, f"lane {lane} decides {len(taken)} blocks"
+        assert any(label > 127 for _, label, _ in taken), f"lane {lane} never decides a label above 127"
+        assert sum(cost >= 128 for cost, _, _ in taken) >= 10, f"lane {lane} decides few costs of 128 or more"
+        assert sum(r >= 128 for _, _, r in taken) >= 10, f"lane {lane} decides few residuals of 128 or more"
+
+    # Ties of the two cheapest lanes, also among the upper lanes
+    ties = set()
+    for lanes in tracker.lanes:
+        ranked = sorted(range(len(lanes)), key=lambda lane: (lanes[lane][0], lane))
+        if len(lanes) > 1 and lanes[ranked[0]][0] == lanes[ranked[1]][0]:
+            ties.add((ranked[0], ranked[1]))
+    assert len(ties) >= 20 and any(first >= 4 for first, _ in ties), f"cost ties only between lanes {sorted(ties)}"
+    counts = {len(lanes) for lanes in tracker.lanes}
+    assert counts == set(range(9)), f"blocks with {sorted(counts)} valid lanes only"
+
+    # Saturated slopes and large offsets in the models that the lanes use
+    models = [model for state in tracker.refits for model in state if model.live]
+    assert any(max(map(abs, model.a[1:3] + model.a[4:6])) >= 32767 for model in models), "no saturated slope"
+    assert any(max(abs(model.a[0]), abs(model.a[3])) >= 1024 for model in models), "no offset of 1024 or more"
+
+    # Refits with eight split children, and a merge scan stopped at its sixteenth merge
+    assert max(len(result.report.splits) for result in results) == 8, "no refit with eight split children"
+    capped = [number for number, result in enumerate(results) if len(result.report.merges) == 16]
+    assert capped, "no refit with sixteen merges"
+    after = tracker.refits[capped[0]]
+    distance = config.merge_distance
+    equal = [(j, i) for j in range(2, 256) for i in range(1, j)
+             if after[j].live and after[i].live and Tracker.model_distance(after[i], after[j]) <= distance]
+    assert equal, "the sixteenth merge left no pair of equal models"
+
+    # Allocated labels in the map 15 and 16 blocks later
+    seen = 0
+    for number, result in enumerate(results):
+        base = number * case.blocks
+        for label, bx, by in result.report.allocations:
+            index = by * config.width + bx
+            costs = []
+            for offset in (15, 16):
+                lanes = tracker.lanes[base + index + offset]
+                costs += [cost for cost, candidate, _ in lanes if candidate == label]
+            if len(costs) == 2 and index % 2 == 1 and costs[0] == 255 and costs[1] < 255:
+                seen += 1
+    assert seen >= 2, f"{seen} allocations seen in the map 15 and 16 blocks later"
+
+
+def check_window(case, results):
+    config = case.config
+    assert config.grid_height > 32 and config.map_words >= 5, "window needs 33 grid rows and five map words"
+    for number in range(case.passes):
+        cells = unpack_map(case.stream(case.lmi, case.map_size, number), config)
+        labels = {label for row in cells for label in row} - {0}
+        assert len(labels) >= 200, f"pass {number} maps only {len(labels)} labels"
+    kept = set()
+    for result in results:
+        kept |= set(result.report.kept_rows)
+    assert {-14, 14} <= kept, f"projections kept at {sorted(kept)}"
+    assert case.counter("DROPPED") > 0, "no projection dropped"
+
+
 PURPOSE = {
     "workload":   check_workload,
     "stalls":     check_stalls,
@@ -293,6 +402,8 @@ PURPOSE = {
     "range":      check_range,
     "splitmerge": check_splitmerge,
     "small":      check_small,
+    "mosaic":     check_mosaic,
+    "window":     check_window,
 }
 
 
@@ -301,7 +412,8 @@ def check_case(name, folder):
     readme = (case.folder / "README.txt").read_text().strip().splitlines()
     assert len(readme) == 1 and "tests/gen_cases.py" in readme[0], "README.txt does not name the generator"
     check_stream_bits(case)
-    check_map_rule(case)
+    if name not in gen_cases.BUILDERS:
+        check_map_rule(case)
     results = check_replay(case)
     PURPOSE[name](case, results)
 
