@@ -1150,6 +1150,8 @@ module sgt_tb;
       "labels":     run_case("labels", MODERATE_RATE, MODERATE_LONG);
       "range":      run_case("range", MODERATE_RATE, MODERATE_LONG);
       "splitmerge": run_case("splitmerge", MODERATE_RATE, MODERATE_LONG);
+      "mosaic":     run_case("mosaic", MODERATE_RATE, MODERATE_LONG);
+      "window":     run_case("window", MODERATE_RATE, MODERATE_LONG);
       "small":      run_case("small", MODERATE_RATE, MODERATE_LONG);
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
