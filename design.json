@@ -65,6 +65,8 @@
       "+test=labels",
       "+test=range",
       "+test=splitmerge",
+      "+test=mosaic",
+      "+test=window",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=registers"
