@@ -128,51 +128,53 @@ module sgt_lane
   end
 
   // ===============================================================
-  // S7: partial products and offsets
+  // S7: partial products
   // ===============================================================
-  // Each coordinate splits into an unsigned low part of 6 bits and a signed high part of 5 bits.
-  logic signed [PARAM_BITS-1:0] a0;
-  logic signed [PARAM_BITS-1:0] a1;
-  logic signed [PARAM_BITS-1:0] a2;
-  logic signed [PARAM_BITS-1:0] a3;
-  logic signed [PARAM_BITS-1:0] a4;
-  logic signed [PARAM_BITS-1:0] a5;
-  logic signed [6:0]            x_low;
-  logic signed [6:0]            y_low;
-  logic signed [4:0]            x_high;
-  logic signed [4:0]            y_high;
+  // Each coordinate splits into an unsigned low part of 6 bits and a signed high part of 5 bits. The
+  // eight products are registered apart and a0 and a3 only selected, so that the read data passes
+  // through one multiplier before its register.
+  logic signed [6:0] x_low;
+  logic signed [6:0] y_low;
+  logic signed [4:0] x_high;
+  logic signed [4:0] y_high;
 
-  assign a0     = hit_s7 ? PARAM_BITS'(entry_vx_s7) : model.a0;
-  assign a3     = hit_s7 ? PARAM_BITS'(entry_vy_s7) : model.a3;
-  assign a1     = model.a1;
-  assign a2     = model.a2;
-  assign a4     = model.a4;
-  assign a5     = model.a5;
   assign x_low  = {1'b0, x_s7[5:0]};
   assign y_low  = {1'b0, y_s7[5:0]};
   assign x_high = x_s7[10:6];
   assign y_high = y_s7[10:6];
 
-  logic                  valid_s8;
-  logic [LABEL_BITS-1:0] label_s8;
-  logic signed [22:0]    px_low_s8;
-  logic signed [21:0]    px_high_s8;
-  logic signed [22:0]    py_low_s8;
-  logic signed [21:0]    py_high_s8;
-  logic signed [16:0]    offset_x_s8;
-  logic signed [16:0]    offset_y_s8;
-  logic [8:0]            terms_s8;
+  logic                         valid_s8;
+  logic [LABEL_BITS-1:0]        label_s8;
+  logic signed [21:0]           a1_x_low_s8;
+  logic signed [21:0]           a2_y_low_s8;
+  logic signed [20:0]           a1_x_high_s8;
+  logic signed [20:0]           a2_y_high_s8;
+  logic signed [21:0]           a4_x_low_s8;
+  logic signed [21:0]           a5_y_low_s8;
+  logic signed [20:0]           a4_x_high_s8;
+  logic signed [20:0]           a5_y_high_s8;
+  logic signed [PARAM_BITS-1:0] a0_s8;
+  logic signed [PARAM_BITS-1:0] a3_s8;
+  logic signed [VEC_BITS-1:0]   vx_s8;
+  logic signed [VEC_BITS-1:0]   vy_s8;
+  logic [8:0]                   terms_s8;
 
   always_ff @(posedge clk) begin
-    valid_s8    <= valid_s7;
-    label_s8    <= label_s7;
-    px_low_s8   <= a1 * x_low  + a2 * y_low;
-    px_high_s8  <= a1 * x_high + a2 * y_high;
-    py_low_s8   <= a4 * x_low  + a5 * y_low;
-    py_high_s8  <= a4 * x_high + a5 * y_high;
-    offset_x_s8 <= 17'(vx_s7) - 17'(a0);
-    offset_y_s8 <= 17'(vy_s7) - 17'(a3);
-    terms_s8    <= hit_s7 ? '0 : model.res + model.hist;
+    valid_s8     <= valid_s7;
+    label_s8     <= label_s7;
+    a1_x_low_s8  <= model.a1 * x_low;
+    a2_y_low_s8  <= model.a2 * y_low;
+    a1_x_high_s8 <= model.a1 * x_high;
+    a2_y_high_s8 <= model.a2 * y_high;
+    a4_x_low_s8  <= model.a4 * x_low;
+    a5_y_low_s8  <= model.a5 * y_low;
+    a4_x_high_s8 <= model.a4 * x_high;
+    a5_y_high_s8 <= model.a5 * y_high;
+    a0_s8        <= hit_s7 ? PARAM_BITS'(entry_vx_s7) : model.a0;
+    a3_s8        <= hit_s7 ? PARAM_BITS'(entry_vy_s7) : model.a3;
+    vx_s8        <= vx_s7;
+    vy_s8        <= vy_s7;
+    terms_s8     <= hit_s7 ? '0 : model.res + model.hist;
     if (rst) begin
       valid_s8 <= 1'b0;
     end
@@ -181,12 +183,15 @@ module sgt_lane
   // ===============================================================
   // S8: vector error
   // ===============================================================
-  // v - (a0 + (p >> 14)) is taken as ((v - a0) * 2^14 + 2^14 - 1 - p) >> 14, which keeps the floor of p exact.
+  // v - (a0 + (p >> 14)) is taken as ((v - a0) * 2^14 + 2^14 - 1 - p) >> 14, which keeps the floor of p
+  // exact. All seven terms are written as one sum, so that they share one carry chain.
   logic signed [31:0] error_x_full;
   logic signed [31:0] error_y_full;
 
-  assign error_x_full = 32'($signed({offset_x_s8, 14'h3fff})) - 32'(px_low_s8) - (32'(px_high_s8) <<< 6);
-  assign error_y_full = 32'($signed({offset_y_s8, 14'h3fff})) - 32'(py_low_s8) - (32'(py_high_s8) <<< 6);
+  assign error_x_full = (32'(vx_s8) <<< 14) - (32'(a0_s8) <<< 14) + 32'h3fff
+                      - 32'(a1_x_low_s8) - 32'(a2_y_low_s8) - (32'(a1_x_high_s8) <<< 6) - (32'(a2_y_high_s8) <<< 6);
+  assign error_y_full = (32'(vy_s8) <<< 14) - (32'(a3_s8) <<< 14) + 32'h3fff
+                      - 32'(a4_x_low_s8) - 32'(a5_y_low_s8) - (32'(a4_x_high_s8) <<< 6) - (32'(a5_y_high_s8) <<< 6);
 
   logic                  valid_s9;
   logic [LABEL_BITS-1:0] label_s9;
@@ -208,17 +213,21 @@ module sgt_lane
   // ===============================================================
   // S9: cost and residual
   // ===============================================================
-  logic [16:0] magnitude_x;
-  logic [16:0] magnitude_y;
-  logic [17:0] error;
+  // |e| is taken as (e ^ sign) + sign, and the cost as (|ex| + |ey| + 4 * terms) >> 2, which equals the
+  // residual plus the terms. Both are written as whole sums so that no carry chain follows another.
+  logic [16:0] base_x;
+  logic [16:0] base_y;
+  logic        sign_x;
+  logic        sign_y;
   logic [15:0] residual;
   logic [16:0] cost_sum;
 
-  assign magnitude_x = error_x_s9[17] ? 17'(-error_x_s9) : 17'(error_x_s9);
-  assign magnitude_y = error_y_s9[17] ? 17'(-error_y_s9) : 17'(error_y_s9);
-  assign error       = magnitude_x + magnitude_y;
-  assign residual    = error[17:2];
-  assign cost_sum    = residual + 16'(terms_s9);
+  assign sign_x   = error_x_s9[17];
+  assign sign_y   = error_y_s9[17];
+  assign base_x   = 17'(error_x_s9 ^ {18{sign_x}});
+  assign base_y   = 17'(error_y_s9 ^ {18{sign_y}});
+  assign residual = 16'((18'(base_x) + 18'(base_y) + 18'(sign_x) + 18'(sign_y)) >> 2);
+  assign cost_sum = 17'((19'(base_x) + 19'(base_y) + 19'(sign_x) + 19'(sign_y) + {8'd0, terms_s9, 2'd0}) >> 2);
 
   always_ff @(posedge clk) begin
     score.valid <= valid_s9;
