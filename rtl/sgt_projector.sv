@@ -452,8 +452,6 @@ module sgt_projector
   logic signed [COORD_BITS-1:0]  operand_b;
   logic signed [22:0]            partial_low;
   logic signed [20:0]            partial_high;
-  logic signed [26:0]            product;
-  logic signed [27:0]            product_sum;
   logic signed [27:0]            sum_x;
   logic signed [27:0]            sum_y;
 
@@ -478,27 +476,26 @@ module sgt_projector
     partial_high <= operand_a * $signed(operand_b[10:6]);
   end
 
-  assign product     = (27'(partial_high) <<< 6) + 27'(partial_low);
-  assign product_sum = 28'(product);
-
-  // The first product of each pair waits in sum_y (x) or sum_x (y) until its partner arrives.
+  // The first product of each pair waits in pending_product until its partner arrives. Each sum takes both
+  // partial products as it is written, so that it is one adder tree and not two carry chains in a row.
   logic signed [27:0] pending_product;
 
   always_ff @(posedge clk) begin
     if (step[4] | step[6]) begin
-      pending_product <= product_sum;
+      pending_product <= (28'(partial_high) <<< 6) + 28'(partial_low);
     end
     if (step[5]) begin
-      sum_x <= pending_product + product_sum;
+      sum_x <= pending_product + (28'(partial_high) <<< 6) + 28'(partial_low);
     end
     if (step[7]) begin
-      sum_y <= pending_product + product_sum;
+      sum_y <= pending_product + (28'(partial_high) <<< 6) + 28'(partial_low);
     end
   end
 
   // Rounded displacement in grid cells
-  logic signed [PARAM_BITS-1:0] final_a0;
-  logic signed [PARAM_BITS-1:0] final_a3;
+  // The rounding constant is added to a0 and a3 while they wait, so the displacement is a sum of two terms.
+  logic signed [PARAM_BITS:0]   final_a0;
+  logic signed [PARAM_BITS:0]   final_a3;
   logic [8:0]                   final_gx;
   logic [7:0]                   final_label;
   logic signed [17:0]           shift_x;
@@ -508,15 +505,15 @@ module sgt_projector
 
   always_ff @(posedge clk) begin
     if (step[6]) begin
-      final_a0    <= slot_a0;
-      final_a3    <= slot_a3;
+      final_a0    <= 17'(slot_a0) + 17'sd32;
+      final_a3    <= 17'(slot_a3) + 17'sd32;
       final_gx    <= slot_gx;
       final_label <= slot_label;
     end
   end
 
-  assign shift_x = 18'(final_a0) + 18'(sum_x >>> 14) + 18'sd32;
-  assign shift_y = 18'(final_a3) + 18'(sum_y >>> 14) + 18'sd32;
+  assign shift_x = 18'(final_a0) + 18'(sum_x >>> 14);
+  assign shift_y = 18'(final_a3) + 18'(sum_y >>> 14);
 
   always_ff @(posedge clk) begin
     dgx <= 12'(shift_x >>> 6);
@@ -524,15 +521,19 @@ module sgt_projector
   end
 
   // Destination and range
+  // Each bound is tested as the sign of its own sum, without forming the destination first, so that the
+  // queue write waits for one carry chain only.
   logic signed [12:0] target_x;
   logic signed [12:0] target_y;
+  logic signed [12:0] room_x;
+  logic signed [12:0] room_y;
   logic               in_range;
 
   assign target_x = $signed({4'b0000, final_gx}) + 13'(dgx);
   assign target_y = $signed({4'b0000, source_row}) + 13'(dgy);
-  assign in_range   = (target_x >= 13'sd0) & (target_x <= $signed({4'b0000, grid_width_m1})) &
-                    (target_y >= 13'sd0) & (target_y <= $signed({4'b0000, grid_height_m1})) &
-                    (dgy >= -12'sd14) & (dgy <= 12'sd14);
+  assign room_x   = $signed({4'b0000, grid_width_m1}) - $signed({4'b0000, final_gx}) - 13'(dgx);
+  assign room_y   = $signed({4'b0000, grid_height_m1}) - $signed({4'b0000, source_row}) - 13'(dgy);
+  assign in_range = ~target_x[12] & ~room_x[12] & ~target_y[12] & ~room_y[12] & (dgy >= -12'sd14) & (dgy <= 12'sd14);
 
   always_ff @(posedge clk) begin
     if (rst) begin
