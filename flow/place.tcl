@@ -29,8 +29,14 @@ buffer_ports
 repair_design -case_ports
 
 # ===============================================================
-# Legalization
+# Legalization and setup repair
 # ===============================================================
+detailed_placement -disallow_one_site_gaps
+
+# Sizing and buffering take out the misses that only weak drivers on long wires cause, so that the paths
+# left are those that the RTL must shorten.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement -disallow_one_site_gaps
 check_placement -disallow_one_site_gaps
 

@@ -14,6 +14,7 @@ set sgt_dont_use {
     *_ASAP7_75t_SL
     DFFHQx4_* DFFLQx4_*
     SDF* ICG* DHL* DLL* HB*
+    *xp33_ASAP7_75t_*
 }
 
 # ===============================================================
