@@ -235,8 +235,13 @@ module sgt_projector
   assign map_word        = map_entry[map_read];
   assign accept_end_next = accept_end | (map_take & (accept_word == words_m1) & (accept_row == grid_height_m1));
 
+  // The free entry is written whenever map_open, a copy of lmi_ready, is set, so that the late lmi_valid
+  // steers only the counters and not the enables of 256 flip-flops. Without a transfer the count stays,
+  // and the entry stays free.
+  logic map_open;
+
   always_ff @(posedge clk) begin
-    if (map_take) begin
+    if (map_open) begin
       map_entry[map_write] <= lmi_data;
     end
   end
@@ -270,12 +275,24 @@ module sgt_projector
   end
 
   // The map of a pass is taken only while its projection runs, so nothing is accepted before START or
-  // across a pass boundary.
+  // across a pass boundary. Ready is found for a cycle with and without a transfer, and lmi_valid only
+  // chooses between the two.
+  logic ready_taken;
+  logic ready_idle;
+  logic ready_next;
+
+  assign ready_taken = running & (map_count + 2'd1 - 2'(word_load) != 2'd2) & ~accept_end &
+                       ~((accept_word == words_m1) & (accept_row == grid_height_m1));
+  assign ready_idle  = running & (map_count - 2'(word_load) != 2'd2) & ~accept_end;
+  assign ready_next  = map_take ? ready_taken : ready_idle;
+
   always_ff @(posedge clk) begin
     if (rst_port) begin
       lmi_ready <= 1'b0;
+      map_open  <= 1'b0;
     end else begin
-      lmi_ready <= running & (map_count_next != 2'd2) & ~accept_end_next;
+      lmi_ready <= ready_next;
+      map_open  <= ready_next;
     end
   end
 
