@@ -33,10 +33,10 @@ repair_design -case_ports
 # ===============================================================
 detailed_placement -disallow_one_site_gaps
 
-# Sizing and buffering take out the misses that only weak drivers on long wires cause, so that the paths
-# left are those that the RTL must shorten.
+# Sizing, buffering and rebuilt gates take out the misses that weak drivers on long wires and slow gate
+# choices cause, so that the paths left are those that the RTL must shorten.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 detailed_placement -disallow_one_site_gaps
 check_placement -disallow_one_site_gaps
 
@@ -50,7 +50,8 @@ report_worst_slack -min -digits 1
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format full -digits 1 > $out/paths.txt
 source [file dirname [info script]]/report_paths.tcl
-sgt_write_paths $out/worst_paths.tsv 20000
+# Paths within 5% of the period are listed too, so that the nearest misses show by unit.
+sgt_write_paths $out/worst_paths.tsv 20000 45
 
 write_db  $out/place.odb
 write_def $out/placed.def

@@ -36,13 +36,15 @@ def main():
         path["from_unit"], path["to_unit"] = sgt_design.unit_of(path["from"]), sgt_design.unit_of(path["to"])
 
     # Failing endpoints by the unit that holds them
+    failing = [p for p in paths if p["slack"] < 0]
     units = {}
-    for path in paths:
+    for path in failing:
         entry = units.setdefault(path["to_unit"], [0, 0.0, 0.0])
         entry[0] += 1
         entry[1] = min(entry[1], path["slack"])
         entry[2] += path["slack"]
-    print(f"{len(paths)} endpoints fail setup; their slacks add up to {sum(p['slack'] for p in paths):.1f} ps.\n")
+    print(f"{len(failing)} endpoints fail setup; their slacks add up to {sum(p['slack'] for p in failing):.1f} ps.")
+    print(f"{len(paths)} endpoints have less than 45 ps of slack.\n")
     rule = f"{'=' * 16} {'=' * 9} {'=' * 10} {'=' * 10}"
     print(rule)
     print(f"{'End unit':<16} {'Endpoints':>9} {'Worst (ps)':>10} {'TNS (ps)':>10}")
@@ -51,7 +53,7 @@ def main():
         print(f"{unit:<16} {count:>9} {worst:>10.1f} {total:>10.1f}")
     print(rule)
 
-    # The worst path of each pair of start and end words, worst first
+    # The worst path of each pair of start and end words, worst first, passing or not
     seen, rows = set(), []
     for path in paths:
         key = (bus(path["from"]), bus(path["to"]))

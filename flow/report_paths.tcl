@@ -1,12 +1,12 @@
 # ---------------------------------------------------------------
 # report_paths.tcl  worst setup paths as a table
 # ---------------------------------------------------------------
-# One line a failing path, worst first, with a different endpoint on each: slack, arrival, required, depth,
-# start and end.
-proc sgt_write_paths {file count} {
+# One line a path with slack under the limit, worst first, with a different endpoint on each: slack, arrival,
+# required, depth, start and end.
+proc sgt_write_paths {file count limit} {
     set table [open $file w]
     puts $table "slack_ps\tarrival_ps\trequired_ps\tcells\tstart\tend"
-    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
         set cells {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
