@@ -121,13 +121,13 @@ registers grew from 352 to 468 each.
    design           +16.5     +29.6     -49.1
    ===============  ========  ========  ========
 
-On the flow of commit ``24d0d2e``, whose placement repair also rebuilds gates, the result placed at
-+26.3 ps on seed 1 with no failing endpoint, its worst path from ``rd_out[21]`` to ``a1_x_high_s8`` in
-``g_lane[3]``.
-
 On seed 3 the worst path is in the moments unit (-49.1 ps). The worst lane path there is
 ``g_lane[0]`` from ``rd_out[27]`` to ``a1_x_low_s8``, an SRAM read path, which the clock tree will
 shorten by the 60 to 100 ps by which the plan clocks the SRAMs early.
+
+On the flow of commit ``24d0d2e``, whose placement repair also rebuilds gates, the result placed at
++26.3 ps on seed 1 with no failing endpoint, its worst path from ``rd_out[21]`` to ``a1_x_high_s8`` in
+``g_lane[3]``.
 
 The development runs, made on the flow of commit ``3e52b35`` before placement had setup repair, show
 how far the outcome of synthesis moves with small changes. The table gives the estimate and the placed
