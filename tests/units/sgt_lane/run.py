@@ -64,6 +64,11 @@ entry_labels = random.sample(range(1, 256), 8)
 entries = [{"valid": int(k < 7), "label": entry_labels[k], "vx": random.randint(-2048, 2047),
             "vy": random.randint(-2048, 2047)} for k in range(8)]
 
+# Models whose product sums at x = 1 fall one below a multiple of 2^14, where the floor is easiest to miss
+boundary_labels = [label for label in range(1, 256) if label not in entry_labels][:2]
+models[boundary_labels[0]]["a"] = [random.randint(-300, 300), -1, 0, random.randint(-300, 300), 0, -1]
+models[boundary_labels[1]]["a"] = [random.randint(-300, 300), 16383, 16384, random.randint(-300, 300), 16383, 16384]
+
 # ===============================================================
 # Stimulus
 # ===============================================================
@@ -87,6 +92,14 @@ for label in random.sample(range(256), 40) + [0, 255]:
     rows.append([0, 0, 0, 0, 0, 0, 0, 0, 1, 0, label, 0])
 for _ in range(4):
     idle()
+
+for label in boundary_labels:
+    for y in [0, 1, -1, 1023, -1024, random.randint(-1024, 1023)]:
+        px, py = predict(models[label], 1, y)
+        vx = max(-2048, min(2047, px + random.randint(-3, 3)))
+        vy = max(-2048, min(2047, py + random.randint(-3, 3)))
+        expected_scores[len(rows) + LATENCY] = (label,) + score(models[label], 1, y, vx, vy)
+        rows.append([0, 1, label, 1, y & 0x7FF, vx & 0xFFF, vy & 0xFFF, 0, 0, 0, 0, 0])
 
 for _ in range(4000):
     if random.random() < 0.15:
