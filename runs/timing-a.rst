@@ -156,7 +156,8 @@ section 3, explains why the lanes are not held to their columns.
 
 The figures rest on ideal clocks and on the typical-only SRAM views, and are estimates. Routing, the
 shift mode and hold at the fast corner were not judged, and the equivalence checker was not run on
-these netlists. The lane bench did not fail when the rounding constant of stage 8 was changed from
-``0x3fff`` to ``0x3ffe``, which alters the error only when the product sum is one below a multiple of
-2^14. The core grew by 3.2 um in width and 0.5 um in height with the cell area, before the outline is
+these netlists. The lane bench at first passed a copy whose rounding constant in stage 8 was ``0x3ffe``
+in place of ``0x3fff``, which alters the error only when the product sum is one below a multiple of
+2^14. It now scores two models with such sums at x = 1, and that copy fails 3 of its checks. The core
+grew by 3.2 um in width and 0.5 um in height with the cell area, before the outline is
 frozen.
