@@ -159,5 +159,4 @@ shift mode and hold at the fast corner were not judged, and the equivalence chec
 these netlists. The lane bench at first passed a copy whose rounding constant in stage 8 was ``0x3ffe``
 in place of ``0x3fff``, which alters the error only when the product sum is one below a multiple of
 2^14. It now scores two models with such sums at x = 1, and that copy fails 3 of its checks. The core
-grew by 3.2 um in width and 0.5 um in height with the cell area, before the outline is
-frozen.
+grew by 3.2 um in width and 0.5 um in height with the cell area, before the outline is frozen.
