@@ -19,6 +19,10 @@ The row follows the data flow from west to east: the APB end, lanes 0 to 3 besid
 the two moment pairs around the selection and sequencer column, lanes 4 to 7, and the window, history
 and DMA end. The plan is computed by ``flow/floorplan.py`` from the synthesized netlist and applied by
 ``flow/floorplan.tcl``, which finds every macro and port by name and stops on any that has no place.
+The picture shows the placed design, with the density of the cells over the macro row.
+
+.. image:: figures/placed.png
+   :width: 100%
 
 2 Outline
 =========
@@ -32,15 +36,15 @@ again at each synthesis and fixed at RTL freeze.
    =====================================  ===================  ==========================================
    Quantity                               Value                Derivation
    =====================================  ===================  ==========================================
-   Standard cells after synthesis         11,526 um2           87,769 cells, LEF sizes
+   Standard cells after synthesis         12,111 um2           93,597 cells, LEF sizes
    Macros                                 30,835 um2           14 x 16.72 x 84 plus 4 x 33.25 x 84
-   Core area at 62%                       68,323 um2           (11,526 + 30,835) / 0.62
-   Core height                            106.92 um            sqrt(68,323 / 6) = 106.71, to a row pair
-   Core width                             641.52 um            6 x height, to a site
-   Starting utilization                   61.8%                42,360 / (641.52 x 106.92)
-   North channel                          21.84 um             106.92 - 84 - 1.08 halo
+   Core area at 62%                       69,267 um2           (12,111 + 30,835) / 0.62
+   Core height                            107.46 um            sqrt(69,267 / 6) = 107.45, to a row pair
+   Core width                             644.76 um            6 x height, to a site
+   Starting utilization                   62.0%                42,945 / (644.76 x 107.46)
+   North channel                          22.38 um             107.46 - 84 - 1.08 halo
    Core margin                            2.16 um              8 rows and 45 M4 tracks
-   Die                                    645.84 x 111.24 um   core plus the margin on each side
+   Die                                    649.08 x 111.78 um   core plus the margin on each side
    =====================================  ===================  ==========================================
 
 The margin is a whole number of rows and of M4 tracks, so the macros sit flush with the south edge of
@@ -59,43 +63,42 @@ halos. The table lists the row from west to east at the current synthesis.
    ========  ==========================================  ==========  ================================
    x (um)    Slot                                        Width (um)  Orientation or contents
    ========  ==========================================  ==========  ================================
-   2.16      column west and lane 0                      22.89       APB, resets, lane 0
-   25.06     ``g_lane[0].u_lane.u_model_ram``            16.72       R0, pins west
-   41.80     ``g_lane[1].u_lane.u_model_ram``            16.72       MY, pins east
-   58.52     column lanes 1 and 2                        17.58       lanes 1 and 2
-   76.14     ``g_lane[2].u_lane.u_model_ram``            16.72       R0, pins west
-   92.88     ``g_lane[3].u_lane.u_model_ram``            16.72       MY, pins east
-   109.60    column lane 3                               10.16       lane 3
-   119.77    ``u_moments.u_pair0_lo``                    33.25       MY, pins east
-   153.02    column moment pair 0                        19.62       pair 0 read-modify-write
-   172.69    ``u_moments.u_pair0_hi``                    33.25       R0, pins west
-   205.94    column centre                               62.65       select, neighbor, new models,
+   2.16      column west and lane 0                      23.32       APB, resets, lane 0
+   25.49     ``g_lane[0].u_lane.u_model_ram``            16.72       R0, pins west
+   42.23     ``g_lane[1].u_lane.u_model_ram``            16.72       MY, pins east
+   58.95     column lanes 1 and 2                        19.45       lanes 1 and 2
+   78.41     ``g_lane[2].u_lane.u_model_ram``            16.72       R0, pins west
+   95.15     ``g_lane[3].u_lane.u_model_ram``            16.72       MY, pins east
+   111.87    column lane 3                               10.81       lane 3
+   122.69    ``u_moments.u_pair0_lo``                    33.25       MY, pins east
+   155.94    column moment pair 0                        19.43       pair 0 read-modify-write
+   175.39    ``u_moments.u_pair0_hi``                    33.25       R0, pins west
+   208.64    column centre                               61.55       select, neighbor, new models,
                                                                      sequencer, field in and out
-   268.60    ``u_moments.u_pair1_lo``                    33.25       MY, pins east
-   301.85    column moment pair 1                        19.62       pair 1 read-modify-write
-   321.52    ``u_moments.u_pair1_hi``                    33.25       R0, pins west
-   354.77    column lane 4                               10.16       lane 4
-   364.93    ``g_lane[4].u_lane.u_model_ram``            16.72       R0, pins west
-   381.67    ``g_lane[5].u_lane.u_model_ram``            16.72       MY, pins east
-   398.39    column lanes 5 and 6                        17.56       lanes 5 and 6
-   415.96    ``g_lane[6].u_lane.u_model_ram``            16.72       R0, pins west
-   432.70    ``g_lane[7].u_lane.u_model_ram``            16.72       MY, pins east
-   449.42    column lane 7                               10.16       lane 7
-   459.59    ``u_window.u_bank0``                        16.72       MY, pins east
-   476.31    column window banks 0 and 1                 37.14       candidates, window
-   513.49    ``u_window.u_bank1``                        16.72       R0, pins west
-   530.23    ``u_window.u_bank2``                        16.72       MY, pins east
-   546.95    column window banks 2 and 3                 10.16       window
-   557.12    ``u_window.u_bank3``                        16.72       R0, pins west
-   573.86    ``u_projector.u_hist0``                     16.72       MY, pins east
-   590.58    column projector                            18.56       projector
-   609.17    ``u_projector.u_hist1``                     16.72       R0, pins west
-   625.89    column east                                 17.79       label-map queue, DMA pins
+   270.22    ``u_moments.u_pair1_lo``                    33.25       MY, pins east
+   303.47    column moment pair 1                        19.43       pair 1 read-modify-write
+   322.92    ``u_moments.u_pair1_hi``                    33.25       R0, pins west
+   356.17    column lane 4                               10.81       lane 4
+   366.98    ``g_lane[4].u_lane.u_model_ram``            16.72       R0, pins west
+   383.72    ``g_lane[5].u_lane.u_model_ram``            16.72       MY, pins east
+   400.44    column lanes 5 and 6                        19.52       lanes 5 and 6
+   420.01    ``g_lane[6].u_lane.u_model_ram``            16.72       R0, pins west
+   436.75    ``g_lane[7].u_lane.u_model_ram``            16.72       MY, pins east
+   453.47    column lane 7                               10.79       lane 7
+   464.29    ``u_window.u_bank0``                        16.72       MY, pins east
+   481.01    column window banks 0 and 1                 36.22       candidates, window
+   517.27    ``u_window.u_bank1``                        16.72       R0, pins west
+   534.01    ``u_window.u_bank2``                        16.72       MY, pins east
+   550.73    column window banks 2 and 3                 10.16       window
+   560.90    ``u_window.u_bank3``                        16.72       R0, pins west
+   577.64    ``u_projector.u_hist0``                     16.72       MY, pins east
+   594.36    column projector                            18.49       projector
+   612.85    ``u_projector.u_hist1``                     16.72       R0, pins west
+   629.57    column east                                 17.35       label-map queue, DMA pins
    ========  ==========================================  ==========  ================================
 
 Each macro instance is the ``u_macro`` inside the wrapper named in the table. Rows are cut 1.08 um around
-every macro, so no row piece beside a macro is shorter than the columns, and every column keeps its
-taps.
+every macro, and every row piece starts and ends in a tap cell, so the narrow columns keep their taps.
 
 4 Pins
 ======

@@ -88,8 +88,7 @@ Held lanes pulled the sequencer apart between the eight model SRAMs and the hist
 end, and its own paths grew to 2.2 ns on xp33 cells driving 29 fF. Held units also split the moment
 accumulator between its two columns. The flow therefore leaves placement free. The sequencer writes
 every model SRAM and both history SRAMs over the full length of the row without a transport register,
-and the lanes can stay beside their SRAMs only once that bus is registered along the channel, as the plan
-intends.
+and the lanes can stay beside their SRAMs only once that bus is registered along the channel.
 
 4 Failing endpoints by unit
 ===========================
@@ -160,7 +159,7 @@ and the next stage, from ``error`` into ``score``, misses by up to 98 ps as well
 the logic from ``cell_pending`` to ``words_taken``, ``map_count`` and the ready output ``lmi_ready`` is
 22 to 24 cells deep. The sequencer's multiplier and its split test from ``lane_live``
 miss by 75 to 77 ps. In ``sgt_neighbor`` the accept loop from ``valid_s15`` to ``continue_new_s15`` is
-27 cells deep and misses by 74 ps; it is the one-cycle loop of the plan, whose four outcomes should be
+27 cells deep and misses by 74 ps; it is the one-cycle loop, whose four outcomes should be
 ready a stage earlier. These paths are for the RTL: placement cannot close 17 to 27 cells in 909 ps.
 
 7 Open
