@@ -270,8 +270,10 @@ def check_outline(report, layout, sizes, netlist_path, macros):
     x0, y0, x1, y1 = core_box(layout)
     width, height = x1 - x0, y1 - y0
     aspect = width / height
+    die_w, die_h = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
     report.figure("aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                  f"core {width:.3f} x {height:.3f} um, {aspect:.3f}:1 (target {ASPECT}:1)")
+                  f"core {width:.3f} x {height:.3f} um, {aspect:.3f}:1 (target {ASPECT}:1); "
+                  f"die {die_w:.3f} x {die_h:.3f} um")
 
     cells = sgt_design.read_netlist_cells(netlist_path)
     synth_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells if not sgt_design.is_macro_master(m))
