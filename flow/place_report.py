@@ -46,12 +46,13 @@ def main():
     print(f"{len(failing)} endpoints fail setup; their slacks add up to {sum(p['slack'] for p in failing):.1f} ps.")
     print(f"{len(paths)} endpoints have less than 45 ps of slack.\n")
     rule = f"{'=' * 16} {'=' * 9} {'=' * 10} {'=' * 10}"
-    print(rule)
-    print(f"{'End unit':<16} {'Endpoints':>9} {'Worst (ps)':>10} {'TNS (ps)':>10}")
-    print(rule)
-    for unit, (count, worst, total) in sorted(units.items(), key=lambda item: item[1][1]):
-        print(f"{unit:<16} {count:>9} {worst:>10.1f} {total:>10.1f}")
-    print(rule)
+    if units:
+        print(rule)
+        print(f"{'End unit':<16} {'Endpoints':>9} {'Worst (ps)':>10} {'TNS (ps)':>10}")
+        print(rule)
+        for unit, (count, worst, total) in sorted(units.items(), key=lambda item: item[1][1]):
+            print(f"{unit:<16} {count:>9} {worst:>10.1f} {total:>10.1f}")
+        print(rule)
 
     # The worst path of each pair of start and end words, worst first, passing or not
     seen, rows = set(), []
