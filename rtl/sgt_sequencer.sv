@@ -801,13 +801,20 @@ module sgt_sequencer
     K_MERGE_I
   } read_kind_t;
 
+  // A read passes the request register here and the one beside the lane before the macro, and its data
+  // returns through a register beside lane 0, so it is taken at the fourth edge and used in the fifth cycle.
+  localparam int READ_DEPTH = 5;
+
   logic                  read_issue;
   read_kind_t            read_issue_kind;
   logic [LABEL_BITS-1:0] read_issue_label;
   logic                  read_flush;
-  logic                  read_valid [1:3];
-  read_kind_t            read_kind  [1:3];
-  logic [LABEL_BITS-1:0] read_label [1:3];
+  logic                  read_valid [1:READ_DEPTH];
+  read_kind_t            read_kind  [1:READ_DEPTH];
+  logic [LABEL_BITS-1:0] read_label [1:READ_DEPTH];
+  logic                  read_done;
+  read_kind_t            done_kind;
+  logic [LABEL_BITS-1:0] done_label;
   parameters_t           lane_data;
   logic                  lane_live;
   logic                  read_busy;
@@ -816,24 +823,28 @@ module sgt_sequencer
     read_valid[1] <= read_issue;
     read_kind[1]  <= read_issue_kind;
     read_label[1] <= read_issue_label;
-    for (int k = 2; k <= 3; k++) begin
+    for (int k = 2; k <= READ_DEPTH; k++) begin
       read_valid[k] <= read_valid[k-1];
       read_kind[k]  <= read_kind[k-1];
       read_label[k] <= read_label[k-1];
     end
     if (rst || read_flush) begin
-      for (int k = 1; k <= 3; k++) begin
+      for (int k = 1; k <= READ_DEPTH; k++) begin
         read_valid[k] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (read_valid[2]) begin
+    if (read_valid[READ_DEPTH-1]) begin
       lane_data <= parameters_t'(seq_rdata[0][95:0]);
       lane_live <= seq_rdata[0].live;
     end
   end
+
+  assign read_done  = read_valid[READ_DEPTH];
+  assign done_kind  = read_kind[READ_DEPTH];
+  assign done_label = read_label[READ_DEPTH];
 
   // ===============================================================
   // Merge distance
@@ -856,11 +867,11 @@ module sgt_sequencer
   logic                  merge_done;
   parameters_t           model_j;
 
-  logic                  distance_valid [4:6];
-  logic [LABEL_BITS-1:0] distance_label [4:6];
+  logic                  distance_valid [1:3];
+  logic [LABEL_BITS-1:0] distance_label [1:3];
   logic [15:0]           magnitude_part [6];
   logic [5:0]            magnitude_sign;
-  logic                  distance_live  [4:5];
+  logic                  distance_live  [1:2];
   logic [16:0]           offset_sum;
   logic [17:0]           slope_sum;
   logic                  distance_match;
@@ -878,30 +889,30 @@ module sgt_sequencer
       magnitude_part[k] <= parameter_difference[k][15:0] ^ {16{parameter_difference[k][16]}};
       magnitude_sign[k] <= parameter_difference[k][16];
     end
-    distance_live[4] <= lane_live;
+    distance_live[1] <= lane_live;
     offset_sum       <= 17'(magnitude_part[0]) + 17'(magnitude_part[3])
                         + 17'(magnitude_sign[0]) + 17'(magnitude_sign[3]);
     slope_sum        <= 18'(magnitude_part[1]) + 18'(magnitude_part[2])
                         + 18'(magnitude_part[4]) + 18'(magnitude_part[5])
                         + 18'(magnitude_sign[1]) + 18'(magnitude_sign[2])
                         + 18'(magnitude_sign[4]) + 18'(magnitude_sign[5]);
-    distance_live[5] <= distance_live[4];
-    distance_match   <= distance_live[5]
+    distance_live[2] <= distance_live[1];
+    distance_match   <= distance_live[2]
                         && (19'(offset_sum) + 19'(slope_sum[17:4]) <= 19'(pass_cfg.merge_distance));
-    if (merge_state == M_WAIT_J && read_valid[3]) begin
+    if (merge_state == M_WAIT_J && read_done) begin
       model_j <= lane_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    distance_valid[4] <= read_valid[3] && (read_kind[3] == K_MERGE_I);
-    distance_label[4] <= read_label[3];
-    for (int k = 5; k <= 6; k++) begin
+    distance_valid[1] <= read_done && (done_kind == K_MERGE_I);
+    distance_label[1] <= done_label;
+    for (int k = 2; k <= 3; k++) begin
       distance_valid[k] <= distance_valid[k-1];
       distance_label[k] <= distance_label[k-1];
     end
     if (rst || read_flush) begin
-      for (int k = 4; k <= 6; k++) begin
+      for (int k = 1; k <= 3; k++) begin
         distance_valid[k] <= 1'b0;
       end
     end
@@ -910,12 +921,17 @@ module sgt_sequencer
   // Merge control
   // j is taken in rising order and i streams from 1 to j - 1. The first match in stream order is
   // the lowest live i, and the reads behind it are dropped.
-  assign merge_hit  = (phase == PH_MERGE) && distance_valid[6] && distance_match;
-  assign read_busy  = read_valid[1] || read_valid[2] || read_valid[3]
-                      || distance_valid[4] || distance_valid[5] || distance_valid[6];
+  assign merge_hit  = (phase == PH_MERGE) && distance_valid[3] && distance_match;
+
+  always_comb begin
+    read_busy = distance_valid[1] || distance_valid[2] || distance_valid[3];
+    for (int k = 1; k <= READ_DEPTH; k++) begin
+      read_busy = read_busy || read_valid[k];
+    end
+  end
   assign merge_next = (phase == PH_MERGE)
                       && (merge_hit
-                          || (merge_state == M_WAIT_J && read_valid[3] && !lane_live)
+                          || (merge_state == M_WAIT_J && read_done && !lane_live)
                           || (merge_state == M_DRAIN && !read_busy));
   assign merge_done = merge_next && ((merge_j == 8'd255) || (merge_hit && merge_count == 5'd15));
   assign read_flush = merge_hit;
@@ -933,7 +949,7 @@ module sgt_sequencer
         case (merge_state)
           M_READ_J : merge_state <= M_WAIT_J;
           M_WAIT_J : begin
-            if (read_valid[3]) begin
+            if (read_done) begin
               merge_state <= M_STREAM;
               merge_i     <= 8'd1;
             end
@@ -984,7 +1000,7 @@ module sgt_sequencer
 
   assign list_clear = (phase_next == PH_LIST || phase_next == PH_SCAN) && (phase != phase_next);
   assign scan_spawn = (phase == PH_SCAN) && !pass_bit;
-  assign scan_take  = read_valid[3] && (read_kind[3] == K_SCAN) && !lane_live;
+  assign scan_take  = read_done && (done_kind == K_SCAN) && !lane_live;
   assign scan_child = scan_take && scan_spawn && pending_any;
   assign scan_done  = (scan_count == 9'd256) && !read_busy;
 
@@ -997,7 +1013,7 @@ module sgt_sequencer
       if (scan_count != 9'd256) begin
         scan_count <= scan_count + 9'd1;
       end
-      if (read_valid[3] && lane_live) begin
+      if (read_done && lane_live) begin
         live_seen <= live_seen + 9'd1;
       end
       if (scan_child) begin
@@ -1039,17 +1055,17 @@ module sgt_sequencer
     if (merge_hit) begin
       merge_table[merge_count[3:0]].valid <= 1'b1;
       merge_table[merge_count[3:0]].from  <= merge_j;
-      merge_table[merge_count[3:0]].into  <= distance_label[6];
+      merge_table[merge_count[3:0]].into  <= distance_label[3];
     end
     if (scan_child) begin
       split_table[child_total[2:0]].valid  <= 1'b1;
       split_table[child_total[2:0]].parent <= candidate_label[pending_index];
-      split_table[child_total[2:0]].child  <= read_label[3];
+      split_table[child_total[2:0]].child  <= done_label;
     end
     if (list_clear) begin
       free_count <= 4'd0;
     end else if (scan_take && !scan_child && free_count != 4'd8) begin
-      free_list[free_count[2:0]] <= read_label[3];
+      free_list[free_count[2:0]] <= done_label;
       free_count                 <= free_count + 4'd1;
     end
     if (phase == PH_SCAN && scan_done) begin

@@ -355,6 +355,15 @@ module sgt_top
   score_t                score_s10     [LANES];
   score_t                score_s11     [LANES];
 
+  // The sequencer's requests are registered once more beside each lane, so that every model macro input
+  // comes from a register next to it. Only the spare bits of a model word are always zero, and they get no
+  // register. The sequencer reads back from lane 0 alone, and that read data is registered beside the lane.
+  logic                  lane_seq_en    [LANES];
+  logic                  lane_seq_we    [LANES];
+  logic [7:0]            lane_seq_addr  [LANES];
+  logic [112:0]          lane_seq_wdata [LANES];
+  model_t                lane_seq_rdata [LANES];
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     always_ff @(posedge clk) begin
       cand_label_s4[i] <= cand_label_s3[i];
@@ -370,6 +379,18 @@ module sgt_top
       end
     end
 
+    // Sequencer port
+    always_ff @(posedge clk) begin
+      lane_seq_we[i]    <= seq_we;
+      lane_seq_addr[i]  <= seq_addr[i];
+      lane_seq_wdata[i] <= seq_wdata[112:0];
+      if (rst) begin
+        lane_seq_en[i] <= 1'b0;
+      end else begin
+        lane_seq_en[i] <= seq_en[i];
+      end
+    end
+
     sgt_lane u_lane (
       .clk           (clk),
       .rst           (rst),
@@ -378,13 +399,21 @@ module sgt_top
       .blk           (blk_s[STAGE_LANE_IN]),
       .new_entries   (new_entries),
       .entry_visible (entry_visible),
-      .seq_en        (seq_en[i]),
-      .seq_we        (seq_we),
-      .seq_addr      (seq_addr[i]),
-      .seq_wdata     (seq_wdata),
-      .seq_rdata     (seq_rdata[i]),
+      .seq_en        (lane_seq_en[i]),
+      .seq_we        (lane_seq_we[i]),
+      .seq_addr      (lane_seq_addr[i]),
+      .seq_wdata     (model_t'({15'd0, lane_seq_wdata[i]})),
+      .seq_rdata     (lane_seq_rdata[i]),
       .score         (score_s10[i])
     );
+
+    if (i == 0) begin : g_read_back
+      always_ff @(posedge clk) begin
+        seq_rdata[i] <= lane_seq_rdata[i];
+      end
+    end else begin : g_no_read_back
+      assign seq_rdata[i] = lane_seq_rdata[i];
+    end
   end
 
   // ===============================================================

@@ -95,16 +95,39 @@ module tb_sgt_sequencer;
   logic [127:0] history_rdata [2];
   logic         history_select;
 
+  // As in the top level, each lane's requests pass a register beside the lane, and lane 0's read data
+  // returns through one.
+  logic         lane_en    [LANES];
+  logic         lane_we    [LANES];
+  logic [7:0]   lane_addr  [LANES];
+  logic [112:0] lane_wdata [LANES];
+  logic [127:0] read_back;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    always @(posedge clk) begin
+      lane_en[k]    <= rst ? 1'b0 : seq_en[k];
+      lane_we[k]    <= seq_we;
+      lane_addr[k]  <= seq_addr[k];
+      lane_wdata[k] <= seq_wdata[112:0];
+    end
+
     sgt_sram_256x128 u_ram (
       .clk,
-      .en    (bench_own ? (bench_en && bench_lane[k]) : seq_en[k]),
-      .we    (bench_own ? bench_we : seq_we),
-      .addr  (bench_own ? bench_addr : seq_addr[k]),
-      .wdata (bench_own ? bench_wdata : 128'(seq_wdata)),
+      .en    (bench_own ? (bench_en && bench_lane[k]) : lane_en[k]),
+      .we    (bench_own ? bench_we : lane_we[k]),
+      .addr  (bench_own ? bench_addr : lane_addr[k]),
+      .wdata (bench_own ? bench_wdata : 128'(lane_wdata[k])),
       .rdata (lane_rdata[k])
     );
-    assign seq_rdata[k] = model_t'(lane_rdata[k]);
+
+    if (k == 0) begin : g_read_back
+      always @(posedge clk) begin
+        read_back <= lane_rdata[k];
+      end
+      assign seq_rdata[k] = model_t'(read_back);
+    end else begin : g_direct
+      assign seq_rdata[k] = model_t'(lane_rdata[k]);
+    end
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_history
