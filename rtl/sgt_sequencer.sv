@@ -602,15 +602,27 @@ module sgt_sequencer
   end
 
   // Accumulator
-  logic signed [ACC_BITS-1:0] sum_left;
-  logic signed [ACC_BITS-1:0] sum_right;
+  // The result is chosen after the adders, not their operands, and the upper half of the sum is formed for
+  // both carries out of the lower half, so that the carry chain spans half the width.
+  localparam int HALF_BITS = ACC_BITS / 2;
 
-  assign sum_left  = fetch_valid[3] ? ACC_BITS'(fetch_pair0) : (first[3] ? '0 : accumulator);
-  assign sum_right = fetch_valid[3] ? ACC_BITS'(fetch_pair1) : addend;
+  logic [HALF_BITS:0]           low_sum;
+  logic [HALF_BITS-1:0]         high_sum;
+  logic [HALF_BITS-1:0]         high_sum_carry;
+  logic signed [ACC_BITS-1:0]   mac_sum;
+  logic signed [OPERAND_BITS:0] fetch_sum;
+
+  assign low_sum        = {1'b0, accumulator[HALF_BITS-1:0]} + {1'b0, addend[HALF_BITS-1:0]};
+  assign high_sum       = accumulator[ACC_BITS-1:HALF_BITS] + addend[ACC_BITS-1:HALF_BITS];
+  assign high_sum_carry = accumulator[ACC_BITS-1:HALF_BITS] + addend[ACC_BITS-1:HALF_BITS] + 1'b1;
+  assign mac_sum        = {low_sum[HALF_BITS] ? high_sum_carry : high_sum, low_sum[HALF_BITS-1:0]};
+  assign fetch_sum      = (OPERAND_BITS+1)'(fetch_pair0) + (OPERAND_BITS+1)'(fetch_pair1);
 
   always_ff @(posedge datapath_clk) begin
-    if (fetch_valid[3] || mac_valid[3]) begin
-      accumulator <= sum_left + sum_right;
+    if (fetch_valid[3]) begin
+      accumulator <= ACC_BITS'(fetch_sum);
+    end else if (mac_valid[3]) begin
+      accumulator <= first[3] ? addend : mac_sum;
     end
   end
 
