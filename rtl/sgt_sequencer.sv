@@ -986,18 +986,22 @@ module sgt_sequencer
   // ===============================================================
   // The lowest free labels go first to the children of live split candidates in their order and
   // then to the free list, so one rising scan serves both.
-  logic [8:0]  scan_count;
-  logic        list_clear;
-  logic        scan_done;
-  logic        scan_spawn;
-  logic        scan_take;
-  logic        scan_child;
-  logic [2:0]  pending_index;
-  logic        pending_any;
-  logic [8:0]  live_seen;
-  logic [3:0]  child_total;
-  logic [3:0]  child_index;
-  logic [3:0]  child_entry;
+  logic [8:0]            scan_count;
+  logic                  list_clear;
+  logic                  scan_done;
+  logic                  scan_spawn;
+  logic                  scan_take;
+  logic                  scan_child;
+  logic [2:0]            pending_index;
+  logic                  pending_any;
+  logic [8:0]            live_seen;
+  logic [3:0]            child_total;
+  logic [3:0]            child_index;
+  logic [3:0]            child_entry;
+  logic                  take_child;
+  logic                  take_free;
+  logic [2:0]            take_parent;
+  logic [LABEL_BITS-1:0] take_label;
 
   always_comb begin
     pending_any   = 1'b0;
@@ -1014,7 +1018,20 @@ module sgt_sequencer
   assign scan_spawn = (phase == PH_SCAN) && !pass_bit;
   assign scan_take  = read_done && (done_kind == K_SCAN) && !lane_live;
   assign scan_child = scan_take && scan_spawn && pending_any;
-  assign scan_done  = (scan_count == 9'd256) && !read_busy;
+  assign scan_done  = (scan_count == 9'd256) && !read_busy && !take_child && !take_free;
+
+  // A free label is entered in the tables one cycle after it is read, so that the choice between a child and
+  // the free list does not reach every table entry in the same cycle.
+  always_ff @(posedge clk) begin
+    take_child  <= scan_child;
+    take_free   <= scan_take && !scan_child;
+    take_parent <= pending_index;
+    take_label  <= done_label;
+    if (rst) begin
+      take_child <= 1'b0;
+      take_free  <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (list_clear) begin
@@ -1028,7 +1045,7 @@ module sgt_sequencer
       if (read_done && lane_live) begin
         live_seen <= live_seen + 9'd1;
       end
-      if (scan_child) begin
+      if (take_child) begin
         child_total <= child_total + 4'd1;
       end
     end
@@ -1069,15 +1086,15 @@ module sgt_sequencer
       merge_table[merge_count[3:0]].from  <= merge_j;
       merge_table[merge_count[3:0]].into  <= distance_label[3];
     end
-    if (scan_child) begin
+    if (take_child) begin
       split_table[child_total[2:0]].valid  <= 1'b1;
-      split_table[child_total[2:0]].parent <= candidate_label[pending_index];
-      split_table[child_total[2:0]].child  <= done_label;
+      split_table[child_total[2:0]].parent <= candidate_label[take_parent];
+      split_table[child_total[2:0]].child  <= take_label;
     end
     if (list_clear) begin
       free_count <= 4'd0;
-    end else if (scan_take && !scan_child && free_count != 4'd8) begin
-      free_list[free_count[2:0]] <= done_label;
+    end else if (take_free && free_count != 4'd8) begin
+      free_list[free_count[2:0]] <= take_label;
       free_count                 <= free_count + 4'd1;
     end
     if (phase == PH_SCAN && scan_done) begin

@@ -187,8 +187,8 @@ def config(min_count=4, split_count=64, split_residual=255, merge_distance=0):
                 merge_distance=merge_distance)
 
 
-def scenario(pass_bit, direction, settings, kinds, history=None, duplicates=0):
-    blocks = {label: blocks_of(rng.choice(kinds)) for label in range(1, 256)}
+def scenario(pass_bit, direction, settings, kinds, history=None, duplicates=0, empty=()):
+    blocks = {label: blocks_of("empty" if label in empty else rng.choice(kinds)) for label in range(1, 256)}
     for _ in range(duplicates):
         first, second = rng.sample(range(1, 256), 2)
         blocks[second] = list(blocks[first])
@@ -213,6 +213,8 @@ SCENARIOS = [
     scenario(1, 0, config(min_count=0), ["empty", "few", "column", "point", "steep"]),
     # Every label live with det > 0 and no merge: the longest refit
     scenario(0, 0, config(min_count=1, split_count=1, split_residual=0), ["spread"], history_forward),
+    # Only the last label is free, so the last read of the scan yields the only child
+    scenario(0, 0, config(min_count=1, split_count=1, split_residual=0), ["spread"], empty=(255,)),
 ]
 
 histories = {0: [dict(NULL)] * 256, 1: [dict(NULL)] * 256}
