@@ -28,6 +28,7 @@ module sgt_moments
 
   // Terms one block adds to its label
   typedef struct packed {
+    logic                           count;
     logic signed [COORD_BITS-1:0]   x;
     logic signed [COORD_BITS-1:0]   y;
     logic signed [VEC_BITS-1:0]     vx;
@@ -40,7 +41,44 @@ module sgt_moments
     logic signed [MIXED_BITS-1:0]   yvx;
     logic signed [MIXED_BITS-1:0]   xvy;
     logic signed [MIXED_BITS-1:0]   yvy;
+    logic [15:0]                    rr;
   } terms_t;
+
+  // Lower 16 bits of every sum, with the carry out of them
+  typedef struct packed {
+    logic [16:0] srr;
+    logic [16:0] sr;
+    logic [16:0] syvy;
+    logic [16:0] sxvy;
+    logic [16:0] syvx;
+    logic [16:0] sxvx;
+    logic [16:0] svy;
+    logic [16:0] svx;
+    logic [16:0] syy;
+    logic [16:0] sxy;
+    logic [16:0] sxx;
+    logic [16:0] sy;
+    logic [16:0] sx;
+    logic [16:0] n;
+  } low_t;
+
+  // Each term extended to the width of its sum
+  function automatic moment_t widen(terms_t terms);
+    widen.n    = 21'(terms.count);
+    widen.sx   = 31'(terms.x);
+    widen.sy   = 31'(terms.y);
+    widen.sxx  = 40'(terms.xx);
+    widen.sxy  = 40'(terms.xy);
+    widen.syy  = 39'(terms.yy);
+    widen.svx  = 32'(terms.vx);
+    widen.svy  = 32'(terms.vy);
+    widen.sxvx = 42'(terms.xvx);
+    widen.syvx = 42'(terms.yvx);
+    widen.sxvy = 42'(terms.xvy);
+    widen.syvy = 42'(terms.yvy);
+    widen.sr   = 28'(terms.r);
+    widen.srr  = 36'(terms.rr);
+  endfunction
 
   // ===============================================================
   // S14 to S16: position and vector products
@@ -126,32 +164,41 @@ module sgt_moments
   // ===============================================================
   // S16 to S17
   // ===============================================================
+  // Each pair takes its own copy of the terms, zero unless the block updates that pair, so the copies sit
+  // beside the two columns and an idle pair sums to zero.
   logic                  accumulate_s17;
   logic                  pair_s17;
   logic                  last_s17;
   logic [LABEL_BITS-1:0] label_s17;
   logic                  take_sum_s17  [2];
   logic                  take_read_s17 [2];
-  terms_t                terms_s17;
+  terms_t                terms_s16;
+  terms_t                terms_s17     [2];
+
+  always_comb begin
+    terms_s16.count = 1'b1;
+    terms_s16.x     = blk_s16.x;
+    terms_s16.y     = blk_s16.y;
+    terms_s16.vx    = blk_s16.vx;
+    terms_s16.vy    = blk_s16.vy;
+    terms_s16.r     = decision.resid;
+    terms_s16.xx    = xx_s16;
+    terms_s16.xy    = xy_s16;
+    terms_s16.yy    = yy_s16;
+    terms_s16.xvx   = xvx_s16;
+    terms_s16.yvx   = yvx_s16;
+    terms_s16.xvy   = xvy_s16;
+    terms_s16.yvy   = yvy_s16;
+    terms_s16.rr    = decision.resid * decision.resid;
+  end
 
   always_ff @(posedge clk) begin
-    accumulate_s17  <= accumulate_s16;
-    last_s17        <= decision.valid && blk_s16.field_last;
-    pair_s17        <= pair_s16;
-    label_s17       <= decision.label;
-    terms_s17.x     <= blk_s16.x;
-    terms_s17.y     <= blk_s16.y;
-    terms_s17.vx    <= blk_s16.vx;
-    terms_s17.vy    <= blk_s16.vy;
-    terms_s17.r     <= decision.resid;
-    terms_s17.xx    <= xx_s16;
-    terms_s17.xy    <= xy_s16;
-    terms_s17.yy    <= yy_s16;
-    terms_s17.xvx   <= xvx_s16;
-    terms_s17.yvx   <= yvx_s16;
-    terms_s17.xvy   <= xvy_s16;
-    terms_s17.yvy   <= yvy_s16;
+    accumulate_s17 <= accumulate_s16;
+    last_s17       <= decision.valid && blk_s16.field_last;
+    pair_s17       <= pair_s16;
+    label_s17      <= decision.label;
     for (int p = 0; p < 2; p++) begin
+      terms_s17[p]     <= read_s16[p] ? terms_s16 : '0;
       take_sum_s17[p]  <= read_s16[p] && forward_s16;
       take_read_s17[p] <= read_s16[p] && !forward_s16;
     end
@@ -165,36 +212,46 @@ module sgt_moments
     end
   end
 
-  // Residual square
-  // The residual is zeroed for blocks that add nothing, so the square needs no gate of its own.
-  logic signed [8:0]  resid_s16;
-  logic signed [17:0] rr_s18;
-
-  assign resid_s16 = accumulate_s16 ? {1'b0, decision.resid} : 9'sd0;
-
-  sgt_product #(.A_BITS(9), .B_BITS(9), .LOW_BITS(4)) u_rr (
-    .clk     (clk),
-    .a       (resid_s16),
-    .b       (resid_s16),
-    .product (rr_s18)
-  );
-
   // ===============================================================
-  // S17 to S18: operands
+  // S17 to S18: operands and low sums
   // ===============================================================
-  // An operand is the read word, the forwarded sum of the pair or zero, so an idle pair sums to zero
-  // and the sequencer's clear writes a zero word.
-  moment_t               rdata_s17 [2];
+  // An operand is the read word, the forwarded sum of the pair or zero. The low 16 bits of every sum are
+  // added here, in the read cycle, so that only the upper bits and a carry are left for the next cycle.
+  // Only the upper bits of operand_s18 and terms_s18 are read after this edge.
+  moment_t               rdata_s17   [2];
+  moment_t               operand_s17 [2];
+  moment_t               addend_s17  [2];
   moment_t               operand_s18 [2];
-  moment_t               sum_s19 [2];
+  terms_t                terms_s18   [2];
+  low_t                  low_s18     [2];
+  moment_t               sum_s19     [2];
   logic                  last_s18;
-  terms_t                terms_s18;
+
+  for (genvar p = 0; p < 2; p++) begin : g_operand
+    assign operand_s17[p] = (take_sum_s17[p] ? sum_s19[p] : '0) | (take_read_s17[p] ? rdata_s17[p] : '0);
+    assign addend_s17[p]  = widen(terms_s17[p]);
+
+    always_ff @(posedge clk) begin
+      low_s18[p].n    <= 17'(operand_s17[p].n[15:0])    + 17'(addend_s17[p].n[15:0]);
+      low_s18[p].sx   <= 17'(operand_s17[p].sx[15:0])   + 17'(addend_s17[p].sx[15:0]);
+      low_s18[p].sy   <= 17'(operand_s17[p].sy[15:0])   + 17'(addend_s17[p].sy[15:0]);
+      low_s18[p].sxx  <= 17'(operand_s17[p].sxx[15:0])  + 17'(addend_s17[p].sxx[15:0]);
+      low_s18[p].sxy  <= 17'(operand_s17[p].sxy[15:0])  + 17'(addend_s17[p].sxy[15:0]);
+      low_s18[p].syy  <= 17'(operand_s17[p].syy[15:0])  + 17'(addend_s17[p].syy[15:0]);
+      low_s18[p].svx  <= 17'(operand_s17[p].svx[15:0])  + 17'(addend_s17[p].svx[15:0]);
+      low_s18[p].svy  <= 17'(operand_s17[p].svy[15:0])  + 17'(addend_s17[p].svy[15:0]);
+      low_s18[p].sxvx <= 17'(operand_s17[p].sxvx[15:0]) + 17'(addend_s17[p].sxvx[15:0]);
+      low_s18[p].syvx <= 17'(operand_s17[p].syvx[15:0]) + 17'(addend_s17[p].syvx[15:0]);
+      low_s18[p].sxvy <= 17'(operand_s17[p].sxvy[15:0]) + 17'(addend_s17[p].sxvy[15:0]);
+      low_s18[p].syvy <= 17'(operand_s17[p].syvy[15:0]) + 17'(addend_s17[p].syvy[15:0]);
+      low_s18[p].sr   <= 17'(operand_s17[p].sr[15:0])   + 17'(addend_s17[p].sr[15:0]);
+      low_s18[p].srr  <= 17'(operand_s17[p].srr[15:0])  + 17'(addend_s17[p].srr[15:0]);
+      operand_s18[p]  <= operand_s17[p];
+      terms_s18[p]    <= terms_s17[p];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      operand_s18[p] <= (take_sum_s17[p] ? sum_s19[p] : '0) | (take_read_s17[p] ? rdata_s17[p] : '0);
-    end
-    terms_s18      <= accumulate_s17 ? terms_s17 : '0;
     accumulate_s18 <= accumulate_s17;
     last_s18       <= last_s17;
     pair_s18       <= pair_s17;
@@ -206,29 +263,51 @@ module sgt_moments
   end
 
   // ===============================================================
-  // S18 to S19: sums
+  // S18 to S19: upper sums
   // ===============================================================
-  logic                  write_s19 [2];
+  moment_t               addend_s18 [2];
+  logic                  write_s19  [2];
   logic                  last_s19;
   logic [LABEL_BITS-1:0] label_s19;
 
+  for (genvar p = 0; p < 2; p++) begin : g_sum
+    assign addend_s18[p] = widen(terms_s18[p]);
+
+    always_ff @(posedge clk) begin
+      sum_s19[p].n    <= {operand_s18[p].n[20:16]    + addend_s18[p].n[20:16]    + 5'(low_s18[p].n[16]),
+                          low_s18[p].n[15:0]};
+      sum_s19[p].sx   <= {operand_s18[p].sx[30:16]   + addend_s18[p].sx[30:16]   + 15'(low_s18[p].sx[16]),
+                          low_s18[p].sx[15:0]};
+      sum_s19[p].sy   <= {operand_s18[p].sy[30:16]   + addend_s18[p].sy[30:16]   + 15'(low_s18[p].sy[16]),
+                          low_s18[p].sy[15:0]};
+      sum_s19[p].sxx  <= {operand_s18[p].sxx[39:16]  + addend_s18[p].sxx[39:16]  + 24'(low_s18[p].sxx[16]),
+                          low_s18[p].sxx[15:0]};
+      sum_s19[p].sxy  <= {operand_s18[p].sxy[39:16]  + addend_s18[p].sxy[39:16]  + 24'(low_s18[p].sxy[16]),
+                          low_s18[p].sxy[15:0]};
+      sum_s19[p].syy  <= {operand_s18[p].syy[38:16]  + addend_s18[p].syy[38:16]  + 23'(low_s18[p].syy[16]),
+                          low_s18[p].syy[15:0]};
+      sum_s19[p].svx  <= {operand_s18[p].svx[31:16]  + addend_s18[p].svx[31:16]  + 16'(low_s18[p].svx[16]),
+                          low_s18[p].svx[15:0]};
+      sum_s19[p].svy  <= {operand_s18[p].svy[31:16]  + addend_s18[p].svy[31:16]  + 16'(low_s18[p].svy[16]),
+                          low_s18[p].svy[15:0]};
+      sum_s19[p].sxvx <= {operand_s18[p].sxvx[41:16] + addend_s18[p].sxvx[41:16] + 26'(low_s18[p].sxvx[16]),
+                          low_s18[p].sxvx[15:0]};
+      sum_s19[p].syvx <= {operand_s18[p].syvx[41:16] + addend_s18[p].syvx[41:16] + 26'(low_s18[p].syvx[16]),
+                          low_s18[p].syvx[15:0]};
+      sum_s19[p].sxvy <= {operand_s18[p].sxvy[41:16] + addend_s18[p].sxvy[41:16] + 26'(low_s18[p].sxvy[16]),
+                          low_s18[p].sxvy[15:0]};
+      sum_s19[p].syvy <= {operand_s18[p].syvy[41:16] + addend_s18[p].syvy[41:16] + 26'(low_s18[p].syvy[16]),
+                          low_s18[p].syvy[15:0]};
+      sum_s19[p].sr   <= {operand_s18[p].sr[27:16]   + addend_s18[p].sr[27:16]   + 12'(low_s18[p].sr[16]),
+                          low_s18[p].sr[15:0]};
+      sum_s19[p].srr  <= {operand_s18[p].srr[35:16]  + addend_s18[p].srr[35:16]  + 20'(low_s18[p].srr[16]),
+                          low_s18[p].srr[15:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      sum_s19[p].n    <= operand_s18[p].n    + 21'(accumulate_s18);
-      sum_s19[p].sx   <= operand_s18[p].sx   + 31'(terms_s18.x);
-      sum_s19[p].sy   <= operand_s18[p].sy   + 31'(terms_s18.y);
-      sum_s19[p].sxx  <= operand_s18[p].sxx  + 40'(terms_s18.xx);
-      sum_s19[p].sxy  <= operand_s18[p].sxy  + 40'(terms_s18.xy);
-      sum_s19[p].syy  <= operand_s18[p].syy  + 39'(terms_s18.yy);
-      sum_s19[p].svx  <= operand_s18[p].svx  + 32'(terms_s18.vx);
-      sum_s19[p].svy  <= operand_s18[p].svy  + 32'(terms_s18.vy);
-      sum_s19[p].sxvx <= operand_s18[p].sxvx + 42'(terms_s18.xvx);
-      sum_s19[p].syvx <= operand_s18[p].syvx + 42'(terms_s18.yvx);
-      sum_s19[p].sxvy <= operand_s18[p].sxvy + 42'(terms_s18.xvy);
-      sum_s19[p].syvy <= operand_s18[p].syvy + 42'(terms_s18.yvy);
-      sum_s19[p].sr   <= operand_s18[p].sr   + 28'(terms_s18.r);
-      sum_s19[p].srr  <= operand_s18[p].srr  + 36'(rr_s18);
-      write_s19[p]    <= accumulate_s18 && (pair_s18 == 1'(p));
+      write_s19[p] <= accumulate_s18 && (pair_s18 == 1'(p));
     end
     last_s19  <= last_s18;
     label_s19 <= label_s18;
