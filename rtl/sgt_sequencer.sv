@@ -391,9 +391,11 @@ module sgt_sequencer
   // Branches
   logic fit_check;
   logic split_check;
+  logic count_fit;
+  logic count_split;
 
-  assign fit_check   = (n != '0) && (n >= 21'(pass_cfg.min_count));
-  assign split_check = !pass_bit && (n != '0) && (n >= 21'(pass_cfg.split_count)) && (candidate_count != 4'd8);
+  assign fit_check   = count_fit;
+  assign split_check = !pass_bit && count_split && (candidate_count != 4'd8);
 
   always_comb begin
     case (step)
@@ -735,6 +737,11 @@ module sgt_sequencer
         R_OFFSET_A3   : a3        <= PARAM_BITS'(18'(mvy) - offset_term);
         default       : ;
       endcase
+      // The count is compared as it is loaded, so the branch that follows tests two flags.
+      if (step == R_MOVE_N) begin
+        count_fit   <= (accumulator[20:0] != '0) && (accumulator[20:0] >= 21'(pass_cfg.min_count));
+        count_split <= (accumulator[20:0] != '0) && (accumulator[20:0] >= 21'(pass_cfg.split_count));
+      end
       if (step == R_CHECK) begin
         split_hit <= 1'b0;
       end
@@ -862,7 +869,9 @@ module sgt_sequencer
   // Merge distance
   // ===============================================================
   // A difference is kept as its ones' complement magnitude and sign, and the signs are added back
-  // as carries in the sums that follow.
+  // as carries in the sums that follow. The four slope terms are summed in two steps.
+  localparam int DISTANCE_DEPTH = 4;
+
   typedef enum logic [1:0] {
     M_READ_J,
     M_WAIT_J,
@@ -879,11 +888,13 @@ module sgt_sequencer
   logic                  merge_done;
   parameters_t           model_j;
 
-  logic                  distance_valid [1:3];
-  logic [LABEL_BITS-1:0] distance_label [1:3];
+  logic                  distance_valid [1:DISTANCE_DEPTH];
+  logic [LABEL_BITS-1:0] distance_label [1:DISTANCE_DEPTH];
   logic [15:0]           magnitude_part [6];
   logic [5:0]            magnitude_sign;
-  logic                  distance_live  [1:2];
+  logic                  distance_live  [1:DISTANCE_DEPTH-1];
+  logic [16:0]           offset_part;
+  logic [16:0]           slope_part     [2];
   logic [16:0]           offset_sum;
   logic [17:0]           slope_sum;
   logic                  distance_match;
@@ -902,14 +913,17 @@ module sgt_sequencer
       magnitude_sign[k] <= parameter_difference[k][16];
     end
     distance_live[1] <= lane_live;
-    offset_sum       <= 17'(magnitude_part[0]) + 17'(magnitude_part[3])
+    offset_part      <= 17'(magnitude_part[0]) + 17'(magnitude_part[3])
                         + 17'(magnitude_sign[0]) + 17'(magnitude_sign[3]);
-    slope_sum        <= 18'(magnitude_part[1]) + 18'(magnitude_part[2])
-                        + 18'(magnitude_part[4]) + 18'(magnitude_part[5])
-                        + 18'(magnitude_sign[1]) + 18'(magnitude_sign[2])
-                        + 18'(magnitude_sign[4]) + 18'(magnitude_sign[5]);
+    slope_part[0]    <= 17'(magnitude_part[1]) + 17'(magnitude_part[2])
+                        + 17'(magnitude_sign[1]) + 17'(magnitude_sign[2]);
+    slope_part[1]    <= 17'(magnitude_part[4]) + 17'(magnitude_part[5])
+                        + 17'(magnitude_sign[4]) + 17'(magnitude_sign[5]);
     distance_live[2] <= distance_live[1];
-    distance_match   <= distance_live[2]
+    offset_sum       <= offset_part;
+    slope_sum        <= 18'(slope_part[0]) + 18'(slope_part[1]);
+    distance_live[3] <= distance_live[2];
+    distance_match   <= distance_live[3]
                         && (19'(offset_sum) + 19'(slope_sum[17:4]) <= 19'(pass_cfg.merge_distance));
     if (merge_state == M_WAIT_J && read_done) begin
       model_j <= lane_data;
@@ -919,12 +933,12 @@ module sgt_sequencer
   always_ff @(posedge clk) begin
     distance_valid[1] <= read_done && (done_kind == K_MERGE_I);
     distance_label[1] <= done_label;
-    for (int k = 2; k <= 3; k++) begin
+    for (int k = 2; k <= DISTANCE_DEPTH; k++) begin
       distance_valid[k] <= distance_valid[k-1];
       distance_label[k] <= distance_label[k-1];
     end
     if (rst || read_flush) begin
-      for (int k = 1; k <= 3; k++) begin
+      for (int k = 1; k <= DISTANCE_DEPTH; k++) begin
         distance_valid[k] <= 1'b0;
       end
     end
@@ -933,12 +947,15 @@ module sgt_sequencer
   // Merge control
   // j is taken in rising order and i streams from 1 to j - 1. The first match in stream order is
   // the lowest live i, and the reads behind it are dropped.
-  assign merge_hit  = (phase == PH_MERGE) && distance_valid[3] && distance_match;
+  assign merge_hit  = (phase == PH_MERGE) && distance_valid[DISTANCE_DEPTH] && distance_match;
 
   always_comb begin
-    read_busy = distance_valid[1] || distance_valid[2] || distance_valid[3];
+    read_busy = 1'b0;
     for (int k = 1; k <= READ_DEPTH; k++) begin
       read_busy = read_busy || read_valid[k];
+    end
+    for (int k = 1; k <= DISTANCE_DEPTH; k++) begin
+      read_busy = read_busy || distance_valid[k];
     end
   end
   assign merge_next = (phase == PH_MERGE)
@@ -1084,7 +1101,7 @@ module sgt_sequencer
     if (merge_hit) begin
       merge_table[merge_count[3:0]].valid <= 1'b1;
       merge_table[merge_count[3:0]].from  <= merge_j;
-      merge_table[merge_count[3:0]].into  <= distance_label[3];
+      merge_table[merge_count[3:0]].into  <= distance_label[DISTANCE_DEPTH];
     end
     if (take_child) begin
       split_table[child_total[2:0]].valid  <= 1'b1;
