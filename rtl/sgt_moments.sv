@@ -81,63 +81,93 @@ module sgt_moments
   endfunction
 
   // ===============================================================
-  // S14 to S16: position and vector products
+  // S14 to S17: position and vector products
   // ===============================================================
-  logic signed [PRODUCT_BITS-1:0] xx_s16;
-  logic signed [PRODUCT_BITS-1:0] xy_s16;
-  logic signed [PRODUCT_BITS-1:0] yy_s16;
-  logic signed [MIXED_BITS-1:0]   xvx_s16;
-  logic signed [MIXED_BITS-1:0]   yvx_s16;
-  logic signed [MIXED_BITS-1:0]   xvy_s16;
-  logic signed [MIXED_BITS-1:0]   yvy_s16;
+  // Each multiplier takes its own copy of its operands at S15, so that no bit of the block drives all
+  // seven of them, and its product is ready at S17.
+  logic signed [COORD_BITS-1:0]   xx_x_s15;
+  logic signed [COORD_BITS-1:0]   xy_x_s15;
+  logic signed [COORD_BITS-1:0]   xy_y_s15;
+  logic signed [COORD_BITS-1:0]   yy_y_s15;
+  logic signed [COORD_BITS-1:0]   xvx_x_s15;
+  logic signed [VEC_BITS-1:0]     xvx_vx_s15;
+  logic signed [COORD_BITS-1:0]   yvx_y_s15;
+  logic signed [VEC_BITS-1:0]     yvx_vx_s15;
+  logic signed [COORD_BITS-1:0]   xvy_x_s15;
+  logic signed [VEC_BITS-1:0]     xvy_vy_s15;
+  logic signed [COORD_BITS-1:0]   yvy_y_s15;
+  logic signed [VEC_BITS-1:0]     yvy_vy_s15;
+
+  always_ff @(posedge clk) begin
+    xx_x_s15   <= blk_s14.x;
+    xy_x_s15   <= blk_s14.x;
+    xy_y_s15   <= blk_s14.y;
+    yy_y_s15   <= blk_s14.y;
+    xvx_x_s15  <= blk_s14.x;
+    xvx_vx_s15 <= blk_s14.vx;
+    yvx_y_s15  <= blk_s14.y;
+    yvx_vx_s15 <= blk_s14.vx;
+    xvy_x_s15  <= blk_s14.x;
+    xvy_vy_s15 <= blk_s14.vy;
+    yvy_y_s15  <= blk_s14.y;
+    yvy_vy_s15 <= blk_s14.vy;
+  end
+
+  logic signed [PRODUCT_BITS-1:0] xx_s17;
+  logic signed [PRODUCT_BITS-1:0] xy_s17;
+  logic signed [PRODUCT_BITS-1:0] yy_s17;
+  logic signed [MIXED_BITS-1:0]   xvx_s17;
+  logic signed [MIXED_BITS-1:0]   yvx_s17;
+  logic signed [MIXED_BITS-1:0]   xvy_s17;
+  logic signed [MIXED_BITS-1:0]   yvy_s17;
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_xx (
     .clk     (clk),
-    .a       (blk_s14.x),
-    .b       (blk_s14.x),
-    .product (xx_s16)
+    .a       (xx_x_s15),
+    .b       (xx_x_s15),
+    .product (xx_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_xy (
     .clk     (clk),
-    .a       (blk_s14.x),
-    .b       (blk_s14.y),
-    .product (xy_s16)
+    .a       (xy_x_s15),
+    .b       (xy_y_s15),
+    .product (xy_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_yy (
     .clk     (clk),
-    .a       (blk_s14.y),
-    .b       (blk_s14.y),
-    .product (yy_s16)
+    .a       (yy_y_s15),
+    .b       (yy_y_s15),
+    .product (yy_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_xvx (
     .clk     (clk),
-    .a       (blk_s14.x),
-    .b       (blk_s14.vx),
-    .product (xvx_s16)
+    .a       (xvx_x_s15),
+    .b       (xvx_vx_s15),
+    .product (xvx_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_yvx (
     .clk     (clk),
-    .a       (blk_s14.y),
-    .b       (blk_s14.vx),
-    .product (yvx_s16)
+    .a       (yvx_y_s15),
+    .b       (yvx_vx_s15),
+    .product (yvx_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_xvy (
     .clk     (clk),
-    .a       (blk_s14.x),
-    .b       (blk_s14.vy),
-    .product (xvy_s16)
+    .a       (xvy_x_s15),
+    .b       (xvy_vy_s15),
+    .product (xvy_s17)
   );
 
   sgt_product #(.A_BITS(COORD_BITS), .B_BITS(VEC_BITS), .LOW_BITS(6)) u_yvy (
     .clk     (clk),
-    .a       (blk_s14.y),
-    .b       (blk_s14.vy),
-    .product (yvy_s16)
+    .a       (yvy_y_s15),
+    .b       (yvy_vy_s15),
+    .product (yvy_s17)
   );
 
   // ===============================================================
@@ -164,41 +194,34 @@ module sgt_moments
   // ===============================================================
   // S16 to S17
   // ===============================================================
-  // Each pair takes its own copy of the terms, zero unless the block updates that pair, so the copies sit
-  // beside the two columns and an idle pair sums to zero.
-  logic                  accumulate_s17;
-  logic                  pair_s17;
-  logic                  last_s17;
-  logic [LABEL_BITS-1:0] label_s17;
-  logic                  take_sum_s17  [2];
-  logic                  take_read_s17 [2];
-  terms_t                terms_s16;
-  terms_t                terms_s17     [2];
-
-  always_comb begin
-    terms_s16.count = 1'b1;
-    terms_s16.x     = blk_s16.x;
-    terms_s16.y     = blk_s16.y;
-    terms_s16.vx    = blk_s16.vx;
-    terms_s16.vy    = blk_s16.vy;
-    terms_s16.r     = decision.resid;
-    terms_s16.xx    = xx_s16;
-    terms_s16.xy    = xy_s16;
-    terms_s16.yy    = yy_s16;
-    terms_s16.xvx   = xvx_s16;
-    terms_s16.yvx   = yvx_s16;
-    terms_s16.xvy   = xvy_s16;
-    terms_s16.yvy   = yvy_s16;
-    terms_s16.rr    = decision.resid * decision.resid;
-  end
+  logic                         accumulate_s17;
+  logic                         pair_s17;
+  logic                         last_s17;
+  logic [LABEL_BITS-1:0]        label_s17;
+  logic                         update_s17    [2];
+  logic                         take_sum_s17  [2];
+  logic                         take_read_s17 [2];
+  logic signed [COORD_BITS-1:0] x_s17;
+  logic signed [COORD_BITS-1:0] y_s17;
+  logic signed [VEC_BITS-1:0]   vx_s17;
+  logic signed [VEC_BITS-1:0]   vy_s17;
+  logic [7:0]                   resid_s17;
+  logic [15:0]                  rr_s17;
+  terms_t                       terms_s17;
 
   always_ff @(posedge clk) begin
     accumulate_s17 <= accumulate_s16;
     last_s17       <= decision.valid && blk_s16.field_last;
     pair_s17       <= pair_s16;
     label_s17      <= decision.label;
+    x_s17          <= blk_s16.x;
+    y_s17          <= blk_s16.y;
+    vx_s17         <= blk_s16.vx;
+    vy_s17         <= blk_s16.vy;
+    resid_s17      <= decision.resid;
+    rr_s17         <= decision.resid * decision.resid;
     for (int p = 0; p < 2; p++) begin
-      terms_s17[p]     <= read_s16[p] ? terms_s16 : '0;
+      update_s17[p]    <= read_s16[p];
       take_sum_s17[p]  <= read_s16[p] && forward_s16;
       take_read_s17[p] <= read_s16[p] && !forward_s16;
     end
@@ -206,30 +229,51 @@ module sgt_moments
       accumulate_s17 <= 1'b0;
       last_s17       <= 1'b0;
       for (int p = 0; p < 2; p++) begin
+        update_s17[p]    <= 1'b0;
         take_sum_s17[p]  <= 1'b0;
         take_read_s17[p] <= 1'b0;
       end
     end
   end
 
+  always_comb begin
+    terms_s17.count = 1'b1;
+    terms_s17.x     = x_s17;
+    terms_s17.y     = y_s17;
+    terms_s17.vx    = vx_s17;
+    terms_s17.vy    = vy_s17;
+    terms_s17.r     = resid_s17;
+    terms_s17.rr    = rr_s17;
+    terms_s17.xx    = xx_s17;
+    terms_s17.xy    = xy_s17;
+    terms_s17.yy    = yy_s17;
+    terms_s17.xvx   = xvx_s17;
+    terms_s17.yvx   = yvx_s17;
+    terms_s17.xvy   = xvy_s17;
+    terms_s17.yvy   = yvy_s17;
+  end
+
   // ===============================================================
   // S17 to S18: operands and low sums
   // ===============================================================
-  // An operand is the read word, the forwarded sum of the pair or zero. The low 16 bits of every sum are
-  // added here, in the read cycle, so that only the upper bits and a carry are left for the next cycle.
-  // Only the upper bits of operand_s18 and terms_s18 are read after this edge.
-  moment_t               rdata_s17   [2];
-  moment_t               operand_s17 [2];
-  moment_t               addend_s17  [2];
-  moment_t               operand_s18 [2];
-  terms_t                terms_s18   [2];
-  low_t                  low_s18     [2];
-  moment_t               sum_s19     [2];
+  // An operand is the read word, the forwarded sum of the pair or zero, and the terms are zero unless the
+  // block updates the pair, so an idle pair sums to zero. The low 16 bits of every sum are added here, in
+  // the read cycle, so that only the upper bits and a carry are left for the next cycle. Only the upper
+  // bits of operand_s18 and terms_s18 are read after this edge.
+  moment_t               rdata_s17      [2];
+  moment_t               operand_s17    [2];
+  terms_t                pair_terms_s17 [2];
+  moment_t               addend_s17     [2];
+  moment_t               operand_s18    [2];
+  terms_t                terms_s18      [2];
+  low_t                  low_s18        [2];
+  moment_t               sum_s19        [2];
   logic                  last_s18;
 
   for (genvar p = 0; p < 2; p++) begin : g_operand
-    assign operand_s17[p] = (take_sum_s17[p] ? sum_s19[p] : '0) | (take_read_s17[p] ? rdata_s17[p] : '0);
-    assign addend_s17[p]  = widen(terms_s17[p]);
+    assign operand_s17[p]    = (take_sum_s17[p] ? sum_s19[p] : '0) | (take_read_s17[p] ? rdata_s17[p] : '0);
+    assign pair_terms_s17[p] = update_s17[p] ? terms_s17 : '0;
+    assign addend_s17[p]     = widen(pair_terms_s17[p]);
 
     always_ff @(posedge clk) begin
       low_s18[p].n    <= 17'(operand_s17[p].n[15:0])    + 17'(addend_s17[p].n[15:0]);
@@ -247,7 +291,7 @@ module sgt_moments
       low_s18[p].sr   <= 17'(operand_s17[p].sr[15:0])   + 17'(addend_s17[p].sr[15:0]);
       low_s18[p].srr  <= 17'(operand_s17[p].srr[15:0])  + 17'(addend_s17[p].srr[15:0]);
       operand_s18[p]  <= operand_s17[p];
-      terms_s18[p]    <= terms_s17[p];
+      terms_s18[p]    <= pair_terms_s17[p];
     end
   end
 
