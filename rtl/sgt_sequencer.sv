@@ -25,7 +25,7 @@ module sgt_sequencer
   output logic                  seq_en    [LANES],
   output logic                  seq_we,
   output logic [7:0]            seq_addr  [LANES],
-  output model_t                seq_wdata,
+  output model_t                seq_wdata [LANES],
   input  model_t                seq_rdata [LANES],
 
   output logic                  seq_mom_en,
@@ -356,7 +356,7 @@ module sgt_sequencer
 
   logic                         fetch_valid   [1:3];
   logic                         mac_valid     [1:3];
-  logic                         history_valid [1:2];
+  logic                         history_valid [1:3];
   logic                         divider_busy;
 
   logic [20:0]                  n;
@@ -435,12 +435,13 @@ module sgt_sequencer
     mac_valid[3]     <= mac_valid[2];
     history_valid[1] <= issue_fetch && (step == R_FETCH_N);
     history_valid[2] <= history_valid[1];
+    history_valid[3] <= history_valid[2];
     if (rst) begin
       for (int k = 1; k <= 3; k++) begin
         fetch_valid[k] <= 1'b0;
         mac_valid[k]   <= 1'b0;
       end
-      for (int k = 1; k <= 2; k++) begin
+      for (int k = 1; k <= 3; k++) begin
         history_valid[k] <= 1'b0;
       end
     end
@@ -494,6 +495,20 @@ module sgt_sequencer
     fetch_pair0    <= moment_field(seq_mom_rdata0, fetch_field[2]);
     fetch_pair1    <= moment_field(seq_mom_rdata1, fetch_field[2]);
   end
+
+  // ===============================================================
+  // History read data
+  // ===============================================================
+  // The history macros stand at the east end of the row, so their read data is registered before use,
+  // one cycle after the port delivers it.
+  logic [112:0] history_bits;
+  model_t       history_read;
+
+  always_ff @(posedge clk) begin
+    history_bits <= hist_rdata[112:0];
+  end
+
+  assign history_read = model_t'({15'd0, history_bits});
 
   // ===============================================================
   // Refit registers
@@ -775,10 +790,10 @@ module sgt_sequencer
         default : a5  <= slope_result;
       endcase
     end
-    if (history_valid[2]) begin
-      history_a0   <= hist_rdata.a0;
-      history_a3   <= hist_rdata.a3;
-      history_live <= hist_rdata.live;
+    if (history_valid[3]) begin
+      history_a0   <= history_read.a0;
+      history_a3   <= history_read.a3;
+      history_live <= history_read.live;
     end
   end
 
@@ -1171,7 +1186,7 @@ module sgt_sequencer
       PH_SETTLE : if (settle_count == 2'd3 && proj_idle) phase_next = PH_SWEEP;
       PH_SWEEP  : if (sweep_count == 10'd511) phase_next = PH_IDLE;
       PH_IDLE   : if (pass_start) phase_next = pass_pass ? PH_START : PH_COPY;
-      PH_COPY   : if (copy_count == 9'd257) phase_next = PH_LIST;
+      PH_COPY   : if (copy_count == 9'd258) phase_next = PH_LIST;
       PH_LIST   : if (scan_done) phase_next = PH_START;
       PH_START  : phase_next = PH_RUN;
       PH_RUN    : if (pass_end) phase_next = PH_WAIT;
@@ -1278,8 +1293,8 @@ module sgt_sequencer
         history_address = sweep_count[7:0];
       end
       PH_COPY : begin
-        lane_write      = (copy_count >= 9'd2);
-        lane_address    = 8'(copy_count - 9'd2);
+        lane_write      = (copy_count >= 9'd3);
+        lane_address    = 8'(copy_count - 9'd3);
         write_data      = W_HISTORY;
         history_request = !copy_count[8] && copy_step;
         history_address = copy_count[7:0];
@@ -1333,31 +1348,36 @@ module sgt_sequencer
     child_model.a0   = PARAM_BITS'(candidate_mvx[child_index[2:0]]);
     child_model.a3   = PARAM_BITS'(candidate_mvy[child_index[2:0]]);
     case (write_data)
-      W_HISTORY : write_model = hist_rdata;
+      W_HISTORY : write_model = history_read;
       W_FIT     : write_model = fit_model;
       W_CHILD   : write_model = child_model;
       default   : write_model = NULL_MODEL;
     endcase
   end
 
-  // Request registers beside the macro ports
+  // Request registers
+  // The write data spans the whole row, so the west lanes, the east lanes and the history macros each take
+  // their own copy of it.
   logic                  lane_first_q;
   logic                  lane_write_q;
   logic [LABEL_BITS-1:0] lane_address_q;
-  logic [112:0]          write_model_q;
+  logic [112:0]          write_model_q [2];
+  logic [112:0]          history_model_q;
 
   always_ff @(posedge clk) begin
-    lane_first_q   <= read_issue || lane_write;
-    lane_write_q   <= lane_write;
-    lane_address_q <= lane_address;
-    write_model_q  <= write_model[112:0];
-    seq_mom_en     <= moment_request;
-    seq_mom_we     <= moment_write;
-    hist_en        <= history_request;
-    hist_we        <= history_write;
-    hist_sel       <= history_select;
-    hist_addr      <= history_address;
-    sweep_we       <= window_sweep;
+    lane_first_q     <= read_issue || lane_write;
+    lane_write_q     <= lane_write;
+    lane_address_q   <= lane_address;
+    write_model_q[0] <= write_model[112:0];
+    write_model_q[1] <= write_model[112:0];
+    history_model_q  <= write_model[112:0];
+    seq_mom_en      <= moment_request;
+    seq_mom_we      <= moment_write;
+    hist_en         <= history_request;
+    hist_we         <= history_write;
+    hist_sel        <= history_select;
+    hist_addr       <= history_address;
+    sweep_we        <= window_sweep;
     if (rst) begin
       lane_first_q <= 1'b0;
       lane_write_q <= 1'b0;
@@ -1368,13 +1388,13 @@ module sgt_sequencer
   end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane_port
-    assign seq_en[k]   = (k == 0) ? lane_first_q : lane_write_q;
-    assign seq_addr[k] = lane_address_q;
+    assign seq_en[k]    = (k == 0) ? lane_first_q : lane_write_q;
+    assign seq_addr[k]  = lane_address_q;
+    assign seq_wdata[k] = model_t'({15'd0, write_model_q[k / (LANES / 2)]});
   end
 
   assign seq_we       = lane_write_q;
-  assign seq_wdata    = model_t'({15'd0, write_model_q});
-  assign hist_wdata   = seq_wdata;
+  assign hist_wdata   = model_t'({15'd0, history_model_q});
   assign seq_mom_addr = lane_address_q;
   assign sweep_addr   = lane_address_q;
 

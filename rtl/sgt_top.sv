@@ -170,7 +170,7 @@ module sgt_top
   logic                  seq_en       [LANES];
   logic                  seq_we;
   logic [7:0]            seq_addr     [LANES];
-  model_t                seq_wdata;
+  model_t                seq_wdata    [LANES];
   model_t                seq_rdata    [LANES];
   logic                  seq_mom_en;
   logic                  seq_mom_we;
@@ -383,7 +383,7 @@ module sgt_top
     always_ff @(posedge clk) begin
       lane_seq_we[i]    <= seq_we;
       lane_seq_addr[i]  <= seq_addr[i];
-      lane_seq_wdata[i] <= seq_wdata[112:0];
+      lane_seq_wdata[i] <= seq_wdata[i][112:0];
       if (rst) begin
         lane_seq_en[i] <= 1'b0;
       end else begin

@@ -27,7 +27,7 @@ module tb_sgt_sequencer;
   logic                  seq_en    [LANES];
   logic                  seq_we;
   logic [7:0]            seq_addr  [LANES];
-  model_t                seq_wdata;
+  model_t                seq_wdata [LANES];
   model_t                seq_rdata [LANES];
   logic                  seq_mom_en;
   logic                  seq_mom_we;
@@ -108,7 +108,7 @@ module tb_sgt_sequencer;
       lane_en[k]    <= rst ? 1'b0 : seq_en[k];
       lane_we[k]    <= seq_we;
       lane_addr[k]  <= seq_addr[k];
-      lane_wdata[k] <= seq_wdata[112:0];
+      lane_wdata[k] <= seq_wdata[k][112:0];
     end
 
     sgt_sram_256x128 u_ram (
