@@ -322,8 +322,8 @@ def build_case(name):
 # The mosaic case writes its own label maps instead of following the DMA's rule. Every label first
 # gets a home cell with a translation of its own. Eight cells a pass allocate on their last block
 # row only, the rest of every unlabeled cell being unreliable, and each split child of a first
-# pass is handed a cell of its own in the second. Once more than 128 labels are live, two mosaic
-# passes scatter them over the map and draw every block's vector from one of its candidates.
+# pass is handed a cell of its own in the second. Once 150 labels are live, the last two fields
+# scatter them over the map and draw every block's vector from one of its candidates.
 
 MOSAIC_WIDTH   = 67
 MOSAIC_HEIGHT  = 48
@@ -543,7 +543,7 @@ class MosaicCase:
             qx, qy = models[rng.choice(live)].predict(x, y)
             return clamp_vector((px + qx) >> 1, (py + qy) >> 1)
 
-        return clamp_vector(px + rng.randint(-1, 1), py + rng.randint(-1, 1))
+        return clamp_vector(px + rng.randint(-4, 4), py + rng.randint(-4, 4))
 
     def block_match(self):
         return self.rng.randint(128, 255) if self.rng.random() < 0.04 else self.rng.randint(0, 127)
@@ -568,12 +568,18 @@ class MosaicCase:
             wild[(gx, 0)] = (sign_x * rng.randint(1200, 3000), sign_y * rng.randint(1200, 3000))
         layout = self.scatter(live, fixed, avoid)
 
+        # Sloped cells give their labels exact affine fits, whose slopes of 2 and 3 saturate.
+        counts = {}
+        for label in layout.values():
+            counts[label] = counts.get(label, 0) + 1
         sloped = {}
-        for cell in rng.sample([cell for cell in self.cells
-                                if layout.get(cell) in live and cell not in wild and cell not in beside], 24):
-            slopes = [rng.randint(-3, 3) for _ in range(4)]
-            slopes[rng.randrange(4)] = rng.choice((-3, -2, 2, 3))
+        for cell in rng.sample([cell for cell in self.cells if layout.get(cell) in live and counts[layout[cell]] == 1
+                                and cell not in wild and cell not in beside], 24):
+            slopes = [rng.randint(-1, 1) for _ in range(4)]
+            slopes[rng.randrange(4)] = rng.choice((-3, -2, -1, 1, 2, 3))
             sloped[cell] = slopes
+        sloped_labels = {layout[cell] for cell in sloped}
+        beside |= {cell for slope_cell in sloped for cell in self.neighbours(slope_cell)} - set(sloped)
 
         vectors = []
         matches = []
@@ -588,7 +594,7 @@ class MosaicCase:
                 vectors.append(wild[cell])
                 matches.append(0)
                 continue
-            if cell in sloped and rng.random() < 0.7:
+            if cell in sloped:
                 sxx, sxy, syx, syy = sloped[cell]
                 lx = (bx & 3) - 1
                 ly = (by & 3) - 1
@@ -596,31 +602,42 @@ class MosaicCase:
                 vectors.append(clamp_vector(px + sxx * lx + sxy * ly, py + syx * lx + syy * ly))
                 matches.append(self.block_match())
                 continue
-            # Beside a twin only the cell's own label is drawn, close to its model.
+            # Beside a twin or a sloped cell only the cell's own label is drawn, close to its model.
             if cell in beside:
                 px, py = models[layout[cell]].predict(x, y)
                 vectors.append((px + rng.randint(-1, 1), py + rng.randint(-1, 1)))
                 matches.append(self.block_match())
                 continue
             options = [label for label in self.window_candidates(layout, {}, bx, by)[:7]
-                       if label not in twin_labels]
+                       if label not in twin_labels and label not in sloped_labels]
             vectors.append(self.draw_block(models, options, x, y))
             matches.append(self.block_match())
 
         self.data.play(self.tracker, self.motion(0, vectors, matches), self.label_map(layout))
 
-    def second_mosaic(self):
+    def scattered_pass(self, pass_bit):
         rng = self.rng
-        models = self.tracker.models
+        tracker = self.tracker
         half_width = self.config.width >> 1
         half_height = self.config.height >> 1
-        merged = sorted(self.tracker.merge_map)
+        models = tracker.models if pass_bit else tracker.history[0]
+        merged = sorted(tracker.merge_map) if pass_bit else []
         live = [label for label in range(1, LABELS) if models[label].live and label not in merged]
         layout = self.scatter(live, {}, {})
         for cell, label in zip(rng.sample([cell for cell in self.cells if layout[cell]], len(merged[:6])), merged):
             layout[cell] = label
-        window = {cell: self.tracker.merge_map.get(label, label) for cell, label in layout.items()}
-        children = dict(self.tracker.split_table)
+        lmi = self.label_map(layout)
+
+        # Window that the projection will build
+        if pass_bit:
+            window = {cell: tracker.merge_map.get(label, label) for cell, label in layout.items()}
+            children = dict(tracker.split_table)
+        else:
+            scratch = copy.deepcopy(tracker)
+            scratch.load_history(0)
+            grid = scratch.project(self.config, 0, 0, lmi, PassReport(0, 0, []))
+            window = {(gx, gy): grid[gy][gx] for gx, gy in self.cells}
+            children = {}
 
         vectors = []
         matches = []
@@ -629,14 +646,15 @@ class MosaicCase:
             vectors.append(self.draw_block(models, options, bx - half_width, by - half_height))
             matches.append(self.block_match())
 
-        self.data.play(self.tracker, self.motion(1, vectors, matches), self.label_map(layout))
+        self.data.play(tracker, self.motion(pass_bit, vectors, matches), lmi)
 
 
 def build_mosaic(rng):
     mosaic = MosaicCase(rng)
     mosaic.build_up()
     mosaic.first_mosaic()
-    mosaic.second_mosaic()
+    for pass_bit in (1, 0, 1):
+        mosaic.scattered_pass(pass_bit)
     mosaic.data.counters = counter_values(mosaic.tracker)
     return mosaic.data
 
