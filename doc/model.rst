@@ -75,6 +75,11 @@ The generator emulates the DMA. A pass with ``pass`` = 0 receives the ``lmo`` ma
 second pass of the same direction earlier in the case, or zeros when there is none. A pass with
 ``pass`` = 1 receives the ``lmo`` map of the first pass just before it.
 
+Cases mosaic and window depart from this rule. They write the ``lmi`` map of each pass themselves,
+because the tracker must accept any map that the DMA sends, and a map drawn at random reaches more
+window words and candidate orders than one that the tracker wrote. Only the last pass of case window
+follows the rule.
+
 2.2 Scenes
 ----------
 
@@ -89,7 +94,35 @@ column. Its first row is then carried down by the decided row, which is why most
 such positions. Without a label map the first field of a case spends four new labels on its first
 four block rows, and most scenes keep their objects below them.
 
-2.3 Cases
+2.3 Mosaic and window
+---------------------
+
+Case mosaic first gives labels 1 to 160 a home cell each. Every cell has a translation of its own,
+at least 20 quarter pixels from those of its neighbours and small enough that a projection leaves
+the label in place. In every pass eight cells without a label allocate on their last block row,
+the other blocks of unlabeled cells being unreliable. Split children of the labels 1 to 8 take a
+cell of their own in the second pass of each field, with a vector up to 3 quarter pixels from
+their parent's. In the last cell of a grid row an allocation is followed 15 and 16 blocks later by
+two blocks of the next grid row, whose cell holds the new label in the map and whose vectors are
+those of the allocating block. These blocks see the label scored with its current model and then
+with its new-label entry (specification, section 4.7).
+
+The last two fields then scatter the live labels at random over the map, so that most blocks have
+eight valid lanes. Each block's vector is the prediction of one of its candidates drawn at random,
+within 4 quarter pixels in each component, or lies halfway between two candidates, so that their
+costs tie, or lies 520 to 1000 quarter pixels from a candidate, so that costs of 128 and more are
+compared. In the first of these passes 24 cells take exact vector slopes of 1 to 3 quarter pixels a
+block, and slopes of 2 and 3 saturate in the refit. Two cells of the first row allocate labels with
+vectors beyond 1024, and eighteen twin labels, which had translations within 3 quarter pixels of one
+vector, are refitted to that vector, so the merge scan stops at its sixteenth merge with two equal
+models left. The projection of the last field moves the labels by these models.
+
+Case window draws a label at random for nearly every cell of a 260 x 144 field, and every block
+takes the vector of its cell's label. Its 36 grid rows use every slot of every window bank, and its
+map rows take five words. The second field projects the map of the first by models that move labels
+by up to 16 grid rows.
+
+2.4 Cases
 ---------
 
 The cases are listed below with their size on disk and what each must show.
@@ -111,6 +144,11 @@ The cases are listed below with their size on disk and what each must show.
                                                          projections dropped inside the field
    splitmerge  40 x 32        1       2       71         one split whose child labels the noisy segment in
                                                          the second pass, merges of equal models
+   mosaic      67 x 48        9       18      1,611      every lane decides, labels above 127, cost
+                                                         ties, saturated slopes, eight split children in
+                                                         one refit, sixteen merges, new-entry distance
+   window      260 x 144      2       3       3,106      every window slot filled with random labels, map
+                                                         rows of five words, projections up to 16 rows
    small       5 x 3          1       2       1          quick run before and after resets
    ==========  =============  ======  ======  =========  ===================================================
 
@@ -129,6 +167,9 @@ The generator prints one line for each case. The lines of the committed cases ar
    labels      34816   17908, 0, 765, 255, 12, 15876    255, 765, 15888, 15876, 0, 0, 0, 0, 0, 255
    range       11520   11376, 0, 134, 10, 0, 0          10, 134, 0, 0, 0, 8, 0, 3, 0, 5
    splitmerge  2560    2372, 0, 181, 7, 0, 0            7, 181, 0, 0, 0, 0, 1, 4, 0, 3
+   mosaic      57888   24268, 119, 356, 144, 30997,     144, 356, 7029, 2004, 29057, 45, 64, 16, 0, 77
+                       2004
+   window      112320  49062, 2178, 23, 16, 60994, 47   16, 23, 57593, 47, 3455, 376, 1, 0, 0, 217
    small       30      15, 0, 9, 6, 0, 0                6, 9, 0, 0, 0, 0, 0, 2, 0, 1
    ==========  ======  ===============================  ===========================================================
 
@@ -144,7 +185,12 @@ kinds, free labels, drops, merges and splits.
 
 ``python3 tests/test_model.py`` runs the model's own checks and then checks every committed case. A
 case check reads the files, replays the case through the model and compares every word and counter,
-holds ``lmi`` to the map rule, and tests what the case must show.
+holds ``lmi`` to the map rule (except in cases mosaic and window), and tests what the case must
+show. For case mosaic the replay keeps the score of every lane. It requires that each of the eight
+lanes gives the decided label at least 100 times, labels above 127, costs and residuals of 128 and
+more among them, cost ties that start in lanes 4 to 7, every count of valid lanes from 0 to 8,
+saturated slopes, offsets of 1024 and more, and at least two allocations whose label is scored at
+cost 255 fifteen blocks later and with its entry sixteen blocks later.
 With ``--case NAME FOLDER`` it checks one folder, for example an altered copy under
 ``build/model``, against the purpose of case ``NAME``.
 

@@ -17,9 +17,9 @@ the flow control and throughput sections of the design specification (Dogwhelk-S
 sections 4.15 and 6), without reference to the RTL.
 
 The case files come from the reference model through ``tests/gen_cases.py`` and are read with
-``$readmemh`` from ``tests/cases/<case>/``. The label map on ``lmi`` is played as the case gives it,
-which already follows the DMA's rule for each pass. Expected counter values are those of
-``counters.hex``.
+``$readmemh`` from ``tests/cases/<case>/``. The label map on ``lmi`` is played as the case gives it.
+Most cases follow the DMA's rule for each pass, and cases mosaic and window hand the tracker maps of
+their own. Expected counter values are those of ``counters.hex``.
 
 Each run is one plusargs entry, with ``+period_ns`` added last. The bench overrides no parameter, uses no
 hierarchical reference into the design, no DPI and writes no file. Its last line is ``BENCH PASS``, or
@@ -61,8 +61,8 @@ are given below.
    ==========  ================  ========================  ===============================
    none        never             never                     workload, registers
    moderate    24 in 256 cycles  16 in 256 gaps, 2 to 32   objects, labels, range,
-                                 cycles                    splitmerge, core_reset,
-                                                           apb_reset
+                                 cycles                    splitmerge, mosaic, window,
+                                                           core_reset, apb_reset
    heavy       72 in 256 cycles  24 in 256 gaps, 2 to 32   stalls
                                  cycles
    ==========  ================  ========================  ===============================
@@ -89,7 +89,7 @@ transfer that never ends is a failure.
 3 Runs
 ======
 
-The bench has the ten runs below. Each starts from both resets and, except where stated, applies the
+The bench has the twelve runs below. Each starts from both resets and, except where stated, applies the
 case's register writes, writes ``START`` and plays the whole case, checking every ``lf`` and ``lmo``
 word and then the eleven counters.
 
@@ -108,6 +108,13 @@ word and then the eleven counters.
    test=labels            labels      label-number exhaustion after all 255 labels are live   design 4.10
    test=range             range       projection at 14 and 15 grid rows, short field          design 4.4
    test=splitmerge        splitmerge  split with the child used in pass 1, merge              design 4.12, 4.13
+   test=mosaic            mosaic      up to eight distinct candidates a block, every lane     design 4.6 to 4.8,
+                                      deciding, labels above 127, cost ties, saturated        4.10 to 4.13
+                                      models, eight split children in one refit, sixteen
+                                      merges, new-entry distance of 15 and 16 blocks
+   test=window            window      random labels in every window slot, map rows of five    design 4.4, 4.6, 5
+                                      words, 36 grid rows so that the slots wrap, projection
+                                      by up to 16 grid rows
    test=core_reset        stalls,     core reset alone in mid-traffic (section 4 below),      interface 4, 6
                           small       then case small from its start
    test=apb_reset         stalls      APB reset alone in mid-traffic during an access         interface 4, 6
