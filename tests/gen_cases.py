@@ -316,7 +316,7 @@ def build_case(name):
 
 
 # ---------------------------------------------------------------
-# Mosaic: many live labels around every block
+# Mosaic of live labels
 # ---------------------------------------------------------------
 
 # The mosaic case writes its own label maps instead of following the DMA's rule. Every label first
@@ -441,8 +441,8 @@ class MosaicCase:
         pending = [cell for cell in self.cells if cell not in self.home]
         placed = self.place_children(children, pending)
 
-        # New-entry distance: an allocation in the last cell of a grid row is followed 15 and 16
-        # blocks later by two blocks of the cell below the fourth column. That cell is kept from
+        # An allocation in the last cell of a grid row is followed 15 and 16 blocks later by two
+        # blocks of the cell below the fourth column. That cell is kept from
         # allocating, holds the new label in the map and gives both blocks the allocating vector.
         designated = []
         shown = {}
@@ -660,7 +660,7 @@ def build_mosaic(rng):
 
 
 # ---------------------------------------------------------------
-# Window: a wide field taller than the window
+# Wide field taller than the window
 # ---------------------------------------------------------------
 
 # Every cell of the first maps holds a label drawn at random, and every block takes the vector of its
