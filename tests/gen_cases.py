@@ -442,8 +442,8 @@ class MosaicCase:
         placed = self.place_children(children, pending)
 
         # An allocation in the last cell of a grid row is followed 15 and 16 blocks later by two
-        # blocks of the cell below the fourth column. That cell is kept from
-        # allocating, holds the new label in the map and gives both blocks the allocating vector.
+        # blocks of the cell below the fourth column. That cell is kept from allocating, holds the
+        # new label in the map and gives both blocks the allocating vector.
         designated = []
         shown = {}
         for cell in pending:
