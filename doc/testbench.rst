@@ -187,13 +187,19 @@ has acted. An edge count starts at the first edge after a reset pin changes.
                                                                              APB reset
    ``scan_out`` is 0                                                         after the fourth clk edge of the first
                                                                              core reset
+   ``mf_ready``, ``lmi_ready``, ``lf_valid`` and ``lmo_valid`` change only    after the fourth clk edge of the first
+   at a rising clk edge                                                      core reset
+   ``apb_pready`` and ``apb_pslverr`` change only at a rising pclk edge      after the third pclk edge of the first
+                                                                             APB reset
    ========================================================================  ==========================================
 
 A transfer can complete on the edge at which a ready output falls (Dogwhelk-SGT specification, section 2),
 so the third edge after ``rst_n`` falls may still take an ``mf`` word and no later edge can. A ``START``
 counts as written from the setup phase of its transfer, the earliest edge at which the slave may act on
 it. Because the ready outputs are low in these windows, no transfer completes on ``mf``, ``lmi``, ``lf`` or
-``lmo`` while its domain is in reset.
+``lmo`` while its domain is in reset. A ready output combined with a reset pin would change between edges,
+where a neighbor that is not in reset can sample it half way; with ``mf_ready`` gated by ``rst_n`` in a
+copy of the RTL, the run ``core_reset`` fails on the edge check.
 
 Two watchdogs end every run. One allows three cycles for each ``mf`` and ``lf`` word, two for each map word,
 160,000 for each refit and 100,000 more. The other fails a run in which no stream moves for 200,000

@@ -702,6 +702,33 @@ module sgt_tb;
   end
 
   // ---------------------------------------------------------------
+  // Outputs change only on their own clock edge
+  // ---------------------------------------------------------------
+
+  // A ready or valid output that follows a reset pin through logic would change between edges,
+  // where a neighbor that is not in reset can sample it half way.
+  realtime clk_edge_time  = 0;
+  realtime pclk_edge_time = 0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge pclk)
+    pclk_edge_time = $realtime;
+
+  always @(mf_ready or lmi_ready or lf_valid or lmo_valid) begin
+    if (core_acted_q && $realtime != clk_edge_time)
+      fail($sformatf("a clk-domain control output changed between clk edges: mf_ready %b lmi_ready %b lf_valid %b lmo_valid %b",
+                     mf_ready, lmi_ready, lf_valid, lmo_valid));
+  end
+
+  always @(apb_pready or apb_pslverr) begin
+    if (apb_acted_q && $realtime != pclk_edge_time)
+      fail($sformatf("an APB control output changed between pclk edges: pready %b pslverr %b", apb_pready,
+                     apb_pslverr));
+  end
+
+  // ---------------------------------------------------------------
   // APB master
   // ---------------------------------------------------------------
 
