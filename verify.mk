@@ -27,7 +27,7 @@ model-check:
 # ===============================================================
 # Sign-off groups that need only the sources
 # ===============================================================
-SIGNOFF_FAST := lock,design,bench
+SIGNOFF_FAST := lock,design,bench,coverage
 
 signoff-bench:
 	signoff run signoff/sgt.toml --only $(SIGNOFF_FAST) --out build/signoff/fast

@@ -28,7 +28,7 @@ step() {
 # ===============================================================
 step "tools present"                        make ci-tools
 step "reference model and cases"            make model-check
-step "sign-off: lock, design, bench"        make ci-bench
+step "sign-off: lock, design, bench, coverage" make ci-bench
 step "sign-off: mutants"                    make ci-mutants
 step "four-state run after reset"           make ci-xcheck
 step "four-state run fails on a reset bug"  make ci-xcheck-fault
