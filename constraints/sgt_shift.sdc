@@ -85,7 +85,7 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # ===============================================================
 # Resets and crossings
 # ===============================================================
-# The resets assert asynchronously at their pins and also gate the ready outputs, so they are bounded to one core period.
+# The resets assert asynchronously at their pins and reach only their synchronizers, so they are bounded to one core period.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
