@@ -24,4 +24,7 @@ picture = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1)
 simulate_4state = poppy sim -f $(1) --top $(2)
 
 # Commands that the build and the landing checks run.
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad verilator yosys
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad klayout verilator yosys
+
+# Log lines of the layout tool for a constraint that matches no object.
+SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.| does nothing: )
