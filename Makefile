@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# Makefile  sgt_top from RTL through placement
+# Makefile  sgt_top from RTL to GDS and sign-off
 # ---------------------------------------------------------------
 include tools/tools.mk
 
@@ -11,8 +11,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault ci-flow clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds picture picture-routed check-floorplan check-floorplan-fault \
+        ci-flow ci-route ci-route-fault signoff-full clean FORCE
+all: gds
 
 # The verification targets name the variables above in their prerequisites.
 include verify.mk
@@ -95,12 +96,73 @@ $(BUILD)/placed.def: $(BUILD)/place.sums
 place: $(BUILD)/placed.def
 
 # ===============================================================
+# Clock tree
+# ===============================================================
+CTS_INPUTS := $(BUILD)/placed.def flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl \
+              constraints/sgt_func.sdc tools/tools.mk
+
+$(BUILD)/cts.sums: $(BUILD)/placed.def FORCE
+	$(call input_sums,$(CTS_INPUTS),$(LAYOUT_VERSION),$(BUILD)/cts/cts.odb)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts.sums
+	@mkdir -p $(@D)
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_PLACE_DB=$(BUILD)/place/place.odb \
+	    SGT_SDC=constraints/sgt_func.sdc $(call layout,flow/cts.tcl) > $(@D)/log.txt 2>&1,$(@D))
+
+cts: $(BUILD)/cts/cts.odb
+
+# ===============================================================
+# Routing
+# ===============================================================
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl \
+                constraints/sgt_func.sdc tools/tools.mk
+
+$(BUILD)/route.sums: $(BUILD)/cts/cts.odb FORCE
+	$(call input_sums,$(ROUTE_INPUTS),$(LAYOUT_VERSION),$(BUILD)/route/route.odb)
+
+$(BUILD)/route/route.odb: $(BUILD)/route.sums
+	@mkdir -p $(@D)
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_CTS_DB=$(BUILD)/cts/cts.odb \
+	    SGT_SDC=constraints/sgt_func.sdc $(call layout,flow/route.tcl) > $(@D)/log.txt 2>&1,$(@D))
+
+route: $(BUILD)/route/route.odb
+
+# ===============================================================
+# Fill and final layout
+# ===============================================================
+FINAL_INPUTS := $(BUILD)/route/route.odb flow/finish.tcl flow/common.tcl flow/settings.tcl tools/tools.mk
+
+$(BUILD)/final.sums: $(BUILD)/route/route.odb FORCE
+	$(call input_sums,$(FINAL_INPUTS),$(LAYOUT_VERSION),$(BUILD)/final.def)
+
+$(BUILD)/final.def: $(BUILD)/final.sums
+	@mkdir -p $(BUILD)/finish
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(BUILD)/finish SGT_ROUTE_DB=$(BUILD)/route/route.odb \
+	    $(call layout,flow/finish.tcl) > $(BUILD)/finish/log.txt 2>&1,$(BUILD)/finish)
+	cp $(BUILD)/finish/final.def $@
+
+final: $(BUILD)/final.def
+
+# The GDS is streamed with the kit's cell layouts as instances; the SRAMs stay empty, as black boxes.
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
+	@mkdir -p $(BUILD)/gds
+	$(call timed,klayout -zz -r flow/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
+	    > $(BUILD)/gds/log.txt 2>&1,$(BUILD)/gds)
+
+gds: $(BUILD)/final.gds
+
+# ===============================================================
 # Picture and checks
 # ===============================================================
 doc/figures/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	SGT_DEF=$(BUILD)/placed.def SGT_IMAGE=$@ $(call picture,flow/picture.tcl) > $(BUILD)/place/picture.log 2>&1
 
 picture: doc/figures/placed.png
+
+doc/figures/routed.png: $(BUILD)/final.def flow/picture_routed.tcl
+	SGT_DEF=$(BUILD)/final.def SGT_IMAGE=$@ $(call picture,flow/picture_routed.tcl) > $(BUILD)/finish/picture.log 2>&1
+
+picture-routed: doc/figures/routed.png
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --netlist $(BUILD)/synth.v --settings flow/settings.tcl
@@ -115,5 +177,30 @@ check-floorplan-fault: $(BUILD)/placed.def
 
 ci-flow: place check-floorplan check-floorplan-fault
 
+# The flow through detailed routing, held to the route checks; misses that signoff/pending lists are allowed.
+ci-route:
+	@start=$$(date +%s); $(MAKE) --no-print-directory route; status=$$?; \
+	    echo "flow through detailed routing: $$(( $$(date +%s) - start )) s"; exit $$status
+	python3 scripts/check_route.py --stage $(BUILD)/route --pending signoff/pending --unmatched '$(SDC_UNMATCHED)'
+
+# The route check must fail on a routed stage with a router violation, an unrouted net and a failing slack.
+ci-route-fault: $(BUILD)/route/route.odb
+	rm -rf $(BUILD)/check/route
+	mkdir -p $(BUILD)/check/route
+	python3 tests/route/spoil_stage.py $(BUILD)/route $(BUILD)/check/route
+	! python3 scripts/check_route.py --stage $(BUILD)/check/route --pending signoff/pending \
+	    --unmatched '$(SDC_UNMATCHED)' > $(BUILD)/check/route/check.txt
+	grep -q "^MISS drc" $(BUILD)/check/route/check.txt
+	grep -q "^MISS unrouted" $(BUILD)/check/route/check.txt
+	grep -q "^MISS slack" $(BUILD)/check/route/check.txt
+
+# ===============================================================
+# Sign-off
+# ===============================================================
+# The whole run takes about half an hour and up to 36 GB, so it runs alone.
+signoff-full: $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
+	signoff run signoff/sgt.toml -j 4 > build/signoff-full.log 2>&1; status=$$?; tail -3 build/signoff-full.log; exit $$status
+
 clean:
-	rm -rf $(KIT) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check $(BUILD)/*.sums $(BUILD)/synth.v $(BUILD)/placed.def
+	rm -rf $(KIT) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check $(BUILD)/*.sums $(BUILD)/synth.v $(BUILD)/placed.def \
+	    $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/gds $(BUILD)/final.def $(BUILD)/final.gds

@@ -1,0 +1,180 @@
+# ---------------------------------------------------------------
+# cts.tcl  clock trees, SRAM clock taps and repair after the tree
+# ---------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+set out $::env(SGT_STAGE_DIR)
+
+sgt_read_corner_libs
+read_db $::env(SGT_PLACE_DB)
+sgt_timing_setup
+set block [ord::get_db_block]
+
+# ===============================================================
+# SRAM clock pins
+# ===============================================================
+# The SRAM clock pins leave the net before the tree is built and join it again afterwards, ahead of their
+# registers. Left on, they get a macro tree of their own that clocks them far from the registers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clock_pins $pin
+        $pin disconnect
+    }
+}
+
+# ===============================================================
+# Clock trees
+# ===============================================================
+# The trunk is estimated on M5, the layer it is routed on, and the skew bound keeps every port register
+# within the port-skew window of the mean arrival.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -max_skew 25 -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+foreach clock {clk pclk} {
+    set buffers 0
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        incr buffers [string match BUF* [[[$iterm getInst] getMaster] getName]]
+    }
+    if {$buffers == 0} {
+        error "clock $clock has no tree"
+    }
+}
+
+# ===============================================================
+# SRAM clock taps
+# ===============================================================
+set ::clock_tree_built 1
+read_sdc $::env(SGT_SDC)
+estimate_parasitics -placement
+
+# Mean clock arrival at the registers that drive an SRAM's inputs.
+proc sgt_driver_arrival {sram} {
+    set arrivals {}
+    foreach start [get_fanin -to [get_pins $sram/*_in*] -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+            lappend arrivals [get_property $start arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Whether a clock net is fed from the clk port through buffers alone, and not behind a clock gate.
+proc sgt_free_running {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [expr {[llength [$net getBTerms]] == 1 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+# Buffered tree nets of clk, with the arrival at their driver's output and its place.
+set taps {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![sgt_free_running $net]} {
+        continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    lappend taps [list $net [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $x $y]
+}
+
+# Each SRAM gets a buffer of its own on a free-running tree net. Of the nets within reach, those whose arrival
+# with the buffer comes nearest the aim are tried in turn, with the buffer at the net's driver, halfway or at
+# the SRAM pin, until the pin leads its registers by sram_lead. The fakeram hold window is 50 ps at every
+# corner, and a lead of 85 ps at the slow corner still leaves over 50 at the fast one.
+set sram_lead       85
+set lead_tolerance  15
+set tap_buffer      BUFx6f_ASAP7_75t_L
+set tap_delay       30
+set tap_wire_delay  0.4
+set tap_reach       150.0
+set tap_tries       12
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $sram_clock_pins {
+    set sram [[$pin getInst] getName]
+    set registers [sgt_driver_arrival $sram]
+    set aim [expr {$registers - $sram_lead}]
+    lassign [$pin getAvgXY] found pin_x pin_y
+
+    set candidates {}
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance <= $tap_reach} {
+            lappend candidates [list [expr {abs($arrival + $tap_delay + $tap_wire_delay * $distance - $aim)}] $net $x $y]
+        }
+    }
+    if {![llength $candidates]} {
+        error "no free-running clock net within $tap_reach um of $sram"
+    }
+
+    $pin connect [lindex [lsort -real -index 0 $candidates] 0 1]
+    set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $sram/clk] \
+        -buffer_name sram_clock_tap -net_name sram_clock_tap]
+    set buffer [$block findInst [get_full_name $buffer]]
+    set input [$buffer findITerm A]
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tap_tries - 1}]] {
+        lassign $candidate miss net x y
+        $input disconnect
+        $input connect $net
+        foreach share {0.0 0.5 1.0} {
+            set place [list [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]]
+            $buffer setLocation {*}$place
+            estimate_parasitics -placement
+            set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+            if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
+                set best [list $lead $net $place]
+            }
+        }
+        if {abs([lindex $best 0] - $sram_lead) <= $lead_tolerance} {
+            break
+        }
+    }
+    lassign $best lead net place
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}$place
+    puts [format "sram clock tap %s lead %.1f ps" [string map {\\ ""} $sram] $lead]
+}
+
+# ===============================================================
+# Repair after the tree
+# ===============================================================
+# SLVT and the delay cells are free from here on.
+unset_dont_use {*_ASAP7_75t_SL HB*}
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement -disallow_one_site_gaps
+check_placement -disallow_one_site_gaps
+
+# ===============================================================
+# Reports
+# ===============================================================
+estimate_parasitics -placement
+report_clock_skew
+sgt_report_corners
+report_tns -max -digits 1
+report_design_area
+
+# Lead of every SRAM clock pin over its registers, at the slow corner.
+set table [open $out/sram_clock.tsv w]
+puts $table "sram\tpin_ps\tregisters_ps\tlead_ps"
+foreach pin $sram_clock_pins {
+    set sram [[$pin getInst] getName]
+    set mean [sgt_driver_arrival $sram]
+    set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+    puts $table [format "%s\t%.1f\t%.1f\t%.1f" [string map {\\ ""} $sram] $arrival $mean [expr {$mean - $arrival}]]
+}
+close $table
+
+write_db  $out/cts.odb
+write_def $out/cts.def
