@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# check_route.py  routed design against the landing rules
+# ---------------------------------------------------------------
+import argparse
+import collections
+import os
+import re
+import sys
+
+LEVEL = "sgt"
+
+
+# ===============================================================
+# Inputs
+# ===============================================================
+def read_pending(path):
+    """Keys of the pending list as (check, item) pairs of the level; item is empty for a whole check."""
+    keys = set()
+    with open(path) as pending:
+        for line in pending:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            parts = words[0].split(":", 2)
+            if len(parts) >= 2 and parts[0] == LEVEL:
+                keys.add((parts[1], parts[2] if len(parts) == 3 else ""))
+    return keys
+
+
+def listed(keys, check, item):
+    for pending_check, pending_item in keys:
+        if pending_check != check:
+            continue
+        if pending_item in ("", "*") or item.startswith(pending_item.rstrip("*")):
+            return True
+    return False
+
+
+def read_facts(path):
+    facts = {}
+    with open(path) as table:
+        for line in table:
+            fields = line.rstrip("\n").split("\t")
+            facts[fields[0]] = fields[1:]
+    return facts
+
+
+def read_violations(path):
+    """Router violations left after detailed routing, counted by rule and layer."""
+    with open(path) as report:
+        text = report.read()
+    found = re.findall(r"violation type: ([^\n]+)\n.*?on Layer (\S+)", text, re.S)
+    return collections.Counter(f"{rule.strip()}/{layer}" for rule, layer in found)
+
+
+# ===============================================================
+# Checks
+# ===============================================================
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, help="folder of the routing stage")
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--unmatched", required=True, help="pattern of the log lines for constraints that match nothing")
+    args = parser.parse_args()
+
+    for name in ("facts.tsv", "check_setup.txt", "drc.rpt", "log.txt"):
+        if not os.path.exists(os.path.join(args.stage, name)):
+            print(f"MISS files: {name} is missing in {args.stage}, so the route was not judged")
+            print("ROUTE FAIL: the checks could not run")
+            return 1
+
+    pending = read_pending(args.pending)
+    facts = read_facts(os.path.join(args.stage, "facts.tsv"))
+    results = []
+
+    def judge(name, misses, passed, check=None, item=""):
+        if not misses:
+            results.append(("PASS", name, passed))
+        elif check and listed(pending, check, item):
+            results.append(("OPEN", name, f"{misses}, listed as {LEVEL}:{check}{':' + item if item else ''}"))
+        else:
+            results.append(("MISS", name, misses))
+
+    count, *names = facts["untimed"]
+    judge("constrained", f"{count} untimed ports or pins: {' '.join(names)}" if int(count) else "",
+          "every endpoint and port timed or bounded")
+
+    with open(os.path.join(args.stage, "log.txt")) as log:
+        unmatched = sorted({line.strip() for line in log if re.search(args.unmatched, line)})
+    judge("sdc", "; ".join(unmatched[:5]) + (f" and {len(unmatched) - 5} more" if len(unmatched) > 5 else ""),
+          "every constraint matches an object")
+
+    count, *names = facts["illegal_macros"]
+    judge("macros", f"{count} illegal: {' '.join(names)}" if int(count) else "", "every macro fixed, inside the die and clear")
+
+    count = int(facts["floating_supply_pins"][0])
+    judge("supply", f"{count} supply pins on no net" if count else "", "every supply pin on its net")
+
+    count, *names = facts["unrouted_nets"]
+    judge("unrouted", f"{count} nets without wire, first {' '.join(names)}" if int(count) else "", "every net routed")
+
+    violations = read_violations(os.path.join(args.stage, "drc.rpt"))
+    if not violations:
+        judge("drc", "", "0 router violations")
+    for rule, number in sorted(violations.items()):
+        judge("drc", f"{number} router violations of {rule}", "", "routing", f"rules/{rule}")
+
+    for corner in ("slow", "fast"):
+        for side in ("setup", "hold"):
+            value = facts[f"slack_{side}_{corner}"]
+            if not value or not value[0]:
+                judge("slack", f"{side} at {corner} was not timed", "")
+                continue
+            slack = float(value[0])
+            judge("slack", f"{side} at {corner} misses by {-slack:.1f} ps" if slack < 0 else "",
+                  f"{side} at {corner} {slack:+.1f} ps", "slack", f"{side}/func")
+
+    for verdict, name, text in results:
+        print(f"{verdict} {name}: {text}")
+    failed = sum(1 for verdict, _, _ in results if verdict == "MISS")
+    print(f"ROUTE {'FAIL' if failed else 'PASS'}: {failed} misses")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
