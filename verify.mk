@@ -2,7 +2,10 @@
 # verify.mk  verification and landing targets
 # ---------------------------------------------------------------
 
-.PHONY: ci cases model-check signoff-bench ci-tools ci-bench ci-mutants ci-xcheck ci-xcheck-fault ci-early
+.PHONY: ci cases model-check signoff-bench ci-tools ci-bench ci-mutants ci-xcheck ci-xcheck-fault ci-early \
+        eqcheck ci-eqcheck ci-eqcheck-fault
+
+include tools/eqcheck.mk
 
 # ===============================================================
 # Landing checks
@@ -71,3 +74,43 @@ ci-xcheck-fault: $(XCHECK_DIR)/files.f
 	sed -e 's|^rtl/|$(XCHECK_FAULT)/rtl/|' -e 's|^tests/|$(XCHECK_FAULT)/tests/|' $(XCHECK_DIR)/files.f > $(XCHECK_FAULT)/files.f
 	! $(call simulate_4state,$(XCHECK_FAULT)/files.f,sgt_xcheck_tb) > $(XCHECK_FAULT)/log.txt 2>&1
 	grep -q "XCHECK FAIL" $(XCHECK_FAULT)/log.txt
+
+# ===============================================================
+# Equivalence of the last netlist with the RTL
+# ===============================================================
+# The last netlist is written from the final DEF; EQ_DEF or EQ_NETLIST can name another.
+EQ_DIR     := build/eq
+EQ_SYNTH   ?= $(BUILD)/synth.v
+EQ_DEF     ?= $(BUILD)/final.def
+EQ_NETLIST ?= $(EQ_DIR)/$(basename $(notdir $(EQ_DEF))).v
+EQ_REMOVED := scan_out
+EQ_HELD    := scan_en=0
+EQ_THREADS := 4
+EQ_BUDGET  := 1200
+
+$(EQ_DIR)/$(basename $(notdir $(EQ_DEF))).v: $(EQ_DEF) $(BUILD)/kit/stamp scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	SGT_THREADS=$(EQ_THREADS) SGT_KIT_DIR=$(BUILD)/kit SGT_DEF=$(EQ_DEF) SGT_NETLIST=$@ \
+	    $(call layout,scripts/write_netlist.tcl) > $(EQ_DIR)/write_netlist.log 2>&1
+
+# Scan is held off, so the scan outputs leave copies of both netlists as they leave the reference. The
+# copies are made on every run, because EQ_NETLIST may name an older file than the last copy.
+define functional_copies
+	@mkdir -p $(EQ_DIR)
+	python3 scripts/remove_ports.py $(EQ_SYNTH) $(EQ_DIR)/functional_synth.v --top sgt_top $(EQ_REMOVED)
+	python3 scripts/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/functional.v --top sgt_top $(EQ_REMOVED)
+endef
+
+EQ_INPUTS := $(EQ_SYNTH) $(EQ_NETLIST) $(RTL) $(DESIGN_JSON) scripts/remove_ports.py tools/eqcheck_job.py
+
+eqcheck: $(EQ_INPUTS)
+	$(functional_copies)
+	$(call prove_equal,$(EQ_DIR)/proof,$(EQ_DIR)/functional_synth.v,$(EQ_DIR)/functional.v)
+
+ci-eqcheck: eqcheck
+
+# The proof must fail on a copy of the last netlist in which one NAND of the input unit is a NOR.
+ci-eqcheck-fault: $(EQ_INPUTS) scripts/change_gate.py
+	$(functional_copies)
+	python3 scripts/change_gate.py $(EQ_DIR)/functional.v $(EQ_DIR)/fault.v --unit u_field_in --cell NAND2xp5 --to NOR2xp33
+	$(call prove_different,$(EQ_DIR)/fault,$(EQ_DIR)/functional_synth.v,$(EQ_DIR)/fault.v)

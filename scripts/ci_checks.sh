@@ -34,6 +34,8 @@ step "four-state run after reset"           make ci-xcheck
 step "four-state run fails on a reset bug"  make ci-xcheck-fault
 step "flow through placement"               make ci-flow
 step "sign-off: early on the placed design" make ci-early
+step "last netlist equal to the RTL"       make ci-eqcheck
+step "equivalence fails on a changed gate" make ci-eqcheck-fault
 
 if [ "$failed" -ne 0 ]; then
   printf 'failed steps:%b\n' "$failures"
