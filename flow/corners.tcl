@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# corners.tcl  slow and fast libraries for the stages after placement
+# corners.tcl  corner libraries and clock reports after placement
 # ---------------------------------------------------------------
 
 # Setup is repaired at SS and hold at SS and FF, so both corners are loaded in one session. The SRAM views are
@@ -40,4 +40,31 @@ proc sgt_report_corners {} {
                 [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
         }
     }
+}
+
+# Mean clock arrival at the registers that drive an SRAM's inputs.
+proc sgt_driver_arrival {sram} {
+    set arrivals {}
+    foreach start [get_fanin -to [get_pins $sram/*_in*] -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+            lappend arrivals [get_property $start arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Lead of every SRAM clock pin over the registers that drive it, at the slow corner, as a table.
+proc sgt_write_sram_leads {file} {
+    set table [open $file w]
+    puts $table "sram\tpin_ps\tregisters_ps\tlead_ps"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set sram [$inst getName]
+        set mean [sgt_driver_arrival $sram]
+        set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
+        puts $table [format "%s\t%.1f\t%.1f\t%.1f" [string map {\\ ""} $sram] $arrival $mean [expr {$mean - $arrival}]]
+    }
+    close $table
 }

@@ -50,17 +50,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SGT_SDC)
 estimate_parasitics -placement
 
-# Mean clock arrival at the registers that drive an SRAM's inputs.
-proc sgt_driver_arrival {sram} {
-    set arrivals {}
-    foreach start [get_fanin -to [get_pins $sram/*_in*] -startpoints_only -flat] {
-        if {[get_property $start is_register_clock]} {
-            lappend arrivals [get_property $start arrival_max_rise]
-        }
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
 # Whether a clock net is fed from the clk port through buffers alone, and not behind a clock gate.
 proc sgt_free_running {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
@@ -88,9 +77,9 @@ foreach net [$block getNets] {
 # Each SRAM gets a buffer of its own on a free-running tree net. Of the nets within reach, those whose arrival
 # with the buffer comes nearest the aim are tried in turn, with the buffer at the net's driver, halfway or at
 # the SRAM pin, until the pin leads its registers by sram_lead. The fakeram hold window is 50 ps at every
-# corner, and a lead of 85 ps at the slow corner still leaves over 50 at the fast one.
-set sram_lead       85
-set lead_tolerance  15
+# corner, and a lead of 80 ps at the slow corner still leaves about 50 at the fast one.
+set sram_lead       80
+set lead_tolerance  10
 set tap_buffer      BUFx6f_ASAP7_75t_L
 set tap_delay       30
 set tap_wire_delay  0.4
@@ -146,6 +135,22 @@ foreach pin $sram_clock_pins {
 }
 
 # ===============================================================
+# Scan outputs
+# ===============================================================
+# Port buffering passes over the scan outputs, which case analysis holds at 0 in the functional mode, so each
+# gets its buffer here, at its pin.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name scan_out_buffer -net_name scan_out_buffer
+}
+
+# ===============================================================
 # Repair after the tree
 # ===============================================================
 # SLVT and the delay cells are free from here on.
@@ -165,16 +170,7 @@ sgt_report_corners
 report_tns -max -digits 1
 report_design_area
 
-# Lead of every SRAM clock pin over its registers, at the slow corner.
-set table [open $out/sram_clock.tsv w]
-puts $table "sram\tpin_ps\tregisters_ps\tlead_ps"
-foreach pin $sram_clock_pins {
-    set sram [[$pin getInst] getName]
-    set mean [sgt_driver_arrival $sram]
-    set arrival [get_property [get_pins $sram/clk] arrival_max_rise]
-    puts $table [format "%s\t%.1f\t%.1f\t%.1f" [string map {\\ ""} $sram] $arrival $mean [expr {$mean - $arrival}]]
-}
-close $table
+sgt_write_sram_leads $out/sram_clock.tsv
 
 write_db  $out/cts.odb
 write_def $out/cts.def

@@ -15,7 +15,7 @@ unset_dont_use {*_ASAP7_75t_SL HB*}
 # Global route
 # ===============================================================
 set_routing_layers -signal $sgt_signal_layers -clock $sgt_clock_layers
-global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide
+global_route -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide -verbose
 report_worst_slack -max -digits 1
 
 # ===============================================================
@@ -57,6 +57,7 @@ read_spef  $out/route.spef
 sgt_report_corners
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+sgt_write_sram_leads $out/sram_clock.tsv
 
 # ===============================================================
 # Route checks
