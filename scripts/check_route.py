@@ -15,7 +15,8 @@ LEVEL = "sgt"
 # Inputs
 # ===============================================================
 def read_pending(path):
-    """Keys of the pending list as (check, item) pairs of the level; item is empty for a whole check."""
+    """Keys of the pending list: sign-off keys of the level as (check, item) pairs, with an empty item for a whole
+    check, and the project's own keys, which have no colon, as (key, None)."""
     keys = set()
     with open(path) as pending:
         for line in pending:
@@ -23,14 +24,18 @@ def read_pending(path):
             if not words or words[0].startswith("#"):
                 continue
             parts = words[0].split(":", 2)
-            if len(parts) >= 2 and parts[0] == LEVEL:
+            if len(parts) == 1:
+                keys.add((parts[0], None))
+            elif parts[0] == LEVEL:
                 keys.add((parts[1], parts[2] if len(parts) == 3 else ""))
     return keys
 
 
 def listed(keys, check, item):
+    if item is None:
+        return (check, None) in keys
     for pending_check, pending_item in keys:
-        if pending_check != check:
+        if pending_check != check or pending_item is None:
             continue
         if pending_item in ("", "*") or item.startswith(pending_item.rstrip("*")):
             return True
@@ -78,7 +83,8 @@ def main():
         if not misses:
             results.append(("PASS", name, passed))
         elif check and listed(pending, check, item):
-            results.append(("OPEN", name, f"{misses}, listed as {LEVEL}:{check}{':' + item if item else ''}"))
+            key = check if item is None else f"{LEVEL}:{check}{':' + item if item else ''}"
+            results.append(("OPEN", name, f"{misses}, listed as {key}"))
         else:
             results.append(("MISS", name, misses))
 
@@ -103,8 +109,15 @@ def main():
     violations = read_violations(os.path.join(args.stage, "drc.rpt"))
     if not violations:
         judge("drc", "", "0 router violations")
+    # A class of router violations is listed under the sign-off's routing item, or under the project's own key
+    # route-drc-RULE-LAYER, with underscores for the spaces of the rule.
     for rule, number in sorted(violations.items()):
-        judge("drc", f"{number} router violations of {rule}", "", "routing", f"rules/{rule}")
+        misses = f"{number} router violations of {rule}"
+        if listed(pending, "routing", f"rules/{rule}"):
+            judge("drc", misses, "", "routing", f"rules/{rule}")
+        else:
+            name, layer = rule.rsplit("/", 1)
+            judge("drc", misses, "", f"route-drc-{name.replace(' ', '_')}-{layer}", None)
 
     for corner in ("slow", "fast"):
         for side in ("setup", "hold"):
