@@ -66,8 +66,10 @@ setup at SS and +9.5 ps of hold at FF.
 **ir.** The supplies are fed at one point in the middle of each of the 30 M9 straps of each net, where
 the parent grid joins the block's pins. The worst drop, 38.2 mV on VDD and 43.0 mV on VSS, lies at a
 clock buffer at (404.6, 18.1) um in the lane 5 and 6 column, next to the south edge. The current there
-runs about 40 um down the 1.6 um M9 and M8 straps, which stand 21.6 um apart. The grid's upper straps
-set this figure, so it is left to the grid's owners, with the feed model stated here.
+runs about 40 um down the 1.6 um M9 and M8 straps, which stand 21.6 um apart. A run of the ir check alone
+with three feed points a strap, at y = 20.16, 56.16 and 92.16 um, gave 1.84% (12.9 mV) on the worse
+net, so the figure follows the feed model more than the grid. The committed configuration keeps one
+point a strap until the bump plan of the parent is known.
 
 **rtl.** The equivalence check of the final netlist against the synthesized one passed, so layout kept
 the function, and the gap lies between synthesis and the RTL. Registers of unpacked arrays and structures
