@@ -26,16 +26,18 @@ step() {
 # ===============================================================
 # Steps
 # ===============================================================
-step "tools present"                        make ci-tools
-step "reference model and cases"            make model-check
-step "sign-off: lock, design, bench, coverage" make ci-bench
-step "sign-off: mutants"                    make ci-mutants
-step "four-state run after reset"           make ci-xcheck
-step "four-state run fails on a reset bug"  make ci-xcheck-fault
-step "flow through placement"               make ci-flow
-step "sign-off: early on the placed design" make ci-early
-step "last netlist equal to the RTL"       make ci-eqcheck
-step "equivalence fails on a changed gate" make ci-eqcheck-fault
+step "tools present"                               make ci-tools
+step "reference model and cases"                   make model-check
+step "sign-off: lock, design, bench, coverage"     make ci-bench
+step "sign-off: mutants"                           make ci-mutants
+step "four-state run after reset"                  make ci-xcheck
+step "four-state run fails on a reset bug"         make ci-xcheck-fault
+step "flow through placement"                      make ci-flow
+step "sign-off: early on the placed design"        make ci-early
+step "flow through detailed routing"               make ci-route
+step "route check fails on a spoiled route"        make ci-route-fault
+step "last netlist equal to the RTL"               make ci-eqcheck
+step "equivalence fails on a changed gate"         make ci-eqcheck-fault
 
 if [ "$failed" -ne 0 ]; then
   printf 'failed steps:%b\n' "$failures"

@@ -1,0 +1,40 @@
+.. ---------------------------------------------------------------
+.. index.rst  table of the layout and sign-off runs
+.. ---------------------------------------------------------------
+
+=====================
+Dogwhelk-SGT runs
+=====================
+
+1 Runs
+======
+
+Each run that decided something has a record in this folder. The table below gives the stage that
+each run reached and its main figures, at the slow corner in the functional mode unless a column
+says otherwise. Slack at placement is taken with ideal clocks and estimated wires; after the clock
+tree it is taken with the tree, and after routing on extracted wires. Hold is at the fast corner from
+the clock tree on.
+
+.. table:: Runs
+
+   ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
+   Record               Stage         Setup WNS   Setup TNS      Hold WNS    GR          Router     Design      Commit
+                                      (ps)        (ps)           (ps)        overflow    DRC        area (um2)
+   ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
+   flow-place-1         placement     -210.8      -32,366        +40.4       not run     not run    44,840      f47a21f
+   flow-place-2         placement     -18.2       -88.9          +40.3       not run     not run    45,099      f47a21f
+   timing-a             placement     +16.5       0              +40.8       not run     not run    not given   e03767a
+   timing-b             placement     +8.6        0              not given   not run     not run    not given   5d19e46
+   route-1              detailed      +26.9       0              +10.0       0           6          46,193      5d19e46
+                        route
+   signoff-1            sign-off      +30.6       0              +9.6        0           0          46,030      5d19e46
+   ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
+
+The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
+functional mode, with parasitics extracted from the final layout and its 5% derates. Its router DRC
+column is the command's routing check, which found no marker where the router's own last round
+reported six. The design area of that row is the cell and macro area.
+
+Records without a layout stage: flow-synth-cells (cells by unit at the first synthesis),
+mutants-1 (mutant runs and the cases that answered the survivors) and eqcheck-1 (the equivalence
+proof of the final netlist against the RTL).
