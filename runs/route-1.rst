@@ -171,6 +171,10 @@ The stage times below are wall times on 8 threads.
    GDS merge                       153
    ==============================  ===========
 
+``make ci-route`` from a clean build, synthesis to the route check, took 154 s, and its fault case
+``make ci-route-fault``, which plants a short on M3, an unrouted net and a setup miss of 12.5 ps in a
+copy of the stage reports, fails on all three.
+
 8 Open
 ======
 
