@@ -114,3 +114,55 @@ ci-eqcheck-fault: $(EQ_INPUTS) scripts/change_gate.py
 	$(functional_copies)
 	python3 scripts/change_gate.py $(EQ_DIR)/functional.v $(EQ_DIR)/fault.v --unit u_field_in --cell NAND2xp5 --to NOR2xp33
 	$(call prove_different,$(EQ_DIR)/fault,$(EQ_DIR)/functional_synth.v,$(EQ_DIR)/fault.v)
+
+# ===============================================================
+# Scan shift flush of every chain
+# ===============================================================
+include tools/scan.mk
+
+SCAN_DIR     := build/scan
+SCAN_DEF     ?= $(BUILD)/final.def
+SCAN_NETLIST := $(SCAN_DIR)/$(basename $(notdir $(SCAN_DEF))).v
+SCAN_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS  := $(sort $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v))
+SCAN_RAMS    := $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+SCAN_CUT     := 5 700
+
+.PHONY: scan-flush scan-flush-fault
+
+$(SCAN_NETLIST): $(SCAN_DEF) $(BUILD)/kit/stamp scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	SGT_THREADS=4 SGT_KIT_DIR=$(BUILD)/kit SGT_DEF=$(SCAN_DEF) SGT_NETLIST=$@ \
+	    $(call layout,scripts/write_netlist.tcl) > $(SCAN_DIR)/write_netlist.log 2>&1
+
+$(SCAN_DIR)/cells_vt.v: tests/scan/kit_variants.py $(SCAN_MODELS)
+	@mkdir -p $(@D)
+	python3 tests/scan/kit_variants.py $@ $(SCAN_MODELS)
+
+$(SCAN_DIR)/chains.svh: $(SCAN_NETLIST) tests/scan/scan_chains.py
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $@ > $(SCAN_DIR)/chains.log
+
+# File list with the netlist under test
+define scan_files
+	{ for ram in $(SCAN_RAMS); do echo $$ram; done; \
+	  for model in $(SCAN_MODELS) $(abspath $(SCAN_DIR)/cells_vt.v); do echo "-v $$model"; done; \
+	  echo "+incdir+$(abspath $(SCAN_DIR))"; \
+	  echo $(abspath tests/scan/sgt_scan_tb.sv); \
+	  echo $(abspath $(2)); } > $(1)
+endef
+
+scan-flush: $(SCAN_DIR)/chains.svh $(SCAN_DIR)/cells_vt.v tests/scan/sgt_scan_tb.sv
+	$(call scan_files,$(SCAN_DIR)/files.f,$(SCAN_NETLIST))
+	$(call simulate_netlist,$(SCAN_DIR)/files.f,sgt_scan_tb,$(SCAN_DIR)/log.txt); status=$$?; \
+	    grep "^SCAN" $(SCAN_DIR)/log.txt; [ $$status -eq 0 ] && grep -q "^SCAN PASS all" $(SCAN_DIR)/log.txt
+
+# The flush must fail on a copy of the netlist with one link of chain 5 cut, and on that chain alone. The
+# bench keeps the lengths traced in the intact netlist.
+scan-flush-fault: $(SCAN_DIR)/chains.svh $(SCAN_DIR)/cells_vt.v tests/scan/sgt_scan_tb.sv
+	@mkdir -p $(SCAN_DIR)/fault
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/fault/chains.svh --cut $(SCAN_CUT) $(SCAN_DIR)/fault/cut.v \
+	    > $(SCAN_DIR)/fault/chains.log
+	$(call scan_files,$(SCAN_DIR)/fault/files.f,$(SCAN_DIR)/fault/cut.v)
+	! $(call simulate_netlist,$(SCAN_DIR)/fault/files.f,sgt_scan_tb,$(SCAN_DIR)/fault/log.txt)
+	grep "^SCAN" $(SCAN_DIR)/fault/log.txt
+	[ "$$(grep -c '^SCAN FAIL' $(SCAN_DIR)/fault/log.txt)" -eq 1 ] && grep -q "^SCAN FAIL chain 5 " $(SCAN_DIR)/fault/log.txt
