@@ -38,6 +38,8 @@ step "flow through detailed routing"               make ci-route
 step "route check fails on a spoiled route"        make ci-route-fault
 step "last netlist equal to the RTL"               make ci-eqcheck
 step "equivalence fails on a changed gate"         make ci-eqcheck-fault
+step "scan flush through every chain"              make scan-flush
+step "scan flush fails on a cut chain"             make scan-flush-fault
 
 if [ "$failed" -ne 0 ]; then
   printf 'failed steps:%b\n' "$failures"
