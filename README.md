@@ -77,5 +77,5 @@ equivalence checker, OpenROAD and KLayout for pictures and the GDS merge, and th
 `make ci` runs the model's own checks, `signoff run signoff/sgt.toml --only lock,design,bench,coverage`,
 the mutant check, a four-state run in which no control output may be unknown after reset, the flow
 through placement with the floorplan check and the early sign-off of the placed DEF, the flow through
-detailed routing with its route check, and the equivalence proof of the last netlist, each project
-check with its fault case. It ends with a line of the form `N passed, N failed`.
+detailed routing with its route check, the equivalence proof of the last netlist and a scan flush
+through all 16 chains, each project check with its fault case. It ends with a line of the form `N passed, N failed`.
