@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# eqcheck_job.py  eqcheck of the last netlist against the RTL
+# equivalence_job.py  eqcheck of the last netlist against the RTL
 # ---------------------------------------------------------------
 import argparse
 import json
@@ -29,7 +29,7 @@ def liberty_files(design):
     files += [os.path.join(lib_dir, f"{macro}.lib") for macro in design["macros"]]
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
-        sys.exit(f"eqcheck_job: missing libraries: {' '.join(missing)}")
+        sys.exit(f"equivalence_job: missing libraries: {' '.join(missing)}")
     return files
 
 
@@ -44,7 +44,7 @@ def write_reference(folder, design, libs, removed):
     command += design["files"]
     with open(os.path.join(folder, "ref.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            sys.exit(f"eqcheck_job: the reference was not written, see {folder}/ref.log")
+            sys.exit(f"equivalence_job: the reference was not written, see {folder}/ref.log")
 
 
 def run_job(name, folder, keys, budget):
