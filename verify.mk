@@ -3,9 +3,9 @@
 # ---------------------------------------------------------------
 
 .PHONY: ci cases model-check signoff-bench ci-tools ci-bench ci-mutants ci-xcheck ci-xcheck-fault ci-early \
-        eqcheck ci-eqcheck ci-eqcheck-fault
+        equivalence ci-equivalence ci-equivalence-fault
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ===============================================================
 # Landing checks
@@ -101,16 +101,16 @@ define functional_copies
 	python3 scripts/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/functional.v --top sgt_top $(EQ_REMOVED)
 endef
 
-EQ_INPUTS := $(EQ_SYNTH) $(EQ_NETLIST) $(RTL) $(DESIGN_JSON) scripts/remove_ports.py tools/eqcheck_job.py
+EQ_INPUTS := $(EQ_SYNTH) $(EQ_NETLIST) $(RTL) $(DESIGN_JSON) scripts/remove_ports.py tools/equivalence_job.py
 
-eqcheck: $(EQ_INPUTS)
+equivalence: $(EQ_INPUTS)
 	$(functional_copies)
 	$(call prove_equal,$(EQ_DIR)/proof,$(EQ_DIR)/functional_synth.v,$(EQ_DIR)/functional.v)
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 # The proof must fail on a copy of the last netlist in which one NAND of the input unit is a NOR.
-ci-eqcheck-fault: $(EQ_INPUTS) scripts/change_gate.py
+ci-equivalence-fault: $(EQ_INPUTS) scripts/change_gate.py
 	$(functional_copies)
 	python3 scripts/change_gate.py $(EQ_DIR)/functional.v $(EQ_DIR)/fault.v --unit u_field_in --cell NAND2xp5 --to NOR2xp33
 	$(call prove_different,$(EQ_DIR)/fault,$(EQ_DIR)/functional_synth.v,$(EQ_DIR)/fault.v)

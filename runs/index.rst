@@ -36,5 +36,5 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 Records without a layout stage: flow-synth-cells (cells by unit at the first synthesis),
-mutants-1 (mutant runs and the cases that answered the survivors) and eqcheck-1 (the equivalence
+mutants-1 (mutant runs and the cases that answered the survivors) and equivalence-1 (the equivalence
 proof of the final netlist against the RTL).

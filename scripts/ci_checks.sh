@@ -36,8 +36,8 @@ step "flow through placement"                      make ci-flow
 step "sign-off: early on the placed design"        make ci-early
 step "flow through detailed routing"               make ci-route
 step "route check fails on a spoiled route"        make ci-route-fault
-step "last netlist equal to the RTL"               make ci-eqcheck
-step "equivalence fails on a changed gate"         make ci-eqcheck-fault
+step "last netlist equal to the RTL"               make ci-equivalence
+step "equivalence fails on a changed gate"         make ci-equivalence-fault
 step "scan flush through every chain"              make scan-flush
 step "scan flush fails on a cut chain"             make scan-flush-fault
 

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. eqcheck-1.rst  equivalence of the last netlist with the RTL
+.. equivalence-1.rst  equivalence of the last netlist with the RTL
 .. ---------------------------------------------------------------
 
 ============================================
@@ -23,7 +23,7 @@ later job took netlist and RTL from one checkout.
 
 .. code-block:: text
 
-   make THREADS=4 ci-eqcheck ci-eqcheck-fault
+   make THREADS=4 ci-equivalence ci-equivalence-fault
 
 2 Method
 ========
@@ -69,7 +69,7 @@ the proof took 145 s. The synthesis job peaked at 2,966 MB on the final netlist.
 4 Fault case
 ============
 
-The proof must fail on a bad netlist. ``make ci-eqcheck-fault`` turns the first ``NAND2xp5`` of
+The proof must fail on a bad netlist. ``make ci-equivalence-fault`` turns the first ``NAND2xp5`` of
 ``u_field_in`` in the final netlist into a ``NOR2xp33`` of the same threshold (instance ``_1805_``) and
 runs both jobs again. It passes only when the checker shows a difference. The layout job showed one in 5 s,
 at the data pin of ``pass_cfg[0]`` in the first cycle and at 15 more points of ``u_field_in``, and it named
@@ -92,6 +92,6 @@ The following points were not proved by this run:
 * The contents of the SRAMs, which are compared only at their pins.
 * One job from the RTL straight to the final netlist, which gave no answer within 20 minutes.
 
-The landing checks run through placement only, so ``make ci-eqcheck`` builds clock tree, routing and fill
+The landing checks run through placement only, so ``make ci-equivalence`` builds clock tree, routing and fill
 itself where no other step has. The final DEF can be replaced by another through ``EQ_DEF``, or the netlist
 through ``EQ_NETLIST``.

@@ -34,7 +34,7 @@ views with 10% derates, so its SRAM paths are estimates.
 | Router DRC | none | 0 in sign-off; 6 at macro abutments by the router (listed) | `runs/route-1.rst` |
 | DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 1 |
 | Static IR drop | <= 3% per rail | 6.14% (VSS), 5.46% (VDD): open | sign-off run 1 |
-| Equivalence, final netlist and RTL | proved | proved in two steps through the synthesized netlist; sign-off's `rtl` check open | `runs/eqcheck-1.rst`, sign-off run 1 |
+| Equivalence, final netlist and RTL | proved | proved in two steps through the synthesized netlist; sign-off's `rtl` check open | `runs/equivalence-1.rst`, sign-off run 1 |
 | Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 1 |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 1 |
 | Cells | about 78,000 (estimate) | 95,930 synthesized, 107,938 placed | sign-off run 1 |
