@@ -24,7 +24,7 @@ views with 10% derates, so its SRAM paths are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` |
+| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 1 |
 | Core clock, setup at SS | 1.10 GHz, no negative slack | +30.6 ps (func), +650 ps (shift) | sign-off run 1 |
 | Hold at SS and FF | no negative slack | +9.6 ps at FF, +18.5 ps at SS | sign-off run 1 |
 | Port budgets and port skew | 330, 450 ps and 4.0 ns; 30 ps | met; port skew 23.5 ps | sign-off run 1 |
