@@ -49,7 +49,7 @@ module sgt_select
   // S11 to S12: ordered pairs
   // ===============================================================
   entry_t lane_entry [SLOTS];
-  entry_t pair_s12   [PAIRS][2];
+  entry_t [PAIRS-1:0][1:0] pair_s12;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin

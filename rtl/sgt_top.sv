@@ -346,23 +346,23 @@ module sgt_top
   // ===============================================================
   // Two transport stages carry the labels from the candidate unit to the lanes, and one carries the scores
   // back to the selection point.
-  logic                  cand_valid_s4 [LANES];
-  logic [LABEL_BITS-1:0] cand_label_s4 [LANES];
-  logic                  cand_valid_s5 [LANES];
-  logic [LABEL_BITS-1:0] cand_label_s5 [LANES];
-  new_entry_t            new_entries   [NEW_ENTRIES];
-  logic                  entry_visible [NEW_ENTRIES];
-  score_t                score_s10     [LANES];
-  score_t                score_s11     [LANES];
+  logic [LANES-1:0]                 cand_valid_s4;
+  logic [LANES-1:0][LABEL_BITS-1:0] cand_label_s4;
+  logic [LANES-1:0]                 cand_valid_s5;
+  logic [LANES-1:0][LABEL_BITS-1:0] cand_label_s5;
+  new_entry_t                       new_entries   [NEW_ENTRIES];
+  logic                             entry_visible [NEW_ENTRIES];
+  score_t                           score_s10     [LANES];
+  score_t                           score_s11     [LANES];
 
   // The sequencer's requests are registered once more beside each lane, so that every model macro input
   // comes from a register next to it. Only the spare bits of a model word are always zero, and they get no
   // register. The sequencer reads back from lane 0 alone, and that read data is registered beside the lane.
-  logic                  lane_seq_en    [LANES];
-  logic                  lane_seq_we    [LANES];
-  logic [7:0]            lane_seq_addr  [LANES];
-  logic [112:0]          lane_seq_wdata [LANES];
-  model_t                lane_seq_rdata [LANES];
+  logic [LANES-1:0]                 lane_seq_en;
+  logic [LANES-1:0]                 lane_seq_we;
+  logic [LANES-1:0][7:0]            lane_seq_addr;
+  logic [LANES-1:0][112:0]          lane_seq_wdata;
+  model_t                           lane_seq_rdata [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     always_ff @(posedge clk) begin

@@ -79,14 +79,14 @@ module sgt_window
   // ===============================================================
   // Bank arbitration
   // ===============================================================
-  logic         take_cand  [4];
-  logic         take_drow  [4];
-  logic         take_proj  [4];
-  logic         bank_en    [4];
-  logic         bank_we    [4];
-  logic [7:0]   bank_addr  [4];
-  logic [127:0] bank_wdata [4];
-  logic [127:0] bank_rdata [4];
+  logic            take_cand  [4];
+  logic            take_drow  [4];
+  logic            take_proj  [4];
+  logic [3:0]      bank_en;
+  logic            bank_we    [4];
+  logic [3:0][7:0] bank_addr;
+  logic [127:0]    bank_wdata [4];
+  logic [127:0]    bank_rdata [4];
 
   always_comb begin
     queue_pop  = 1'b0;
