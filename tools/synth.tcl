@@ -45,7 +45,9 @@ set_keep_registers
 # ===============================================================
 # Design
 # ===============================================================
-read_rtl -top sgt_top {*}$rtl_files
+# Array bits are named and open values taken as the sign-off's RTL reader does, so its register-by-register
+# comparison finds a partner for every register.
+read_rtl -top sgt_top -arrays bits -undefined yosys68 {*}$rtl_files
 
 # Units are built where they stand but keep their borders, so every cell carries the name of its unit.
 set_keep_hierarchy -in_place {sgt_field_in sgt_projector sgt_window sgt_candidates sgt_lane sgt_select
@@ -60,7 +62,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ===============================================================
 # Synthesis
 # ===============================================================
-synthesize -effort high
+synthesize -effort high -provable
 
 report_results > $result_dir/results.txt
 report_estimate -path_count 4 > $result_dir/estimate.txt
