@@ -25,6 +25,9 @@ ROW = 0.27
 M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
 END_COLUMN_WEIGHT = 300.0   # um2 of room for the pin logic at each end
+# Back-to-back macros: the supply stripes of one end 0.048 um inside its edge, and wide metal needs 0.072 um
+# to the next macro's obstruction, so the second macro stands at least this far off before the site snap.
+BACK_TO_BACK_GAP = 0.024
 
 
 def snap_up(value, step):
@@ -191,7 +194,8 @@ def plan(netlist, lanes_override=None):
     columns = [s for s in slots if s[0] == "column"]
     halo_sides = sum(1 for i, s in enumerate(slots) if s[0] == "column" for j in (i - 1, i + 1)
                      if 0 <= j < len(slots) and slots[j][0] == "macro")
-    free = width - macro_width - halo_sides * HALO - SITE * len(placed)
+    back_to_back = sum(1 for i in range(1, len(slots)) if slots[i][0] == slots[i - 1][0] == "macro")
+    free = width - macro_width - halo_sides * HALO - SITE * len(placed) - BACK_TO_BACK_GAP * back_to_back
     weights = []
     for index, (_, name, units) in enumerate(columns):
         weight = column_weight(units, areas)
@@ -214,6 +218,8 @@ def plan(netlist, lanes_override=None):
         if slot[0] == "macro":
             master = masters[slot[1]]
             w, h, _ = sizes[master]
+            if index > 0 and slots[index - 1][0] == "macro":
+                x += BACK_TO_BACK_GAP
             x = core[0] + snap_up(x - core[0], SITE)
             macro_places.append({"name": slot[1], "master": master, "x": round(x, 4), "y": core[1],
                                  "width": w, "height": h, "orient": slot[2],
