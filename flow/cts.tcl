@@ -77,14 +77,14 @@ foreach net [$block getNets] {
 # Each SRAM gets a buffer of its own on a free-running tree net. Of the nets within reach, those whose arrival
 # with the buffer comes nearest the aim are tried in turn, with the buffer at the net's driver, halfway or at
 # the SRAM pin, until the pin leads its registers by sram_lead. The fakeram hold window is 50 ps at every
-# corner, and a lead of 80 ps at the slow corner still leaves about 50 at the fast one.
-set sram_lead       80
-set lead_tolerance  10
+# corner, and the specification allows leads of 60 to 100 ps, so the aim sits in the middle of that window.
+set sram_lead       75
+set lead_tolerance  5
 set tap_buffer      BUFx6f_ASAP7_75t_L
 set tap_delay       30
 set tap_wire_delay  0.4
-set tap_reach       150.0
-set tap_tries       12
+set tap_reach       {150.0 400.0}
+set tap_tries       24
 set dbu [$block getDbUnitsPerMicron]
 foreach pin $sram_clock_pins {
     set sram [[$pin getInst] getName]
@@ -92,40 +92,54 @@ foreach pin $sram_clock_pins {
     set aim [expr {$registers - $sram_lead}]
     lassign [$pin getAvgXY] found pin_x pin_y
 
-    set candidates {}
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance <= $tap_reach} {
-            lappend candidates [list [expr {abs($arrival + $tap_delay + $tap_wire_delay * $distance - $aim)}] $net $x $y]
-        }
-    }
-    if {![llength $candidates]} {
-        error "no free-running clock net within $tap_reach um of $sram"
-    }
-
-    $pin connect [lindex [lsort -real -index 0 $candidates] 0 1]
-    set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $sram/clk] \
-        -buffer_name sram_clock_tap -net_name sram_clock_tap]
-    set buffer [$block findInst [get_full_name $buffer]]
-    set input [$buffer findITerm A]
+    # Nets near the SRAM come first. Where the tree arrives there too late for the lead, as at the west end,
+    # nets further up the tree are tried.
+    set buffer ""
     set best ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tap_tries - 1}]] {
-        lassign $candidate miss net x y
-        $input disconnect
-        $input connect $net
-        foreach share {0.0 0.5 1.0} {
-            set place [list [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]]
-            $buffer setLocation {*}$place
-            estimate_parasitics -placement
-            set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
-            if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
-                set best [list $lead $net $place]
+    foreach reach $tap_reach {
+        set candidates {}
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance <= $reach} {
+                lappend candidates [list [expr {abs($arrival + $tap_delay + $tap_wire_delay * $distance - $aim)}] $net $x $y]
+            }
+        }
+        if {![llength $candidates]} {
+            continue
+        }
+        set candidates [lsort -real -index 0 $candidates]
+
+        if {$buffer eq ""} {
+            $pin connect [lindex $candidates 0 1]
+            set buffer [insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins $sram/clk] \
+                -buffer_name sram_clock_tap -net_name sram_clock_tap]
+            set buffer [$block findInst [get_full_name $buffer]]
+            set input [$buffer findITerm A]
+        }
+        foreach candidate [lrange $candidates 0 [expr {$tap_tries - 1}]] {
+            lassign $candidate miss net x y
+            $input disconnect
+            $input connect $net
+            foreach share {0.0 0.5 1.0} {
+                set place [list [expr {round($x + $share * ($pin_x - $x))}] [expr {round($y + $share * ($pin_y - $y))}]]
+                $buffer setLocation {*}$place
+                estimate_parasitics -placement
+                set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+                if {$best eq "" || abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
+                    set best [list $lead $net $place]
+                }
+            }
+            if {abs([lindex $best 0] - $sram_lead) <= $lead_tolerance} {
+                break
             }
         }
         if {abs([lindex $best 0] - $sram_lead) <= $lead_tolerance} {
             break
         }
+    }
+    if {$best eq ""} {
+        error "no free-running clock net within [lindex $tap_reach end] um of $sram"
     }
     lassign $best lead net place
     $input disconnect
