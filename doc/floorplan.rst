@@ -27,24 +27,26 @@ The picture shows the placed design, with the density of the cells over the macr
 2 Outline
 =========
 
-The core is sized at 62% utilization of the synthesized standard cells and the macros, with a height
-of six times its width. The figures below are those of the current synthesis; the outline is derived
-again at each synthesis and fixed at RTL freeze.
+The outline was derived from the synthesized standard cells and macros at 62% utilization and a core
+six times as long as it is tall, and was fixed at RTL freeze with the figures below. Later syntheses
+keep this outline.
 
-.. table:: Outline derivation
+.. table:: Outline at RTL freeze
 
    =====================================  ===================  ==========================================
    Quantity                               Value                Derivation
    =====================================  ===================  ==========================================
-   Standard cells after synthesis         12,111 um2           93,597 cells, LEF sizes
+   Standard cells after synthesis         12,325 um2           92,469 cells, LEF sizes
    Macros                                 30,835 um2           14 x 16.72 x 84 plus 4 x 33.25 x 84
-   Core area at 62%                       69,267 um2           (12,111 + 30,835) / 0.62
-   Core height                            107.46 um            sqrt(69,267 / 6) = 107.45, to a row pair
+   Core area at 62%                       69,613 um2           (12,325 + 30,835) / 0.62
+   Core height                            107.46 um            sqrt(69,613 / 6) = 107.71, to a row pair
    Core width                             644.76 um            6 x height, to a site
-   Starting utilization                   62.0%                42,945 / (644.76 x 107.46)
+   Core                                   69,286 um2           644.76 x 107.46
+   Starting utilization                   62.3%                43,160 / 69,286
    North channel                          22.38 um             107.46 - 84 - 1.08 halo
    Core margin                            2.16 um              8 rows and 45 M4 tracks
    Die                                    649.08 x 111.78 um   core plus the margin on each side
+   Die area                               72,554 um2           649.08 x 111.78
    =====================================  ===================  ==========================================
 
 The margin is a whole number of rows and of M4 tracks, so the macros sit flush with the south edge of
@@ -56,45 +58,47 @@ than the utilization gives.
 
 The widths of the logic columns share what the macros leave of the core length in proportion to the
 synthesized area of the units that each column holds, with at least 8 um of logic beyond the 1.08 um
-halos. The table lists the row from west to east at the current synthesis.
+halos. Macros that stand back to back keep at least 0.024 um between them before the site snap, so the
+supply stripes at the edge of one keep the wide-metal spacing to the next. The table lists the row from
+west to east at RTL freeze.
 
 .. table:: Macro row, west to east
 
    ========  ==========================================  ==========  ================================
    x (um)    Slot                                        Width (um)  Orientation or contents
    ========  ==========================================  ==========  ================================
-   2.16      column west and lane 0                      23.32       APB, resets, lane 0
-   25.49     ``g_lane[0].u_lane.u_model_ram``            16.72       R0, pins west
-   42.23     ``g_lane[1].u_lane.u_model_ram``            16.72       MY, pins east
-   58.95     column lanes 1 and 2                        19.45       lanes 1 and 2
-   78.41     ``g_lane[2].u_lane.u_model_ram``            16.72       R0, pins west
-   95.15     ``g_lane[3].u_lane.u_model_ram``            16.72       MY, pins east
-   111.87    column lane 3                               10.81       lane 3
-   122.69    ``u_moments.u_pair0_lo``                    33.25       MY, pins east
-   155.94    column moment pair 0                        19.43       pair 0 read-modify-write
-   175.39    ``u_moments.u_pair0_hi``                    33.25       R0, pins west
-   208.64    column centre                               61.55       select, neighbor, new models,
+   2.16      column west and lane 0                      23.01       APB, resets, lane 0
+   25.22     ``g_lane[0].u_lane.u_model_ram``            16.72       R0, pins west
+   42.01     ``g_lane[1].u_lane.u_model_ram``            16.72       MY, pins east
+   58.73     column lanes 1 and 2                        18.84       lanes 1 and 2
+   77.60     ``g_lane[2].u_lane.u_model_ram``            16.72       R0, pins west
+   94.39     ``g_lane[3].u_lane.u_model_ram``            16.72       MY, pins east
+   111.11    column lane 3                               10.47       lane 3
+   121.61    ``u_moments.u_pair0_lo``                    33.25       MY, pins east
+   154.86    column moment pair 0                        18.50       pair 0 read-modify-write
+   173.39    ``u_moments.u_pair0_hi``                    33.25       R0, pins west
+   206.64    column centre                               65.40       select, neighbor, new models,
                                                                      sequencer, field in and out
-   270.22    ``u_moments.u_pair1_lo``                    33.25       MY, pins east
-   303.47    column moment pair 1                        19.43       pair 1 read-modify-write
-   322.92    ``u_moments.u_pair1_hi``                    33.25       R0, pins west
-   356.17    column lane 4                               10.81       lane 4
-   366.98    ``g_lane[4].u_lane.u_model_ram``            16.72       R0, pins west
-   383.72    ``g_lane[5].u_lane.u_model_ram``            16.72       MY, pins east
-   400.44    column lanes 5 and 6                        19.52       lanes 5 and 6
+   272.05    ``u_moments.u_pair1_lo``                    33.25       MY, pins east
+   305.30    column moment pair 1                        18.50       pair 1 read-modify-write
+   323.84    ``u_moments.u_pair1_hi``                    33.25       R0, pins west
+   357.09    column lane 4                               10.51       lane 4
+   367.63    ``g_lane[4].u_lane.u_model_ram``            16.72       R0, pins west
+   384.43    ``g_lane[5].u_lane.u_model_ram``            16.72       MY, pins east
+   401.15    column lanes 5 and 6                        18.83       lanes 5 and 6
    420.01    ``g_lane[6].u_lane.u_model_ram``            16.72       R0, pins west
-   436.75    ``g_lane[7].u_lane.u_model_ram``            16.72       MY, pins east
-   453.47    column lane 7                               10.79       lane 7
-   464.29    ``u_window.u_bank0``                        16.72       MY, pins east
-   481.01    column window banks 0 and 1                 36.22       candidates, window
-   517.27    ``u_window.u_bank1``                        16.72       R0, pins west
-   534.01    ``u_window.u_bank2``                        16.72       MY, pins east
-   550.73    column window banks 2 and 3                 10.16       window
-   560.90    ``u_window.u_bank3``                        16.72       R0, pins west
-   577.64    ``u_projector.u_hist0``                     16.72       MY, pins east
-   594.36    column projector                            18.49       projector
-   612.85    ``u_projector.u_hist1``                     16.72       R0, pins west
-   629.57    column east                                 17.35       label-map queue, DMA pins
+   436.81    ``g_lane[7].u_lane.u_model_ram``            16.72       MY, pins east
+   453.53    column lane 7                               10.52       lane 7
+   464.08    ``u_window.u_bank0``                        16.72       MY, pins east
+   480.80    column window banks 0 and 1                 36.30       candidates, window
+   517.10    ``u_window.u_bank1``                        16.72       R0, pins west
+   533.90    ``u_window.u_bank2``                        16.72       MY, pins east
+   550.62    column window banks 2 and 3                 10.16       window
+   560.79    ``u_window.u_bank3``                        16.72       R0, pins west
+   577.58    ``u_projector.u_hist0``                     16.72       MY, pins east
+   594.30    column projector                            18.76       projector
+   613.12    ``u_projector.u_hist1``                     16.72       R0, pins west
+   629.84    column east                                 17.08       label-map queue, DMA pins
    ========  ==========================================  ==========  ================================
 
 Each macro instance is the ``u_macro`` inside the wrapper named in the table. Rows are cut 1.08 um around

@@ -20,6 +20,7 @@ CHANNEL_MIN = float(SETTINGS["sgt_channel_min"])
 MARGIN = float(SETTINGS["sgt_core_margin"])
 HALO = float(SETTINGS["sgt_macro_halo"])
 MIN_COLUMN = float(SETTINGS["sgt_min_column"])
+FROZEN_CORE = [float(v) for v in SETTINGS.get("sgt_frozen_core", [])]
 SITE = 0.054
 ROW = 0.27
 M4_PITCH, M4_OFFSET = 0.048, 0.012
@@ -185,6 +186,11 @@ def plan(netlist, lanes_override=None):
     held = height < least_height
     height = round(max(round(height / (2 * ROW)) * 2 * ROW, snap_up(least_height, 2 * ROW)), 4)
     width = snap_up(height * ASPECT, SITE)
+    derived = (width, height)
+
+    # After RTL freeze the outline stays; the derivation is still printed beside it.
+    if FROZEN_CORE:
+        width, height = FROZEN_CORE
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
     die_w, die_h = round(width + 2 * MARGIN, 4), round(height + 2 * MARGIN, 4)
 
@@ -246,6 +252,8 @@ def plan(netlist, lanes_override=None):
         "target_utilization": UTILIZATION,
         "utilization": round((cell_area + macro_area) / (width * height), 4),
         "height_held": held,
+        "derived_core_um": [round(v, 4) for v in derived],
+        "frozen": bool(FROZEN_CORE),
         "aspect": ASPECT,
         "die": [0.0, 0.0, die_w, die_h],
         "core": [round(v, 4) for v in core],
@@ -295,6 +303,9 @@ def main():
     print(f"floorplan: core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, "
           f"utilization {100 * result['utilization']:.1f}%"
           + (" (held up by the macro row and channel)" if result["height_held"] else ""))
+    if result["frozen"]:
+        derived = result["derived_core_um"]
+        print(f"floorplan: core frozen at RTL freeze; this synthesis derives {derived[0]:.3f} x {derived[1]:.3f} um")
     for column in result["columns"]:
         print(f"floorplan: column {column['name']:<24} {column['x0']:8.3f} to {column['x1']:8.3f}")
 

@@ -22,6 +22,8 @@ set sgt_dont_use {
 # ===============================================================
 set sgt_utilization       0.62
 set sgt_aspect            6.0
+# Core fixed at RTL freeze, width and height in um, from the synthesis of that commit at the two values above.
+set sgt_frozen_core       {644.76 107.46}
 set sgt_channel_min       16.0
 set sgt_core_margin       2.16
 set sgt_macro_halo        1.08

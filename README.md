@@ -11,6 +11,11 @@ candidate lanes, 18 fakeram SRAMs and about 96,000 synthesized cells, on ASAP7 a
 
 ## Status
 
+The RTL is frozen at commit `60c1853`. The outline was derived from its synthesis at 62% starting
+utilization and 6:1 and is fixed from then on: core 644.76 x 107.46 um (69,286 um2), die 649.08 x
+111.78 um (72,554 um2), with the derivation in `doc/floorplan.rst`. Any later RTL change names in its
+commit the report, review finding or failing test that calls for it.
+
 The design is not signed off. The first whole run of the sign-off command on the routed GDS ended
 SIGNOFF FAIL with 25 checks passed and four failed: static IR drop, the register-by-register
 comparison of the final netlist with the RTL, one electrical item that has since been mended, and
