@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 .PHONY: all synth floorplan place cts route final gds picture picture-routed check-floorplan check-floorplan-fault \
-        ci-flow ci-route ci-route-fault signoff-full clean FORCE
+        ci-flow ci-route ci-route-fault signoff clean FORCE
 all: gds
 
 # The verification targets name the variables above in their prerequisites.
@@ -197,9 +197,18 @@ ci-route-fault: $(BUILD)/route/route.odb
 # ===============================================================
 # Sign-off
 # ===============================================================
-# The whole run takes about half an hour and up to 36 GB, so it runs alone.
-signoff-full: $(BUILD)/synth.v $(BUILD)/final.def $(BUILD)/final.gds
-	signoff run signoff/sgt.toml -j 4 > build/signoff-full.log 2>&1; status=$$?; tail -3 build/signoff-full.log; exit $$status
+# From a clean build folder: the flow to GDS, the whole sign-off run, then the project's own checks on the
+# same layout. Every step runs even after a failure, and the target fails if any did. The sign-off run takes
+# about an hour and up to 36 GB, so nothing else should run beside it.
+SIGNOFF_LOG := $(dir $(BUILD))signoff.log
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/sgt.toml -j 4 > $(SIGNOFF_LOG) 2>&1 || status=1; tail -3 $(SIGNOFF_LOG); \
+	for check in check-floorplan ci-route equivalence scan-flush ci-xcheck; do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: some step failed"; exit $$status
 
 clean:
 	rm -rf $(KIT) $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/check $(BUILD)/*.sums $(BUILD)/synth.v $(BUILD)/placed.def \

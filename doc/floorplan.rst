@@ -140,12 +140,17 @@ The layers are listed below.
    M5       SRAM straps         0.12         2.7         M4 to M5, M5 to M6
    M6       straps              0.288        5.4         M6 to M7 at a 0.34 by 0.08 um cut pitch
    M7       straps              0.544        10.8        M7 to M8
-   M8       mesh                1.6          21.6        M8 to M9 at a 0.114 um cut pitch
-   M9       mesh and pins       1.6          21.6
+   M8       mesh                1.6          10.8        M8 to M9 at a 0.114 um cut pitch
+   M9       mesh and pins       1.6          10.8
    =======  ==================  ===========  ==========  ========================================
 
 The cut pitches between M6 and M7 and between M8 and M9 avoid the via spacing faults that the default
-arrays give on ASAP7. Signals use M2 to M7, clocks M4 to M7.
+arrays give on ASAP7. Signals use M2 to M7, clocks M4 to M7. M8 and M9 carry no signals, so their
+straps stand at the M7 pitch, 60 straps of each net.
+
+The static drop is judged with the parent's supply joining every M9 strap at two rows across the block,
+a quarter and three quarters of the core height up (y = 29.02 and 82.75 um). The parent must feed the
+block at least there: with one point a strap the block's own drop roughly doubles.
 
 6 Scan
 ======

@@ -245,3 +245,15 @@ cycle after ``rst_n`` rises waits until ``START`` opens the streams and then com
 
 An APB access that starts in the first cycle after ``presetn`` rises is held with wait states until the
 slave has left reset and then completes normally.
+
+7 Supply
+========
+
+The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``. Their pins are the M9 straps of the
+grid, 1.6 um wide at a pitch of 10.8 um, 60 straps of each net over the full core height, with VDD
+straps from x = 5.16 um and VSS straps from x = 7.76 um. The block uses M8 and M9 for its supply alone, and the parent must route no
+signal over it on those layers.
+
+The block's own static drop stays within its share of 3% of the supply when the parent joins every M9
+strap of each net at two rows, y = 29.02 um and y = 82.75 um, and holds those points at the supply. The
+drop of the parent's grid up to those points is the parent's share.

@@ -28,6 +28,8 @@ the clock tree on.
    route-1              detailed      +26.9       0              +10.0       0           6          46,193      5d19e46
                         route
    signoff-1            sign-off      +30.6       0              +9.6        0           0          46,030      5d19e46
+   route-2              detailed      +25.9       0              +10.2       0           0          46,013      8e3292f
+                        route
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -35,6 +37,8 @@ functional mode, with parasitics extracted from the final layout and its 5% dera
 column is the command's routing check, which found no marker where the router's own last round
 reported six. The design area of that row is the cell and macro area.
 
-Records without a layout stage: flow-synth-cells (cells by unit at the first synthesis),
+Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
+Records without a layout stage: grid-1 (static drop of grid and feed variants on the placed design),
+flow-synth-cells (cells by unit at the first synthesis),
 mutants-1 (mutant runs and the cases that answered the survivors) and equivalence-1 (the equivalence
 proof of the final netlist against the RTL).
