@@ -410,15 +410,18 @@ def check_layers(report, layout):
 
 
 def check_slvt(report, layout):
+    # Taps, fill and decap carry no logic and are left out of the share.
     flavours = defaultdict(int)
     for c in layout.components.values():
+        if re.match(r"^(FILLER|DECAP|TAPCELL)", c["master"]):
+            continue
         vt = sgt_design.vt_of(c["master"])
         if vt:
             flavours[vt] += 1
     total = sum(flavours.values())
     share = flavours["SL"] / total if total else 1.0
     report.figure("slvt", share <= SLVT_SHARE,
-                  f"{100 * share:.1f}% of {total} cells are SLVT (at most {100 * SLVT_SHARE:.0f}%); "
+                  f"{100 * share:.1f}% of {total} logic cells are SLVT (at most {100 * SLVT_SHARE:.0f}%); "
                   f"LVT {flavours['L']}, RVT {flavours['R']}")
 
 
