@@ -31,7 +31,7 @@ The table gives the figures of the flow's own reports after detailed routing, on
    Figure                                 Value
    =====================================  ========================================
    Synthesized cells                      92,487 (run 1: 95,930)
-   Placed cells with taps, before fill    110,793, SLVT none
+   Logic cells after routing              103,463, 7.3% SLVT (floorplan check)
    Setup WNS, SS and FF                   +25.9 ps, +227.1 ps
    Hold WNS, SS and FF                    +26.8 ps, +10.2 ps
    TNS                                    0
@@ -40,7 +40,7 @@ The table gives the figures of the flow's own reports after detailed routing, on
    Design area                            46,013 um2, 66% of the core
    =====================================  ========================================
 
-SLVT stays unused because the repairs met timing on LVT and RVT.
+Placement uses LVT and RVT alone; SLVT comes in with the repairs after the clock tree.
 
 3 SRAM clock taps
 =================
