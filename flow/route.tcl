@@ -21,10 +21,22 @@ report_worst_slack -max -digits 1
 # ===============================================================
 # Repair at global-route parasitics
 # ===============================================================
+# The repair passes over nets behind a constant, and scan_en is held by case analysis in both modes, so
+# its buffer tree is repaired for slew with scan_en free.
+proc sgt_repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
+sgt_repair_electrical
+repair_timing -setup -setup_margin 20
+
+# Rebuffering by the setup repair can leave a net just under the slew limit, which the 5% derate of sign-off
+# then breaks: repair the slews again with the same margin.
+sgt_repair_electrical
 repair_timing -hold -hold_margin 10
 detailed_placement -disallow_one_site_gaps
 check_placement -disallow_one_site_gaps
@@ -39,7 +51,77 @@ write_db $out/global_route.odb
 # ===============================================================
 # Detailed route
 # ===============================================================
+detailed_route -output_drc $out/drc_first.rpt -droute_end_iter 64 -verbose 1
+
+# ===============================================================
+# Electrical repair on extracted wires
+# ===============================================================
+# A routed net can load its driver far beyond the estimate of global routing (one of 106 um read 183 ps of
+# slew there and 334 ps extracted), so the slews are repaired once more on the extracted values, and only
+# the nets that the repair changes are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route_first.spef
+read_spef  $out/route_first.spef
+report_check_types -max_slew -max_capacitance -violators
+
+global_route -start_incremental
+sgt_repair_electrical
+detailed_placement -disallow_one_site_gaps
+check_placement -disallow_one_site_gaps
+global_route -end_incremental
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+
+# ===============================================================
+# Router markers at cell pins
+# ===============================================================
+# A marker that the router cannot clear beside a cell's pin (an end-of-line keep-out on M2 was seen) is
+# opened by mirroring that cell in its row, which moves its pins and keeps its footprint, and by routing
+# its nets and the marker's nets again.
+set block [ord::get_db_block]
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+for {set round 1} {$round <= 2} {incr round} {
+    set listing [open $out/drc.rpt]
+    set report [read $listing]
+    close $listing
+    set nets {}
+    set insts {}
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $report] {
+        set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+        if {$object eq "NULL"} {
+            set name [string map {\\ {}} $name]
+            set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
+        }
+        if {$kind eq "net"} {
+            lappend nets $object
+        } else {
+            lappend insts $object
+        }
+    }
+    if {$nets eq {} && $insts eq {}} {
+        break
+    }
+
+    global_route -start_incremental
+    foreach inst [lsort -unique $insts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+            continue
+        }
+        $inst setLocationOrient [dict get $mirror [$inst getOrient]]
+        puts "router markers: [$inst getName] mirrored to [$inst getOrient]"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Buffers of the repairs join the supply nets here.
 global_connect
@@ -56,7 +138,14 @@ write_spef $out/route.spef
 read_spef  $out/route.spef
 sgt_report_corners
 report_tns -max -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
+set listing [open $out/electrical.rpt]
+set electrical_misses [regexp -all {VIOLATED} [read $listing]]
+close $listing
+puts "electrical misses $electrical_misses"
 sgt_write_sram_leads $out/sram_clock.tsv
 
 # ===============================================================
@@ -135,6 +224,7 @@ puts $facts "untimed\t[llength $untimed]\t[lrange $untimed 0 9]"
 puts $facts "unrouted_nets\t[llength $unrouted]\t[lrange $unrouted 0 9]"
 puts $facts "illegal_macros\t[llength $illegal]\t$illegal"
 puts $facts "floating_supply_pins\t$floating"
+puts $facts "electrical_misses\t$electrical_misses"
 foreach corner {slow fast} {
     foreach {side delay} {setup max hold min} {
         puts $facts "slack_${side}_$corner\t[sgt_worst_slack $corner $delay]"
