@@ -35,7 +35,9 @@ def liberty_files(design):
 
 def write_reference(folder, design, libs, removed):
     reference = os.path.join(folder, "inputs", "ref.v")
-    command = ["gatesyn", "ref", "--top", design["top"], "-o", reference,
+    # Synthesis reads the RTL with -arrays bits, so the reference names the bits of unpacked arrays the same
+    # way; with the default names no register relation was found within 1,200 s.
+    command = ["gatesyn", "ref", "--top", design["top"], "-o", reference, "--names", "slang",
                "--findings", os.path.join(folder, "inputs", "ref.findings")]
     for lib in libs:
         command += ["--lib", lib]
