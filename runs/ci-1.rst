@@ -1,0 +1,50 @@
+.. ---------------------------------------------------------------
+.. ci-1.rst  landing checks from a clean checkout, run times
+.. ---------------------------------------------------------------
+
+=====================================
+CI trials 1 and 2, clean checkouts
+=====================================
+
+1 Run
+=====
+
+The landing checks ran from a fresh clone of the repository, with an empty ``HOME`` and only ``PATH``,
+``FLOW_HOME`` and ``PDK_ROOT`` set, through ``.ci/run``. The flow runs at full size on 8 threads, through
+placement and then through detailed routing. Trial 1 ran at commit ``9bac3c0`` beside the first 38 minutes
+of sign-off run 3 (4 cores), and trial 2 at commit ``e9384ab`` beside its last 16 minutes (DRC and
+mutants), so both times are upper bounds on a machine with nothing else to do.
+
+2 Results
+=========
+
+Trial 1 took 2,301 s and failed one step: the job of the RTL against the synthesized netlist ended
+without an answer after 1,104 s, because it found no relation between the registers. The job of the
+synthesized netlist against the final one was proved in 6 s. The verdict lines are kept with the tools.
+
+Synthesis now reads the RTL with the bits of unpacked arrays named one by one, and the reference of the
+RTL was still written with the default names, so 1,487 registers had no partner. The reference is now
+written with the same names, and trial 2 passed every step in 1,138 s (19 minutes), inside the aim of
+30 minutes.
+
+.. table:: Step times
+
+   ================================================  ============  ============
+   Step                                              Trial 1 (s)   Trial 2 (s)
+   ================================================  ============  ============
+   tools present                                     0             0
+   reference model and cases                         21            20
+   sign-off: lock, design, bench, coverage           54            50
+   sign-off: mutants                                 378           361
+   four-state run after reset, and its fault         2             2
+   flow through placement, floorplan check           135           127
+   sign-off: early on the placed design              297           251
+   flow through detailed routing, route check        272           191
+   last netlist equal to the RTL                     1,117 (fail)  114
+   equivalence fails on a changed gate               10            9
+   scan flush and its fault                          15            13
+   Total                                             2,301         1,138
+   ================================================  ============  ============
+
+The route check of both trials gave the figures of route run 3 exactly: setup +33.0 ps and hold
++24.5 ps at SS, setup +234.8 ps and hold +10.0 ps at FF, no router marker and no unrouted net.

@@ -4,7 +4,7 @@ Dogwhelk-SGT is the temporal segment tracker of an 8K frame-rate-conversion SoC.
 4x4 block of the motion estimator's vector field with one of 256 segments at one block per cycle,
 fits a six-parameter affine model to each segment between passes, and splits and merges segments
 on their residual statistics. The block is one flat level, `sgt` (top `sgt_top`), with eight
-candidate lanes, 18 fakeram SRAMs and about 96,000 synthesized cells, on ASAP7 at 1.10 GHz (SS,
+candidate lanes, 18 fakeram SRAMs and about 92,000 synthesized cells, on ASAP7 at 1.10 GHz (SS,
 0.63 V, 100 C).
 
 ![Routed sgt_top](doc/figures/routed.png)
@@ -16,38 +16,44 @@ utilization and 6:1 and is fixed from then on: core 644.76 x 107.46 um (69,286 u
 111.78 um (72,554 um2), with the derivation in `doc/floorplan.rst`. Any later RTL change names in its
 commit the report, review finding or failing test that calls for it.
 
-The design is not signed off. The first whole run of the sign-off command on the routed GDS ended
-SIGNOFF FAIL with 25 checks passed and four failed: static IR drop, the register-by-register
-comparison of the final netlist with the RTL, one electrical item that has since been mended, and
-the record of figures, which needs a passing whole run. Each open item stands in `signoff/pending`
-with its figure and cause. The late-kit ECO has not been started.
+The frozen design is signed off. The whole run of the sign-off command on the routed GDS of the flow at
+commit `9bac3c0` ended SIGNOFF PASS, with 28 checks passed and none failed (`runs/signoff-3.rst`). The
+project's own checks pass on the same layout: floorplan and scan targets, the route check, the
+equivalence proof of the final netlist and the scan flush of all 16 chains (`runs/ci-1.rst`, commit
+`e9384ab`). One target of the plan is still open and stands in `signoff/pending`: the clock pins of 2
+of the 18 SRAMs lie outside the 60 to 100 ps lead window (111.6 and 54.9 ps), while setup and hold at
+every SRAM pin are met. The late-kit ECO has not been started.
 
 The table gives each target of the specification against the measured result. Unless a row says
-otherwise, the figures come from sign-off run 1 (`runs/signoff-1.rst`), made on the layout of the
-flow at commit `f36cf2f` with the RTL of commit `5d19e46`. Timing rests on the typical-only SRAM
-views with 10% derates, so its SRAM paths are estimates.
+otherwise, the figures come from sign-off run 3, made on the layout of the flow at commit `9bac3c0`
+with the RTL of commit `60c1853`. Timing rests on the typical-only SRAM views with 10% derates, so its
+SRAM paths, the power and the IR drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 1 |
-| Core clock, setup at SS | 1.10 GHz, no negative slack | +30.6 ps (func), +650 ps (shift) | sign-off run 1 |
-| Hold at SS and FF | no negative slack | +9.6 ps at FF, +18.5 ps at SS | sign-off run 1 |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 30 ps | met; port skew 23.5 ps | sign-off run 1 |
-| SLVT share | <= 25% of cells | 11.4% | routed design, `runs/route-1.rst` |
-| Outline | 6:1 at 62% starting utilization | core 648.0 x 108.0 um, 67.1% after repair | sign-off run 1 |
-| Routing layers | signals M1 to M7, M8 and M9 power | met; 0 overflow | `runs/route-1.rst` |
-| Router DRC | none | 0 in sign-off; 6 at macro abutments by the router (listed) | `runs/route-1.rst` |
-| DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 1 |
-| Static IR drop | <= 3% per rail | 6.14% (VSS), 5.46% (VDD): open | sign-off run 1 |
-| Equivalence, final netlist and RTL | proved | proved in two steps through the synthesized netlist; sign-off's `rtl` check open | `runs/equivalence-1.rst`, sign-off run 1 |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 1 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 1 |
-| Cells | about 78,000 (estimate) | 95,930 synthesized, 107,938 placed | sign-off run 1 |
-| Power at the workload | not bounded | 141.3 mW, 97.8 mW of it in the SRAMs | sign-off run 1 |
+| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 3 |
+| Core clock, setup | 1.10 GHz, no negative slack | func +33.1 ps SS, +176.7 TT, +230.6 FF; shift +659.6 ps SS; TNS 0 | sign-off run 3 |
+| Hold at SS, TT and FF | no negative slack | func and shift +24.7 ps SS, +15.8 TT, +8.8 FF | sign-off run 3 |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 22.8 ps at SS | sign-off run 3 |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.275 ns against 0.32 | sign-off run 3 |
+| SLVT share | <= 25% of cells | 8.0% of 103,429 logic cells | floorplan check on the final DEF, `runs/route-3.rst` |
+| Outline | 6:1 at 62% starting utilization | 6.0:1 at 62.3%; 67.4% after repair | sign-off run 3 |
+| Pin sides, macros, chains | as planned | met | floorplan check, `runs/route-3.rst` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met; 0 global-route overflow | sign-off run 3, `runs/route-3.rst` |
+| Router DRC | none | 0 in the router and in sign-off | `runs/route-3.rst`, sign-off run 3 |
+| DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 3 |
+| Static IR drop | <= 3% per rail | 1.67% (VDD), 1.10% (VSS) | sign-off run 3 |
+| Equivalence, final netlist and RTL | proved | proved (sign-off `rtl` and `equiv`; the project's two-job proof) | sign-off run 3, `runs/ci-1.rst` |
+| SRAM clock lead | 60 to 100 ps | 16 of 18; 111.6 and 54.9 ps outside (open) | `runs/route-3.rst` |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 3 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 3 |
+| Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 3 |
+| Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 3 |
+| CI run time | about 30 minutes | 19 minutes | `runs/ci-1.rst` |
 
-The synthesized count lies 23% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
+The synthesized count lies 19% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the
-planned size is taken as about 96,000 cells; the locked ceiling is 156,000.
+planned size is taken as about 92,000 cells; the locked ceiling is 156,000.
 
 A pass that starts with a full label map holds its first block while the projector builds its lead
 of 15 grid rows. The throughput figure is measured on a first pass, whose map is empty, and does not
@@ -75,7 +81,8 @@ equivalence checker, OpenROAD and KLayout for pictures and the GDS merge, and th
 `signoff` command, which is the project's sign-off. Verilator and Python 3 are needed as well.
 
     make place             # synthesis, floorplan and placement into build/sgt
-    make final             # clock tree, routing, fill and GDS
+    make gds               # clock tree, routing, fill and the merged GDS
+    make signoff           # GDS, the whole sign-off run and the project's own checks
     make cases             # regenerate tests/cases from the reference model
     make ci                # the landing checks (the test command)
 
@@ -84,3 +91,6 @@ the mutant check, a four-state run in which no control output may be unknown aft
 through placement with the floorplan check and the early sign-off of the placed DEF, the flow through
 detailed routing with its route check, the equivalence proof of the last netlist and a scan flush
 through all 16 chains, each project check with its fault case. It ends with a line of the form `N passed, N failed`.
+`make signoff` runs outside the landing checks and takes about two hours: the flow to GDS, `signoff run
+signoff/sgt.toml` with all its checks, then the floorplan and route checks, the equivalence proof, the
+scan flush and the four-state run.
