@@ -126,9 +126,6 @@ for {set round 1} {$round <= 2} {incr round} {
 # Buffers of the repairs join the supply nets here.
 global_connect
 
-write_db  $out/route.odb
-write_def $out/route.def
-
 # ===============================================================
 # Timing on extracted wires
 # ===============================================================
@@ -136,6 +133,44 @@ write_def $out/route.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef  $out/route.spef
+
+# ===============================================================
+# SRAM clock taps on extracted wires
+# ===============================================================
+# Repair and routing move the arrival at an SRAM clock pin by up to 30 ps from the tap search of the clock
+# tree stage. A tap whose SRAM leads its registers by less than 60 ps or more than 100 ps takes the
+# threshold flavour of its own size with the lead nearest 75 ps. The flavours share one layout, so the
+# wires and the extracted values stay as they are.
+set sram_lead   75
+set lead_window {60.0 100.0}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set sram [$inst getName]
+    set registers [sgt_driver_arrival $sram]
+    set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+    if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+        continue
+    }
+    set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $sram/clk]] -filter "direction==output"]]
+    set master [get_property $tap ref_name]
+    regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> size
+    set best [list $lead $master]
+    foreach flavour {L R SL} {
+        replace_cell $tap ${size}_ASAP7_75t_$flavour
+        set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+        if {abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
+            set best [list $lead ${size}_ASAP7_75t_$flavour]
+        }
+    }
+    replace_cell $tap [lindex $best 1]
+    puts [format "sram clock tap %s: %s to %s, lead %.1f ps" [string map {\\ ""} $sram] $master [lindex $best 1] [lindex $best 0]]
+}
+
+write_db  $out/route.odb
+write_def $out/route.def
+
 sgt_report_corners
 report_tns -max -digits 1
 report_design_area
