@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 =====================================
-CI trials 1 and 2, clean checkouts
+CI trials 1 to 3, clean checkouts
 =====================================
 
 1 Run
@@ -12,8 +12,9 @@ CI trials 1 and 2, clean checkouts
 The landing checks ran from a fresh clone of the repository, with an empty ``HOME`` and only ``PATH``,
 ``FLOW_HOME`` and ``PDK_ROOT`` set, through ``.ci/run``. The flow runs at full size on 8 threads, through
 placement and then through detailed routing. Trial 1 ran at commit ``9bac3c0`` beside the first 38 minutes
-of sign-off run 3 (4 cores), and trial 2 at commit ``e9384ab`` beside its last 16 minutes (DRC and
-mutants), so both times are upper bounds on a machine with nothing else to do.
+of sign-off run 3 (4 cores), trial 2 at commit ``e9384ab`` beside its last 16 minutes (DRC and
+mutants), and trial 3 at commit ``6f0eb38`` beside the first 20 minutes of sign-off run 4. The times are
+therefore upper bounds on a machine with nothing else to do.
 
 2 Results
 =========
@@ -25,26 +26,29 @@ synthesized netlist against the final one was proved in 6 s. The verdict lines a
 Synthesis now reads the RTL with the bits of unpacked arrays named one by one, and the reference of the
 RTL was still written with the default names, so 1,487 registers had no partner. The reference is now
 written with the same names, and trial 2 passed every step in 1,138 s (19 minutes), inside the aim of
-30 minutes.
+30 minutes. Trial 3, on the route stage that sets the SRAM clock taps after routing, passed every step
+in 1,206 s.
 
 .. table:: Step times
 
-   ================================================  ============  ============
-   Step                                              Trial 1 (s)   Trial 2 (s)
-   ================================================  ============  ============
-   tools present                                     0             0
-   reference model and cases                         21            20
-   sign-off: lock, design, bench, coverage           54            50
-   sign-off: mutants                                 378           361
-   four-state run after reset, and its fault         2             2
-   flow through placement, floorplan check           135           127
-   sign-off: early on the placed design              297           251
-   flow through detailed routing, route check        272           191
-   last netlist equal to the RTL                     1,117 (fail)  114
-   equivalence fails on a changed gate               10            9
-   scan flush and its fault                          15            13
-   Total                                             2,301         1,138
-   ================================================  ============  ============
+   ================================================  ============  ============  ============
+   Step                                              Trial 1 (s)   Trial 2 (s)   Trial 3 (s)
+   ================================================  ============  ============  ============
+   tools present                                     0             0             0
+   reference model and cases                         21            20            22
+   sign-off: lock, design, bench, coverage           54            50            51
+   sign-off: mutants                                 378           361           372
+   four-state run after reset, and its fault         2             2             1
+   flow through placement, floorplan check           135           127           110
+   sign-off: early on the placed design              297           251           232
+   flow through detailed routing, route check        272           191           261
+   last netlist equal to the RTL                     1,117 (fail)  114           128
+   equivalence fails on a changed gate               10            9             12
+   scan flush and its fault                          15            13            17
+   Total                                             2,301         1,138         1,206
+   ================================================  ============  ============  ============
 
-The route check of both trials gave the figures of route run 3 exactly: setup +33.0 ps and hold
-+24.5 ps at SS, setup +234.8 ps and hold +10.0 ps at FF, no router marker and no unrouted net.
+The route check of trials 1 and 2 gave the figures of route run 3 exactly: setup +33.0 ps and hold
++24.5 ps at SS, setup +234.8 ps and hold +10.0 ps at FF, no router marker and no unrouted net. Trial 3
+gave those of route run 4: setup +32.9 ps at SS, the rest unchanged. Trial 3's scan flush is recorded
+in ``scan-2.rst``.

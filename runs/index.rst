@@ -34,6 +34,9 @@ the clock tree on.
    route-3              detailed      +33.0       0              +10.0       0           0          46,007      9bac3c0
                         route
    signoff-3            sign-off      +33.1       0              +8.8        0           0          45,718      9bac3c0
+   route-4              detailed      +32.9       0              +10.0       0           0          46,007      6f0eb38
+                        route
+   signoff-4            sign-off      +30.2       0              +9.5        0           0          45,718      6f0eb38
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -42,15 +45,15 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 3.
+the figures of sign-off run 4.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
-its row gives only what the run recorded. Sign-off run 3 gave SIGNOFF PASS. Its design area is the cell
-and macro area that the command measures.
+its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
+sign-off of the frozen design. Their design area is the cell and macro area that the command measures.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: grid-1 (static drop of grid and feed variants on the placed design),
 flow-synth-cells (cells by unit at the first synthesis),
 mutants-1 (mutant runs and the cases that answered the survivors), equivalence-1 (the equivalence
-proof of the final netlist against the RTL), scan-1 (the scan flush) and ci-1 (two runs of the landing
-checks from a clean checkout, with their times).
+proof of the final netlist against the RTL), scan-1 and scan-2 (the scan flush) and ci-1 (three runs of the
+landing checks from a clean checkout, with their times).

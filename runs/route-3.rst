@@ -103,5 +103,5 @@ The cells of the final DEF fall into the kinds below.
 5 Open
 ======
 
-The two SRAM clock leads outside the window are those of route run 2 and stay listed. The mirror of a cell
+The two SRAM clock leads outside the window are those of route run 2; route run 4 brings them into it. The mirror of a cell
 at a marker was seen on one flip-flop only; a marker that it cannot clear is left in the route check.

@@ -18,7 +18,8 @@ last 22. The verdict line was:
 
    SIGNOFF PASS sgt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The frozen design is signed off by this run. The project's own checks on the same layout passed as well:
+Route run 4 then brought the last two SRAM clock leads into their window, and sign-off run 4 on that
+layout is the sign-off of the frozen design. The project's own checks on the same layout passed as well:
 the floorplan check, the route check, the equivalence proof of the final netlist and the scan flush of all
 16 chains (CI trial 2 in ``ci-1.rst``, which rebuilt the same layout from a clean checkout with equal
 flow figures).

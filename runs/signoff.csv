@@ -7,11 +7,11 @@ sgt,die_area_um2,72554.2
 sgt,eight_lane_blocks_per_kcycle,996
 sgt,excepted_endpoints,648
 sgt,exceptions,14
-sgt,hold_slack_ns,0.008788
+sgt,hold_slack_ns,0.009497
 sgt,max_delays_ns,0.9
 sgt,period_ns,0.909
-sgt,power_mw,140.624
-sgt,setup_slack_ns,0.033081
+sgt,power_mw,140.625
+sgt,setup_slack_ns,0.030218
 sgt,synth_cells,92469
 sgt,timed_endpoints,92084
 sgt,wire_length_um,973419

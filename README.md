@@ -17,39 +17,38 @@ utilization and 6:1 and is fixed from then on: core 644.76 x 107.46 um (69,286 u
 commit the report, review finding or failing test that calls for it.
 
 The frozen design is signed off. The whole run of the sign-off command on the routed GDS of the flow at
-commit `9bac3c0` ended SIGNOFF PASS, with 28 checks passed and none failed (`runs/signoff-3.rst`). The
+commit `6f0eb38` ended SIGNOFF PASS, with 28 checks passed and none failed (`runs/signoff-4.rst`). The
 project's own checks pass on the same layout: floorplan and scan targets, the route check, the
-equivalence proof of the final netlist and the scan flush of all 16 chains (`runs/ci-1.rst`, commit
-`e9384ab`). One target of the plan is still open and stands in `signoff/pending`: the clock pins of 2
-of the 18 SRAMs lie outside the 60 to 100 ps lead window (111.6 and 54.9 ps), while setup and hold at
-every SRAM pin are met. The late-kit ECO has not been started.
+equivalence proof of the final netlist and the scan flush of all 16 chains (`runs/ci-1.rst`, trial 3).
+Every SRAM clock pin leads the registers that drive it by 65 to 89 ps, inside the plan's window of 60 to
+100 ps, and `signoff/pending` lists nothing. The late-kit ECO has not been started.
 
 The table gives each target of the specification against the measured result. Unless a row says
-otherwise, the figures come from sign-off run 3, made on the layout of the flow at commit `9bac3c0`
+otherwise, the figures come from sign-off run 4, made on the layout of the flow at commit `6f0eb38`
 with the RTL of commit `60c1853`. Timing rests on the typical-only SRAM views with 10% derates, so its
 SRAM paths, the power and the IR drop are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 3 |
-| Core clock, setup | 1.10 GHz, no negative slack | func +33.1 ps SS, +176.7 TT, +230.6 FF; shift +659.6 ps SS; TNS 0 | sign-off run 3 |
-| Hold at SS, TT and FF | no negative slack | func and shift +24.7 ps SS, +15.8 TT, +8.8 FF | sign-off run 3 |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 22.8 ps at SS | sign-off run 3 |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.275 ns against 0.32 | sign-off run 3 |
-| SLVT share | <= 25% of cells | 8.0% of 103,429 logic cells | floorplan check on the final DEF, `runs/route-3.rst` |
-| Outline | 6:1 at 62% starting utilization | 6.0:1 at 62.3%; 67.4% after repair | sign-off run 3 |
-| Pin sides, macros, chains | as planned | met | floorplan check, `runs/route-3.rst` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met; 0 global-route overflow | sign-off run 3, `runs/route-3.rst` |
-| Router DRC | none | 0 in the router and in sign-off | `runs/route-3.rst`, sign-off run 3 |
-| DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 3 |
-| Static IR drop | <= 3% per rail | 1.67% (VDD), 1.10% (VSS) | sign-off run 3 |
-| Equivalence, final netlist and RTL | proved | proved (sign-off `rtl` and `equiv`; the project's two-job proof) | sign-off run 3, `runs/ci-1.rst` |
-| SRAM clock lead | 60 to 100 ps | 16 of 18; 111.6 and 54.9 ps outside (open) | `runs/route-3.rst` |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 3 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 3 |
-| Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 3 |
-| Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 3 |
-| CI run time | about 30 minutes | 19 minutes | `runs/ci-1.rst` |
+| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 4 |
+| Core clock, setup | 1.10 GHz, no negative slack | func +30.2 ps SS, +176.7 TT, +230.0 FF; shift +659.6 ps SS; TNS 0 | sign-off run 4 |
+| Hold at SS, TT and FF | no negative slack | func and shift +24.7 ps SS, +15.8 TT, +9.5 FF | sign-off run 4 |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 22.8 ps at SS | sign-off run 4 |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.275 ns against 0.32 | sign-off run 4 |
+| SLVT share | <= 25% of cells | 8.0% of 103,429 logic cells | floorplan check on the final DEF, `runs/route-4.rst` |
+| Outline | 6:1 at 62% starting utilization | 6.0:1 at 62.3%; 67.4% after repair | sign-off run 4 |
+| Pin sides, macros, chains | as planned | met | floorplan check, `runs/route-4.rst`, `runs/scan-2.rst` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met; 0 global-route overflow | sign-off run 4, `runs/route-4.rst` |
+| Router DRC | none | 0 in the router and in sign-off | `runs/route-4.rst`, sign-off run 4 |
+| DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 4 |
+| Static IR drop | <= 3% per rail | 1.67% (VDD), 1.10% (VSS) | sign-off run 4 |
+| Equivalence, final netlist and RTL | proved | proved (sign-off `rtl` and `equiv`; the project's two-job proof) | sign-off run 4, `runs/ci-1.rst` |
+| SRAM clock lead | 60 to 100 ps | 18 of 18, 65.0 to 88.5 ps | `runs/route-4.rst` |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 4 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 4 |
+| Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 4 |
+| Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 4 |
+| CI run time | about 30 minutes | 19 to 20 minutes | `runs/ci-1.rst` |
 
 The synthesized count lies 19% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the
