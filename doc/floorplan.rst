@@ -164,7 +164,24 @@ flip-flops of each clock are sorted into horizontal strips of equal count, 15 fo
 half. Both ends of every chain thus lie at the west pins. Each ``scan_out`` is the last QN of its chain
 ANDed with ``scan_en``, so it stays low in functional mode. Placement buffers ``scan_en`` as a tree.
 
-7 Checks
+7 Clock trees
+=============
+
+The tree of ``clk`` is built from its north-centre pin with LVT buffers from ``BUFx4`` to ``BUFx12f``, a
+skew bound of 25 ps, and the trunk estimated on M5, where it is routed. The tree of ``pclk`` serves the
+APB slave at the west end. Sign-off run 4 measured 296 ps of mean insertion at SS and 48 ps of skew for
+``clk``, with every port register within 23 ps of the mean.
+
+The 18 SRAM clock pins are taken off the net while the tree is built, because the tree builder would
+otherwise give them a macro tree of their own. Each SRAM then gets one ``BUFx6f`` tap on a free-running
+net of the tree, chosen so that its clock pin leads the registers that drive its inputs by 75 ps, in the
+middle of the 60 to 100 ps window that the 50 ps hold window of the fakeram calls for. Repair and routing
+move these arrivals by up to 30 ps, so after routing the route stage measures each lead on the extracted
+wires again, and a tap outside the window takes the threshold flavour of its size (L, R or SL) with the
+lead nearest 75 ps. The flavours share one layout, so no wire changes. In route run 4 the leads lie
+between 65.0 and 88.5 ps.
+
+8 Checks
 ========
 
 ``make check-floorplan`` holds the placed DEF and the flow settings to the targets of this document and
