@@ -183,7 +183,8 @@ ci-route:
 	    echo "flow through detailed routing: $$(( $$(date +%s) - start )) s"; exit $$status
 	python3 scripts/check_route.py --stage $(BUILD)/route --pending signoff/pending --unmatched '$(SDC_UNMATCHED)'
 
-# The route check must fail on a routed stage with a router violation, an unrouted net and a failing slack.
+# The route check must fail on a routed stage with a router violation, an unrouted net, a failing slack and an
+# SRAM clock lead outside its window.
 ci-route-fault: $(BUILD)/route/route.odb
 	rm -rf $(BUILD)/check/route
 	mkdir -p $(BUILD)/check/route
@@ -193,6 +194,7 @@ ci-route-fault: $(BUILD)/route/route.odb
 	grep -q "^MISS drc" $(BUILD)/check/route/check.txt
 	grep -q "^MISS unrouted" $(BUILD)/check/route/check.txt
 	grep -q "^MISS slack" $(BUILD)/check/route/check.txt
+	grep -q "^MISS sram_leads" $(BUILD)/check/route/check.txt
 
 # ===============================================================
 # Sign-off

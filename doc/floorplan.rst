@@ -179,7 +179,7 @@ middle of the 60 to 100 ps window that the 50 ps hold window of the fakeram call
 move these arrivals by up to 30 ps, so after routing the route stage measures each lead on the extracted
 wires again, and a tap outside the window takes the threshold flavour of its size (L, R or SL) with the
 lead nearest 75 ps. The flavours share one layout, so no wire changes. In route run 4 the leads lie
-between 65.0 and 88.5 ps.
+between 65.0 and 88.5 ps. The route check of the landing checks fails on a lead outside the window.
 
 8 Checks
 ========

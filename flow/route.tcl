@@ -153,9 +153,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
         continue
     }
-    set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $sram/clk]] -filter "direction==output"]]
+    set clock_net [get_nets -of_objects [get_pins $sram/clk]]
+    set tap [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction==output"]]
     set master [get_property $tap ref_name]
-    regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> size
+    if {[llength [get_pins -of_objects $clock_net]] != 2} {
+        error "the clock net of $sram has other loads, so its driver $master is no tap of its own"
+    }
+    if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> size]} {
+        error "the clock tap $master of $sram has no threshold flavours"
+    }
     set best [list $lead $master]
     foreach flavour {L R SL} {
         replace_cell $tap ${size}_ASAP7_75t_$flavour

@@ -9,6 +9,8 @@ import re
 import sys
 
 LEVEL = "sgt"
+SRAM_COUNT = 18
+SRAM_LEAD_PS = (60.0, 100.0)
 
 
 # ===============================================================
@@ -69,7 +71,7 @@ def main():
     parser.add_argument("--unmatched", required=True, help="pattern of the log lines for constraints that match nothing")
     args = parser.parse_args()
 
-    for name in ("facts.tsv", "check_setup.txt", "drc.rpt", "log.txt"):
+    for name in ("facts.tsv", "check_setup.txt", "drc.rpt", "log.txt", "sram_clock.tsv"):
         if not os.path.exists(os.path.join(args.stage, name)):
             print(f"MISS files: {name} is missing in {args.stage}, so the route was not judged")
             print("ROUTE FAIL: the checks could not run")
@@ -118,6 +120,17 @@ def main():
         else:
             name, layer = rule.rsplit("/", 1)
             judge("drc", misses, "", f"route-drc-{name.replace(' ', '_')}-{layer}", None)
+
+    # SRAM clock pins lead the registers that drive them by 60 to 100 ps, for the 50 ps fakeram hold window.
+    with open(os.path.join(args.stage, "sram_clock.tsv")) as table:
+        rows = [line.rstrip("\n").split("\t") for line in table][1:]
+    outside = [f"{sram} {float(lead):.1f} ps" for sram, _, _, lead in rows
+               if not SRAM_LEAD_PS[0] <= float(lead) <= SRAM_LEAD_PS[1]]
+    if len(rows) != SRAM_COUNT:
+        judge("sram_leads", f"{len(rows)} SRAM leads reported, {SRAM_COUNT} expected", "")
+    else:
+        judge("sram_leads", f"{len(outside)} of {len(rows)} outside 60 to 100 ps: {', '.join(outside)}" if outside else "",
+              f"{len(rows)} SRAM clock leads within 60 to 100 ps", "sram-clock-lead", None)
 
     for corner in ("slow", "fast"):
         for side in ("setup", "hold"):

@@ -5,7 +5,7 @@
 import shutil
 import sys
 
-FILES = ("facts.tsv", "check_setup.txt", "drc.rpt", "log.txt")
+FILES = ("facts.tsv", "check_setup.txt", "drc.rpt", "log.txt", "sram_clock.tsv")
 
 
 def main():
@@ -27,6 +27,13 @@ def main():
         elif row[0] == "slack_setup_slow":
             row[1:] = ["-12.5"]
     with open(f"{target}/facts.tsv", "w") as table:
+        table.write("".join("\t".join(row) + "\n" for row in rows))
+
+    # The first SRAM clocked 120 ps ahead of its registers.
+    with open(f"{target}/sram_clock.tsv") as table:
+        rows = [line.rstrip("\n").split("\t") for line in table]
+    rows[1][3] = "120.0"
+    with open(f"{target}/sram_clock.tsv", "w") as table:
         table.write("".join("\t".join(row) + "\n" for row in rows))
 
 

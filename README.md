@@ -9,6 +9,8 @@ candidate lanes, 18 fakeram SRAMs and about 92,000 synthesized cells, on ASAP7 a
 
 ![Routed sgt_top](doc/figures/routed.png)
 
+The routed layout of route run 4 (flow at commit `6f0eb38`), with the macro row along the south edge.
+
 ## Status
 
 The RTL is frozen at commit `60c1853`. The outline was derived from its synthesis at 62% starting
@@ -21,7 +23,13 @@ commit `6f0eb38` ended SIGNOFF PASS, with 28 checks passed and none failed (`run
 project's own checks pass on the same layout: floorplan and scan targets, the route check, the
 equivalence proof of the final netlist and the scan flush of all 16 chains (`runs/ci-1.rst`, trial 3).
 Every SRAM clock pin leads the registers that drive it by 65 to 89 ps, inside the plan's window of 60 to
-100 ps, and `signoff/pending` lists nothing. The late-kit ECO has not been started.
+100 ps, and `signoff/pending` lists nothing.
+
+What is open: the late-kit ECO has not been started. The sign-off's DRC ran on 156 of the 780 windows of
+the die, and its RTL comparison rests 1,709 of 67,069 compare points on random cycles rather than a
+proof. Five mutants survive within the bars (`runs/mutants-1.rst`); for one of them, the projector's
+`ram_we[0]` stuck at 1, the sign-off's netlist of the mutant passes while the same fault in the RTL
+fails three cases, and that difference is not explained.
 
 The table gives each target of the specification against the measured result. Unless a row says
 otherwise, the figures come from sign-off run 4, made on the layout of the flow at commit `6f0eb38`
@@ -48,7 +56,7 @@ SRAM paths, the power and the IR drop are estimates.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 4 |
 | Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 4 |
 | Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 4 |
-| CI run time | about 30 minutes | 19 to 20 minutes | `runs/ci-1.rst` |
+| CI run time | about 30 minutes | 19 to 20 minutes | `runs/ci-1.rst`, trials 2 and 3 at `e9384ab` and `6f0eb38` |
 
 The synthesized count lies 19% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the
