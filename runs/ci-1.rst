@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 =====================================
-CI trials 1 to 3, clean checkouts
+CI trials 1 to 4, clean checkouts
 =====================================
 
 1 Run
@@ -13,8 +13,9 @@ The landing checks ran from a fresh clone of the repository, with an empty ``HOM
 ``FLOW_HOME`` and ``PDK_ROOT`` set, through ``.ci/run``. The flow runs at full size on 8 threads, through
 placement and then through detailed routing. Trial 1 ran at commit ``9bac3c0`` beside the first 38 minutes
 of sign-off run 3 (4 cores), trial 2 at commit ``e9384ab`` beside its last 16 minutes (DRC and
-mutants), and trial 3 at commit ``6f0eb38`` beside the first 20 minutes of sign-off run 4. The times are
-therefore upper bounds on a machine with nothing else to do.
+mutants), trial 3 at commit ``6f0eb38`` beside the first 20 minutes of sign-off run 4, and trial 4 at
+commit ``4fbe50a`` with nothing else running. Trial 4 was not the fastest, so the times vary by some
+15% from run to run on this machine, and the jobs beside trials 1 to 3 did not slow them measurably.
 
 2 Results
 =========
@@ -27,28 +28,28 @@ Synthesis now reads the RTL with the bits of unpacked arrays named one by one, a
 RTL was still written with the default names, so 1,487 registers had no partner. The reference is now
 written with the same names, and trial 2 passed every step in 1,138 s (19 minutes), inside the aim of
 30 minutes. Trial 3, on the route stage that sets the SRAM clock taps after routing, passed every step
-in 1,206 s.
+in 1,206 s, and trial 4, whose route check also holds the SRAM clock leads, in 1,329 s (22 minutes).
 
 .. table:: Step times
 
-   ================================================  ============  ============  ============
-   Step                                              Trial 1 (s)   Trial 2 (s)   Trial 3 (s)
-   ================================================  ============  ============  ============
-   tools present                                     0             0             0
-   reference model and cases                         21            20            22
-   sign-off: lock, design, bench, coverage           54            50            51
-   sign-off: mutants                                 378           361           372
-   four-state run after reset, and its fault         2             2             1
-   flow through placement, floorplan check           135           127           110
-   sign-off: early on the placed design              297           251           232
-   flow through detailed routing, route check        272           191           261
-   last netlist equal to the RTL                     1,117 (fail)  114           128
-   equivalence fails on a changed gate               10            9             12
-   scan flush and its fault                          15            13            17
-   Total                                             2,301         1,138         1,206
-   ================================================  ============  ============  ============
+   ================================================  ============  ============  ============  ============
+   Step                                              Trial 1 (s)   Trial 2 (s)   Trial 3 (s)   Trial 4 (s)
+   ================================================  ============  ============  ============  ============
+   tools present                                     0             0             0             1
+   reference model and cases                         21            20            22            27
+   sign-off: lock, design, bench, coverage           54            50            51            62
+   sign-off: mutants                                 378           361           372           379
+   four-state run after reset, and its fault         2             2             1             2
+   flow through placement, floorplan check           135           127           110           143
+   sign-off: early on the placed design              297           251           232           269
+   flow through detailed routing, route check        272           191           261           288
+   last netlist equal to the RTL                     1,117 (fail)  114           128           127
+   equivalence fails on a changed gate               10            9             12            12
+   scan flush and its fault                          15            13            17            19
+   Total                                             2,301         1,138         1,206         1,329
+   ================================================  ============  ============  ============  ============
 
 The route check of trials 1 and 2 gave the figures of route run 3 exactly: setup +33.0 ps and hold
 +24.5 ps at SS, setup +234.8 ps and hold +10.0 ps at FF, no router marker and no unrouted net. Trial 3
-gave those of route run 4: setup +32.9 ps at SS, the rest unchanged. Trial 3's scan flush is recorded
-in ``scan-2.rst``.
+gave those of route run 4: setup +32.9 ps at SS, the rest unchanged, and so did trial 4, with all 18
+SRAM clock leads in their window. Trial 3's scan flush is recorded in ``scan-2.rst``.

@@ -56,7 +56,7 @@ SRAM paths, the power and the IR drop are estimates.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 4 |
 | Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 4 |
 | Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 4 |
-| CI run time | about 30 minutes | 19 to 20 minutes | `runs/ci-1.rst`, trials 2 and 3 at `e9384ab` and `6f0eb38` |
+| CI run time | about 30 minutes | 19 to 22 minutes | `runs/ci-1.rst`, trials 2 to 4 at `e9384ab`, `6f0eb38` and `4fbe50a` |
 
 The synthesized count lies 19% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the
