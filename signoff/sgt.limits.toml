@@ -78,3 +78,8 @@ load_ff = 5.0
 figure = "eight_lane_blocks_per_kcycle"
 value = "bench_blocks_per_kcycle * 8 / bench_lanes"
 min = 990
+
+# Outline fixed at RTL freeze: 6:1 at 62% starting utilization (die 649.08 x 111.78 um)
+[[goal]]
+figure = "die_area_um2"
+max = 72555
