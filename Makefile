@@ -197,6 +197,36 @@ ci-route-fault: $(BUILD)/route/route.odb
 	grep -q "^MISS sram_leads" $(BUILD)/check/route/check.txt
 
 # ===============================================================
+# ECO check
+# ===============================================================
+# The ECO layout against the frozen one. Both are read as they stand, so the check builds neither, and a
+# missing layout or banned-cell list fails it.
+ECO_CHECK_DEF    ?= build/eco/final.def
+ECO_CHECK_BANNED ?= build/late/banned.txt
+ECO_CHECK_DIR    := build/eco-check
+
+.PHONY: check-eco check-eco-fault
+
+check-eco:
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_eco.py --frozen $(BUILD)/final.def --eco $(ECO_CHECK_DEF) --banned $(ECO_CHECK_BANNED) \
+	    | tee $(ECO_CHECK_DIR)/check.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail on each spoiled copy of the ECO layout with the miss planted in it: a banned cell left
+# in, a macro moved by one site, a pin moved by one site, and every tenth logic cell moved by one site.
+check-eco-fault:
+	rm -rf $(ECO_CHECK_DIR)/fault
+	mkdir -p $(ECO_CHECK_DIR)/fault
+	python3 tests/eco/spoil_def.py $(ECO_CHECK_DEF) $(ECO_CHECK_BANNED) $(ECO_CHECK_DIR)/fault
+	@for fault in banned macros pins moved_share; do \
+	    result=$(ECO_CHECK_DIR)/fault/$$fault.txt; \
+	    python3 scripts/check_eco.py --frozen $(BUILD)/final.def --eco $(ECO_CHECK_DIR)/fault/$$fault.def \
+	        --banned $(ECO_CHECK_BANNED) > $$result && { echo "$$fault: the check passed"; exit 1; }; \
+	    grep "^MISS $$fault:" $$result || { echo "$$fault: no MISS $$fault line"; exit 1; }; \
+	done
+	rm -f $(ECO_CHECK_DIR)/fault/*.def
+
+# ===============================================================
 # Sign-off
 # ===============================================================
 # From a clean build folder: the flow to GDS, the whole sign-off run, then the project's own checks on the
