@@ -45,6 +45,63 @@ $(KIT)/stamp: flow/kit_lefs.py flow/sgt_design.py
 	touch $@
 
 # ===============================================================
+# Late kit release
+# ===============================================================
+# The banned cells, their resizes, the late extraction rules and the late layer RC, all derived from the installed
+# kit. The start step times the frozen layout on the frozen and on the late rules and counts its banned instances.
+.PHONY: late-kit late-kit-fault late-start
+
+LATE         := build/late
+LATE_THREADS := 4
+LATE_OUTPUTS := $(LATE)/banned.tsv $(LATE)/resize.tsv $(LATE)/rcx_late.rules $(LATE)/layer_rc.tcl
+LATE_INPUTS   = flow/late_kit.py flow/sgt_design.py flow/settings.tcl $(shell python3 flow/late_kit.py --inputs)
+
+$(LATE)/kit.sums: FORCE
+	$(call input_sums,$(LATE_INPUTS),,$(LATE_OUTPUTS))
+
+$(LATE)/resize.tsv: $(LATE)/kit.sums
+	python3 flow/late_kit.py $(LATE)
+
+late-kit: $(LATE)/resize.tsv
+
+# The script must stop with its message and write nothing on a Liberty file that is missing, on a layer that the
+# layer RC lacks and on a rules row that it cannot parse.
+late-kit-fault:
+	rm -rf $(LATE)/fault
+	python3 tests/late_kit/spoil_kit.py $(FLOW_HOME)/platforms/asap7 $(LATE)/fault
+	@for case in missing layer row; do \
+	    ! FLOW_HOME=$(LATE)/fault/$$case python3 flow/late_kit.py $(LATE)/fault/$$case/out > $(LATE)/fault/$$case.txt 2>&1 \
+	        || { echo "late-kit-fault: $$case passed"; exit 1; }; \
+	    [ ! -e $(LATE)/fault/$$case/out ] || { echo "late-kit-fault: $$case wrote files"; exit 1; }; \
+	    cat $(LATE)/fault/$$case.txt; \
+	done
+	grep -q "^late_kit: missing kit file .*asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz$$" $(LATE)/fault/missing.txt
+	grep -q "^late_kit: layer M5 not found in .*setRC.tcl$$" $(LATE)/fault/layer.txt
+	grep -q "^late_kit: .*rcx_patterns.rules line [0-9]*: cannot parse table row" $(LATE)/fault/row.txt
+
+LATE_START_INPUTS = $(LATE_OUTPUTS) $(BUILD)/finish/final.odb flow/late_start.tcl flow/late_start.py flow/common.tcl \
+                    flow/corners.tcl flow/settings.tcl constraints/sgt_func.sdc constraints/sgt_shift.sdc tools/tools.mk
+
+$(LATE)/start.sums: $(LATE)/resize.tsv FORCE
+	$(call input_sums,$(LATE_START_INPUTS),$(LAYOUT_VERSION),$(LATE)/start/summary.rst)
+
+# The frozen database is read as it stands and never rebuilt from here.
+$(LATE)/start/summary.rst: $(LATE)/start.sums
+	@for mode in func shift; do \
+	    mkdir -p $(@D)/$$mode; \
+	    echo "late start, $$mode mode"; \
+	    start=$$(date +%s); \
+	    SGT_THREADS=$(LATE_THREADS) SGT_KIT_DIR=$(KIT) SGT_MODE=$$mode SGT_SDC=constraints/sgt_$$mode.sdc SGT_LATE_DIR=$(LATE) \
+	        SGT_STAGE_DIR=$(@D)/$$mode SGT_FINAL_DB=$(BUILD)/finish/final.odb \
+	        $(call layout,flow/late_start.tcl) > $(@D)/$$mode/log.txt 2>&1 || exit 1; \
+	    echo $$(( $$(date +%s) - start )) > $(@D)/$$mode/seconds; \
+	done
+	python3 flow/late_start.py $(LATE) > $@.new
+	mv $@.new $@
+
+late-start: $(LATE)/start/summary.rst
+
+# ===============================================================
 # Synthesis
 # ===============================================================
 SYNTH_INPUTS := $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/sgt_func.sdc
