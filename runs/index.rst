@@ -37,6 +37,7 @@ the clock tree on.
    route-4              detailed      +32.9       0              +10.0       0           0          46,007      6f0eb38
                         route
    signoff-4            sign-off      +30.2       0              +9.5        0           0          45,718      6f0eb38
+   eco-start            late RC       +28.0       0              +10.1       not run     not run    not given   2870e8b
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
