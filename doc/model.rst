@@ -132,8 +132,9 @@ The cases are listed below with their size on disk and what each must show.
    ==========  =============  ======  ======  =========  ===================================================
    Case        Field          Fields  Passes  Size (kB)  Shows
    ==========  =============  ======  ======  =========  ===================================================
-   workload    1920 x 72      1       2       7,630      throughput, three objects and the background moving
-                                                         by whole grid rows
+   workload    96 x 1080      2       3       8,609      throughput from full maps at the 8K height, four
+                                                         objects and the background moving by whole grid
+                                                         rows; the second field has its first pass only
    stalls      37 x 29        2       4       120        odd width, directions 0 then 1, three moving objects
                                                          in each field, two ``sof`` errors, clamped vectors
    objects     64 x 48        2       4       339        a 24-block new object under one label, entry
@@ -161,7 +162,7 @@ The generator prints one line for each case. The lines of the committed cases ar
    Case        Blocks  Kinds 0 to 5                     Counters (allocated, continued, refused, unlabeled,
                                                         unreliable, dropped, splits, merges, sof errors, live)
    ==========  ======  ===============================  ===========================================================
-   workload    276480  268288, 0, 8184, 8, 0, 0         8, 8184, 0, 0, 0, 0, 0, 4, 0, 4
+   workload    311040  296767, 7247, 609, 17, 6400, 0   17, 609, 6400, 0, 0, 27, 0, 8, 0, 6
    stalls      4292    3762, 118, 378, 30, 4, 0         30, 378, 4, 0, 108, 0, 0, 4, 2, 8
    objects     12288   11805, 0, 305, 20, 158, 0        20, 305, 150, 0, 104, 0, 0, 2, 0, 6
    labels      34816   17908, 0, 765, 255, 12, 15876    255, 765, 15888, 15876, 0, 0, 0, 0, 0, 255

@@ -7,8 +7,9 @@
 // ---------------------------------------------------------------
 
 module sgt_tb_source #(
-  parameter int WIDTH = 64,
-  parameter int DEPTH = 1024
+  parameter int WIDTH  = 64,
+  parameter int DEPTH  = 1024,
+  parameter int PASSES = 64
 ) (
   input  logic             clk,
   output logic             valid,
@@ -35,18 +36,17 @@ module sgt_tb_source #(
   int unsigned      gap_rate          = 0;
   int unsigned      long_rate         = 0;
   int unsigned      gap_left          = 0;
-  int unsigned      mark              = 0;
+  int unsigned      pass_words        = 0;
   int unsigned      hold_at           = 0;
   int unsigned      hold_cycles       = 0;
   logic [31:0]      state             = 32'h1;
   longint unsigned  cycle             = 0;
   longint unsigned  first_cycle       = 0;
-  longint unsigned  second_cycle      = 0;
-  longint unsigned  mark_cycle        = 0;
-  longint unsigned  last_cycle        = 0;
-  int unsigned      waits             = 0;
-  int unsigned      longest_wait      = 0;
-  int unsigned      longest_before    = 0;
+
+  // Transfer cycles of the first, third and last word of each pass
+  longint unsigned  pass_first [PASSES];
+  longint unsigned  pass_third [PASSES];
+  longint unsigned  pass_last  [PASSES];
 
   assign valid = valid_q;
   assign data  = data_q;
@@ -73,11 +73,11 @@ module sgt_tb_source #(
   // Gap rates are per 256 cycles and per 256 gaps. One hold of hold_length cycles comes before
   // word hold_word, none when hold_length is 0.
   function automatic void start(int unsigned rate, int unsigned long_share, logic [31:0] seed,
-                                int unsigned mark_at, int unsigned hold_word, int unsigned hold_length);
+                                int unsigned words_per_pass, int unsigned hold_word, int unsigned hold_length);
     gap_rate          = rate;
     long_rate         = long_share;
     state             = (seed == 0) ? 32'h1 : seed;
-    mark              = mark_at;
+    pass_words        = words_per_pass;
     hold_at           = hold_word;
     hold_cycles       = hold_length;
     restart_requested = 1'b1;
@@ -90,19 +90,15 @@ module sgt_tb_source #(
     if (offered && ready_seen) begin
       if (sent == 0)
         first_cycle = cycle;
-      if (sent == 1)
-        second_cycle = cycle;
-      if (sent > 0 && sent < mark && cycle - last_cycle > 1) begin
-        waits = waits + 1;
-        if (cycle - last_cycle - 1 > longest_wait) begin
-          longest_wait   = cycle - last_cycle - 1;
-          longest_before = sent;
-        end
+      if (pass_words > 0 && sent / pass_words < PASSES) begin
+        if (sent % pass_words == 0)
+          pass_first[sent / pass_words] = cycle;
+        if (sent % pass_words == 2)
+          pass_third[sent / pass_words] = cycle;
+        if (sent % pass_words == pass_words - 1)
+          pass_last[sent / pass_words] = cycle;
       end
-      last_cycle = cycle;
       sent = sent + 1;
-      if (sent == mark)
-        mark_cycle = cycle;
     end
 
     // A restart drops the word still waiting
@@ -112,8 +108,6 @@ module sgt_tb_source #(
       sent              = 0;
       gap_left          = 0;
       offered           = 1'b0;
-      waits             = 0;
-      longest_wait      = 0;
     end
 
     // Next word or gap
@@ -309,6 +303,7 @@ module sgt_tb;
   localparam int COUNTERS       = 11;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int REPORTS        = 20;
+  localparam int PASSES_TIMED   = 64;
 
   localparam real PCLK_HALF_NS  = 5.0;
   localparam real PCLK_PHASE_NS = 2.731;
@@ -424,6 +419,8 @@ module sgt_tb;
 
   bit              figures_due   = 1'b0;
   int unsigned     figure_lanes  = 0;
+  int unsigned     field_width   = 0;
+  int unsigned     field_height  = 0;
   int unsigned     pass_blocks   = 0;
 
   // ---------------------------------------------------------------
@@ -498,14 +495,14 @@ module sgt_tb;
   logic core_acted;
   logic apb_acted;
 
-  sgt_tb_source #(.WIDTH(64), .DEPTH(MF_DEPTH)) u_mf (
+  sgt_tb_source #(.WIDTH(64), .DEPTH(MF_DEPTH), .PASSES(PASSES_TIMED)) u_mf (
     .clk   (clk),
     .valid (mf_valid),
     .data  (mf_data),
     .ready (mf_ready)
   );
 
-  sgt_tb_source #(.WIDTH(128), .DEPTH(MAP_DEPTH)) u_lmi (
+  sgt_tb_source #(.WIDTH(128), .DEPTH(MAP_DEPTH), .PASSES(PASSES_TIMED)) u_lmi (
     .clk   (clk),
     .valid (lmi_valid),
     .data  (lmi_data),
@@ -562,16 +559,7 @@ module sgt_tb;
       $display("NOTE lmo held for %0d cycles, mf waited in %0d of them", lmo_hold_cycles, lmo_hold_waits);
     if (figures_due) begin
       $display("FIGURE lanes %0d", figure_lanes);
-      if (u_mf.mark_cycle >= u_mf.first_cycle && pass_blocks > 0) begin
-        $display("NOTE first pass: %0d blocks in %0d cycles, %0d of them before the second block",
-                 pass_blocks, u_mf.mark_cycle - u_mf.first_cycle + 1, u_mf.second_cycle - u_mf.first_cycle);
-        $display("NOTE first pass: %0d waits, the longest %0d cycles before block %0d", u_mf.waits,
-                 u_mf.longest_wait, u_mf.longest_before);
-        $display("FIGURE blocks_per_kcycle %0.1f",
-                 1000.0 * pass_blocks / real'(u_mf.mark_cycle - u_mf.first_cycle + 1));
-      end
-      else
-        fail("the first pass never ended, so no throughput was measured");
+      report_throughput();
     end
     total = errors + u_lf.errors + u_lmo.errors;
     if (total == 0)
@@ -582,6 +570,82 @@ module sgt_tb;
     end
     $finish;
   endtask
+
+  // ---------------------------------------------------------------
+  // Throughput
+  // ---------------------------------------------------------------
+
+  function automatic int unsigned labeled_cells(int unsigned pass_number);
+    int unsigned grid_width;
+    int unsigned grid_height;
+    int unsigned words;
+    int unsigned base;
+    int unsigned cells;
+    grid_width  = (field_width + 3) / 4;
+    grid_height = (field_height + 3) / 4;
+    words       = (grid_width + 15) / 16;
+    base        = pass_number * grid_height * words;
+    cells       = 0;
+    for (int row = 0; row < grid_height; row++)
+      for (int word = 0; word < words; word++)
+        for (int slot = 0; slot < 16; slot++)
+          if (16 * word + slot < grid_width && u_lmi.words[base + row * words + word][8 * slot +: 8] != 8'd0)
+            cells = cells + 1;
+    return cells;
+  endfunction
+
+  // A pass is timed from its start to its last mf word. Its first mf words are taken while the refit
+  // before it still runs, and its map only from its start on, so the start is the later of the first
+  // mf and the first lmi transfer. Only passes whose map has a label in every cell count in the figure.
+  function automatic void report_throughput();
+    int unsigned     passes;
+    int unsigned     cells;
+    int unsigned     labeled;
+    int unsigned     full_passes;
+    longint          start;
+    longint          next_start;
+    longint          third;
+    longint          last;
+    longint          cycles;
+    longint          full_blocks;
+    longint          full_cycles;
+    passes      = case_counts[5];
+    cells       = ((field_width + 3) / 4) * ((field_height + 3) / 4);
+    full_passes = 0;
+    full_blocks = 0;
+    full_cycles = 0;
+    if (passes > PASSES_TIMED || pass_blocks < 3 || u_mf.sent_words < passes * pass_blocks) begin
+      fail($sformatf("%0d of %0d mf words of %0d passes taken, so no throughput was measured", u_mf.sent_words,
+                     passes * pass_blocks, passes));
+      return;
+    end
+    for (int k = 0; k < passes; k++) begin
+      start   = (u_lmi.pass_first[k] > u_mf.pass_first[k]) ? u_lmi.pass_first[k] : u_mf.pass_first[k];
+      third   = u_mf.pass_third[k];
+      last    = u_mf.pass_last[k];
+      cycles  = last - start + 1;
+      labeled = labeled_cells(k);
+      $display("NOTE pass %0d: %0d of %0d map cells labeled, %0d blocks in %0d cycles, %0.1f per 1000",
+               k, labeled, cells, pass_blocks, cycles, 1000.0 * pass_blocks / real'(cycles));
+      $display("NOTE pass %0d: %0d cycles lost before its third block and %0d after it", k, third - start - 2,
+               last - third - (pass_blocks - 3));
+      if (k + 1 < passes) begin
+        next_start = (u_lmi.pass_first[k + 1] > u_mf.pass_first[k + 1]) ? u_lmi.pass_first[k + 1] :
+                     u_mf.pass_first[k + 1];
+        $display("NOTE refit after pass %0d: %0d cycles from its last block to the next start", k,
+                 next_start - last - 1);
+      end
+      if (labeled == cells) begin
+        full_passes = full_passes + 1;
+        full_blocks = full_blocks + pass_blocks;
+        full_cycles = full_cycles + cycles;
+      end
+    end
+    if (full_passes < 2)
+      fail($sformatf("%0d passes start from a full label map, the figure needs at least two", full_passes));
+    else
+      $display("FIGURE blocks_per_kcycle %0.1f", 1000.0 * full_blocks / real'(full_cycles));
+  endfunction
 
   // ---------------------------------------------------------------
   // Back pressure seen during the lmo hold
@@ -819,8 +883,9 @@ module sgt_tb;
     foreach (case_counts[i])
       case_counts[i] = 32'hFFFF_FFFF;
     $readmemh({folder, "/counts.hex"}, case_counts);
-    if (case_counts[5] == 32'hFFFF_FFFF || case_counts[0] > MF_DEPTH || case_counts[2] > MF_DEPTH ||
-        case_counts[1] > MAP_DEPTH || case_counts[3] > MAP_DEPTH || case_counts[4] > REG_DEPTH) begin
+    if (case_counts[5] == 32'hFFFF_FFFF || case_counts[5] == 0 || case_counts[0] > MF_DEPTH ||
+        case_counts[2] > MF_DEPTH || case_counts[1] > MAP_DEPTH || case_counts[3] > MAP_DEPTH ||
+        case_counts[4] > REG_DEPTH) begin
       fail($sformatf("case %s has no usable %s/counts.hex", name, folder));
       finish_bench();
     end
@@ -857,8 +922,10 @@ module sgt_tb;
     int unsigned length [4];
     foreach (length[i])
       length[i] = holds ? HOLD_CYCLES[i] : 0;
-    u_mf.start(rate, long_share, stream_seed(1), pass_blocks, hold_word(u_mf.count, 1), length[0]);
-    u_lmi.start(rate, long_share, stream_seed(2), 0, hold_word(u_lmi.count, 2), length[1]);
+    u_mf.start(rate, long_share, stream_seed(1), u_mf.count / case_counts[5], hold_word(u_mf.count, 1),
+               length[0]);
+    u_lmi.start(rate, long_share, stream_seed(2), u_lmi.count / case_counts[5], hold_word(u_lmi.count, 2),
+                length[1]);
     u_lf.start(rate, long_share, stream_seed(3), hold_word(u_lf.count, 3), length[2]);
     u_lmo.start(rate, long_share, stream_seed(4), hold_word(u_lmo.count, 4), length[3]);
     streams_busy  = 1'b1;
@@ -912,7 +979,9 @@ module sgt_tb;
     figure_lanes = value[7:0];
     apply_regs();
     apb_read(ADDR_FIELD_SIZE, value);
-    pass_blocks = value[10:0] * value[26:16];
+    field_width  = value[10:0];
+    field_height = value[26:16];
+    pass_blocks  = field_width * field_height;
     start_streams(rate, long_share, holds);
     apb_write(ADDR_CONTROL, 32'h1);
     wait_streams_done();
@@ -984,7 +1053,6 @@ module sgt_tb;
     #(period_ns * 0.23);
     rst_n      = 1'b1;
     rise_cycle = u_mf.cycle;
-    pass_blocks = 0;
     start_streams(MODERATE_RATE, MODERATE_LONG);
 
     wait_streams_done();

@@ -56,6 +56,7 @@ class FieldScene:
     vectors:      list
     sof_errors:   dict = field(default_factory=dict)
     beyond_clamp: dict = field(default_factory=dict)
+    passes:       tuple = (0, 1)
 
 
 def paint(width, height, background, rects, field_index, rng):
@@ -118,17 +119,30 @@ def registers(width, height, accept=0x40, penalty=0x08, new_distance=0x010,
 # Objects mostly start on the last block row of a grid row and on a grid column. The decided
 # row then carries the first label down, so one allocation covers the whole object.
 
+# The workload has the full 8K height, so that the projector's lead takes the share of a pass that it
+# takes at 8K. At 96 blocks no block waits for its decided row, which a narrower field does at every
+# grid row. The second field starts from the map of the first and stops after its first pass, which
+# keeps the files under 9 MB.
+
+WORKLOAD_WIDTH  = 96
+WORKLOAD_HEIGHT = 1080
+
+
 def case_workload(rng):
-    width, height = 1920, 72
+    width, height = WORKLOAD_WIDTH, WORKLOAD_HEIGHT
     background = Background(vy=64)
     rects = [
-        Rect(x=64,   y=7,  width=96,  height=65, vx=0, vy=320),
-        Rect(x=480,  y=11, width=160, height=61, vx=0, vy=-192),
-        Rect(x=1600, y=7,  width=128, height=40, vx=0, vy=-64),
+        Rect(x=8,  y=103, width=24, height=120, vx=0, vy=320),
+        Rect(x=40, y=399, width=32, height=200, vx=0, vy=-192),
+        Rect(x=16, y=707, width=40, height=160, vx=0, vy=-64),
+        Rect(x=48, y=911, width=24, height=150, vx=0, vy=128),
     ]
-    vectors = paint(width, height, background, rects, 0, rng)
     regs = registers(width, height, accept=24, penalty=4, new_distance=16)
-    return regs, [FieldScene(0, vectors)]
+    fields = [
+        FieldScene(0, paint(width, height, background, rects, 0, rng)),
+        FieldScene(0, paint(width, height, background, rects, 1, rng), passes=(0,)),
+    ]
+    return regs, fields
 
 
 def case_stalls(rng):
@@ -299,7 +313,7 @@ def build_case(name):
 
     for scene in fields:
         first_map = None
-        for pass_bit in (0, 1):
+        for pass_bit in scene.passes:
             if pass_bit == 0:
                 lmi = last_second.get(scene.direction, [0] * map_size)
             else:

@@ -147,11 +147,16 @@ def reliable_refusals(case, number):
 
 
 def check_workload(case, results):
-    assert (case.config.width, case.config.height) == (1920, 72), "workload field size"
-    assert case.passes == 2, "workload is one field of two passes"
+    assert (case.config.width, case.config.height) == (96, 1080), "workload field size"
+    fields = [(case.first_block(n).direction, case.first_block(n).pass_bit) for n in range(case.passes)]
+    assert fields == [(0, 0), (0, 1), (0, 0)], f"field order {fields}"
     vectors = {(block.vx, block.vy) for block in map(decode_motion_word, case.mf)}
     assert all(vx == 0 and vy % 64 == 0 for vx, vy in vectors), "motion is not whole grid rows"
     assert len(vectors) >= 3, "workload needs objects besides the background"
+    for number in (1, 2):
+        cells = unpack_map(case.stream(case.lmi, case.map_size, number), case.config)
+        empty = sum(row.count(0) for row in cells)
+        assert empty == 0, f"pass {number}: {empty} map cells without a label"
 
 
 def check_stalls(case, results):
