@@ -342,14 +342,106 @@ The 498 bits fill the two macros of a pair in this order, the low macro first.
 6 Throughput
 ============
 
-An 8K field has 1920 x 1080 = 2,073,600 blocks. Forward and backward fields with two passes each give
-8,294,400 block cycles per frame, against 9,166,667 cycles per frame at 120 Hz, a load of 90.5%. The
-872,267 spare cycles cover four refits, pipeline fill and frame gaps, so each refit must finish within
-150,000 cycles. Within a pass the tracker loses cycles only at the start of a block row of an odd
-width (the column parity) and where a narrow field waits for its decided row. The testbench reports
-``blocks_per_kcycle``, the blocks accepted per 1000 cycles from the first to the last block of a pass
-with the source always valid and the sink always ready, and ``lanes`` from the ``ID`` register. The
-specification requires at least 990 blocks per 1000 cycles, scaled to eight lanes.
+The tracker decides one block a cycle within a pass. An 8K field has 1920 x 1080 = 2,073,600 blocks,
+and a frame at 120 Hz has a forward and a backward field of two passes each, so 8,294,400 block cycles
+fall in the 9,166,667 cycles of a frame, a load of 90.5%. Further cycles are lost at the start of every
+pass and in the refit between passes. Within a pass the tracker loses cycles only at the start of a
+block row of odd width (the column parity) and where a field narrower than about 92 blocks waits for
+its decided row.
+
+6.1 Pass start
+--------------
+
+The first block of a pass waits until the projector has built its lead of 16 source rows (4.4). Before
+a pass with pass bit 0 the sequencer loads the current models and builds the free list, which takes
+about 520 cycles, and only then can the projector read the history models. It projects a labeled cell
+in four cycles, because one multiplier forms the four products of the model. With pass bit 1 a labeled
+cell takes one cycle. Empty cells take no projection time, so a pass with an empty map waits only for
+the models.
+
+The cycles lost at the start of each pass (the cycles of the pass less its blocks) are given below, as
+measured by the testbench run ``test=workload`` on a field of 96 x 1080 blocks and as scaled to 8K. The
+part that grows with the width is four or one cycles for each cell of 16 source rows, and a row grows
+from 24 to 480 cells. The rest does not depend on the width.
+
+.. table:: Cycles lost at the start of a pass
+
+   ====================  =====  ==============  ===========  ===============  ======  ===========
+   Pass                  Map    Cycles a cell   96 x 1080    Grows with W     Rest    1920 x 1080
+   ====================  =====  ==============  ===========  ===============  ======  ===========
+   first after START     empty  0               531          0                531     531
+   pass bit 1            full   1               597          384              213     7,893
+   pass bit 0            full   4               2,349        1,536            813     31,533
+   ====================  =====  ==============  ===========  ===============  ======  ===========
+
+6.2 Sustained figure
+--------------------
+
+The testbench reports ``blocks_per_kcycle``, the blocks per 1000 cycles over the passes whose map has a
+label in every cell, each timed from its start to its last block with the source always valid and the
+sink always ready (Dogwhelk-SGT testbench test plan, section 3). It also reports ``lanes`` from the
+``ID`` register. The specification requires at least 990 blocks per 1000 cycles, scaled to eight lanes.
+
+Run ``test=workload`` plays a forward field of 96 x 1080 blocks and the first pass of the next forward
+field. Its passes 1 and 2 start from full maps and take 207,360 blocks in 210,306 cycles, which gives
+986.0 and misses the required 990. Its first pass, whose map is empty, gives 994.9.
+
+Because the field has the full height, the growing part takes the same share of a pass as at 8K,
+16/1080 = 1.48% with pass bit 0 and 4/1080 = 0.37% with pass bit 1. The rest takes 20 times its 8K
+share in a field of 96 blocks, so the run gives a lower figure than an 8K field. The two passes of an
+8K field take 4,147,200 + 31,533 + 7,893 = 4,186,626 cycles for 4,147,200 blocks, which gives 990.6.
+Most of the loss is the lead of the pass with pass bit 0.
+
+6.3 Refit
+---------
+
+The refit, merge and split after a pass take the cycles below, whatever the field size.
+
+.. table:: Cycles between passes
+
+   ====================================================================  ==============
+   Step                                                                  Cycles
+   ====================================================================  ==============
+   refit of a label that is not live after it                            7
+   refit of a live label whose blocks lie on one line                    about 130
+   refit of a live label with slopes                                     216
+   split test of a label with n >= ``SPLIT_COUNT`` after pass bit 0      8 to 10 more
+   merge test of a live label j that merges into none                    j + 15
+   merge test of any other label                                         6
+   free-list scan                                                        262
+   split children                                                        8
+   pipeline drain and hand-over                                          about 25
+   ====================================================================  ==============
+
+In run ``test=workload`` the refits take 5,181 cycles after pass 0 and 4,413 after pass 1, from the last
+block of the pass to the start of the next. An 8K field may have every label live. With all 255 labels
+live and fitted with slopes, the refit after a pass with pass bit 0 takes 255 x (216 + 8) + (17 + 18 +
+... + 270) + 262 + 8 + 25 = 93,864 cycles, and the one after a pass with pass bit 1 takes 255 x 216 +
+262 + 25 = 55,367 cycles. Every refit must end within 150,000 cycles.
+
+6.4 Frame at 120 Hz
+-------------------
+
+One 8K frame of a forward and a backward field adds up as below, with the refits of the run and with
+all 255 labels live.
+
+.. table:: Cycles of an 8K frame at 120 Hz
+
+   ===================================================  ===============  ===============
+   Item                                                 Run's refits     255 live labels
+   ===================================================  ===============  ===============
+   blocks of four passes                                8,294,400        8,294,400
+   pass starts, two with pass bit 0 and two with 1      78,852           78,852
+   two refits after a pass with pass bit 0              10,362           187,728
+   two refits after a pass with pass bit 1              8,826            110,734
+   total                                                8,392,440        8,671,714
+   load of the 9,166,667 cycles of a frame              91.6%            94.6%
+   spare cycles for frame gaps                          774,227          494,953
+   ===================================================  ===============  ===============
+
+The requirements plan a load of 90% at one block a cycle. The blocks alone take 90.5%, and with the
+pass starts and refits the load is 91.6% with the labels of the run and 94.6% with all labels live. A
+frame then still closes with at least 494,953 cycles (5.4%) to spare.
 
 7 Clock, power and timing plan
 ==============================

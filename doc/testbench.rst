@@ -98,8 +98,11 @@ word and then the eleven counters.
    =====================  ==========  ======================================================  ====================
    Run                    Case        Checks beyond the words and counters                    Specification
    =====================  ==========  ======================================================  ====================
-   test=workload          workload    no gaps; prints ``FIGURE blocks_per_kcycle`` and        design 6, interface
-                                      ``FIGURE lanes``; gives the activity for power          4, 5
+   test=workload          workload    no gaps; 96 x 1080 blocks, a field of two passes and    design 6, interface
+                                      the first pass of the next, the last two from full      4, 5
+                                      maps; prints the cycles of every pass and refit,
+                                      ``FIGURE blocks_per_kcycle`` over the full-map passes
+                                      and ``FIGURE lanes``; gives the activity for power
    test=stalls seed=1     stalls      heavy gaps and one long hold on all four streams; odd   design 4.15,
                                       width, two fields of two passes                         interface 5
    test=stalls seed=2     stalls      as above with other gap sequences                       design 4.15
@@ -122,9 +125,17 @@ word and then the eleven counters.
                                       ``START`` while open
    =====================  ==========  ======================================================  ====================
 
-The throughput figure counts the blocks of the first pass (``WIDTH`` x ``HEIGHT``, read back over APB)
-and the clk cycles from its first to its last ``mf`` transfer, both included, as blocks per 1000
-cycles. ``lanes`` is ``ID[7:0]``.
+The workload run times every pass in clk cycles from its start to its last ``mf`` transfer, both
+included. The first ``mf`` words of a pass can be taken before the refit ahead of it has ended, while
+its map is taken only once the pass has started, so the start is the later of its first ``mf`` and its
+first ``lmi`` transfer. For every pass the run prints the labeled cells of its map, its blocks
+(``WIDTH`` x ``HEIGHT``, read back over APB) and cycles, the cycles lost before its third ``mf`` word
+and after it, and the cycles from its last block to the start of the next pass.
+``blocks_per_kcycle`` is the blocks per 1000 cycles over the passes whose map has a label in every
+cell, and the run fails when fewer than two passes qualify. In the committed case these are passes 1
+and 2, and pass 0 is printed for comparison. The field has the full 8K height, and it is 96 blocks wide
+because a field narrower than about 92 blocks waits for its decided row at the start of every grid row,
+which an 8K field never does (Dogwhelk-SGT specification, section 6). ``lanes`` is ``ID[7:0]``.
 
 The counters are read once ``PASSES`` has reached the case's number of passes and ``STATUS.refitting``
 has been seen low at least 16 pclk cycles later. A run then waits 64 clk cycles, so that a word beyond
