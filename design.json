@@ -50,7 +50,8 @@
   "bench": {
     "top": "sgt_tb",
     "files": [
-      "tb/sgt_tb.sv"
+      "tb/sgt_tb.sv",
+      "tb/sgt_checks.sv"
     ],
     "inc": [],
     "data": [
