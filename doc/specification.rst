@@ -148,6 +148,19 @@ row gy is labeled the projector works on source row gy + 16, whose destinations 
 to gy + 30. The 32 live rows are gy - 1 to gy + 30, so the contents seen by the candidates equal the
 complete projection, whatever the stalls.
 
+At the start of a pass no block reads the window, so the projector has every bank cycle. With pass bit 1
+it issues one source cell a cycle and gathers the projections into a window word, which it writes with
+one read-modify-write while the cells of the next word are issued. Before source row s it clears the
+slots up to row s + 14 that hold projections, one word a cycle. A lead row, one of the source rows 0 to
+min(15, GH - 1), therefore takes about GW cycles for its cells, NW for one cleared row and 12 to drain
+the queue, write the last word and change rows, and row 0 also clears rows 0 to 14. Averaged over the
+lead that is about GW + 2*NW + 12 cycles a row, which stays below 2*GW + 16 at every width.
+
+The first block of a pass with pass bit 1 must therefore be admitted within 2*GW + 16 cycles per lead
+row plus 32 cycles after ``lmi_ready`` rises. Cycles in which ``lmi_ready`` is high and ``lmi_valid``
+low, or ``lf_valid`` or ``lmo_valid`` is high and its ready low, are not counted. With pass bit 0 the
+lead also waits for the models, and no bound is set.
+
 4.5 Decided rows
 ----------------
 
@@ -261,6 +274,12 @@ n = 0 or n < ``MIN_COUNT`` gets the null model. Otherwise
 and the model is live. When det <= 0 (all blocks of the segment on one line or one point), a1, a2, a4
 and a5 are 0 and a0 and a3 follow from the formulas above.
 
+The registers of the refit, the merge and the split run on a gated copy of ``clk``. The gate is open
+while the sequencer builds the free list before a pass with pass bit 0, and from the end of every pass
+until its refit, merge and split are done. It is closed during a core reset, the reset sweep, the
+history copy and the pass itself. It only saves power, because each register behind it is loaded in its
+phase before it is read there.
+
 4.12 Merge
 ----------
 
@@ -292,7 +311,9 @@ After every core reset the sequencer writes every address of all 18 macros: null
 and the histories, zero moments and an empty window. The lanes, the moments, the window and the first
 history are written together over 256 cycles, and the second history follows, because the two
 histories share one port of the projector. The sweep ends within 520 cycles after the core leaves
-reset. All ready outputs stay low until the sweep has ended and ``START`` has been taken.
+reset. Every address of every macro is written exactly once by the sweep, and no macro is written
+from the core reset until the sweep starts. All ready outputs stay low until the sweep has ended and
+``START`` has been taken.
 
 4.15 Fixed depth and memory ordering
 ------------------------------------
@@ -324,6 +345,10 @@ Every macro sits behind a wrapper and is instantiated once per row of the table 
 Grid row gy lives in window slot k = gy mod 32, in bank k mod 4 at addresses (k >> 2) * 30 to
 (k >> 2) * 30 + 29. The two decided rows take addresses 240 to 255, word w of buffer b in bank w mod 4
 at address 240 + 8b + (w >> 2).
+
+A history macro is written only by the sweep and by the step history[dir] = current models after a pass
+with pass bit 1 (4.3), which writes labels 1 to 255 in rising order into the macro of that direction.
+The history copy, the projector and the refit only read it.
 
 A model word holds a0 to a5 in bits 95:0 (a0 lowest), ``res`` in 103:96, ``hist`` in 111:104 and ``live``
 in bit 112. The moment word is given below. Each pair sees at most 2^20 blocks of a field of 1920 x 1080,

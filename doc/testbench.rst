@@ -216,6 +216,16 @@ Two watchdogs end every run. One allows three cycles for each ``mf`` and ``lf`` 
 160,000 for each refit and 100,000 more. The other fails a run in which no stream moves for 200,000
 cycles.
 
+The lead of the projector is checked at the ports by the module ``sgt_checks`` in ``tb/sgt_checks.sv``,
+which the bench instantiates on its own port nets. The module follows the field size that the core
+holds, which is the last accepted write of ``FIELD_SIZE`` or the register's value when the core reset
+ended, and counts the blocks of every field to find block (0, 0) and its pass bit. In a pass with pass
+bit 1 it counts the clk cycles from the first edge with ``lmi_ready`` high to the first edge with
+``mf_ready`` high, leaving out the cycles that the bound leaves out, and fails the run when the count
+exceeds the bound (Dogwhelk-SGT specification, section 4.4). ``mf_ready`` rises there on the admission
+of the first block only while both first words of the pass are held, so a pass that starts with
+``mf_ready`` high cannot be measured and fails the run as well. Each lead is printed as a ``NOTE`` line.
+
 6 Plusargs
 ==========
 
