@@ -55,6 +55,7 @@ sign-off of the frozen design. Their design area is the cell and macro area that
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: grid-1 (static drop of grid and feed variants on the placed design),
 flow-synth-cells (cells by unit at the first synthesis),
-mutants-1 (mutant runs and the cases that answered the survivors), equivalence-1 (the equivalence
+mutants-1 (mutant runs and the cases that answered the survivors), mutants-2 (the tests for the
+five survivors of mutant run 1 and why bound checks could not stay), equivalence-1 (the equivalence
 proof of the final netlist against the RTL), scan-1 and scan-2 (the scan flush) and ci-1 (three runs of the
 landing checks from a clean checkout, with their times).
