@@ -209,6 +209,69 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds_merge.py
 gds: $(BUILD)/final.gds
 
 # ===============================================================
+# Late-kit ECO
+# ===============================================================
+# The frozen routed database is read as it stands, and every ECO result goes to build/eco. The replacement plan
+# comes from the late kit's banned list and resize table; the edit replaces the banned cells and places the
+# changed ones; the route stage repairs and routes on the late wire values; fill and GDS are the frozen flow's.
+ECO         := build/eco
+ECO_LATE    := $(LATE)/banned.tsv $(LATE)/resize.tsv $(LATE)/rcx_late.rules $(LATE)/layer_rc.tcl
+ECO_COMMON  := flow/common.tcl flow/corners.tcl flow/settings.tcl flow/eco_settings.tcl constraints/sgt_func.sdc tools/tools.mk
+
+$(ECO)/plan.tcl: $(LATE)/resize.tsv flow/eco_plan.py
+	@mkdir -p $(@D)
+	python3 flow/eco_plan.py --banned $(LATE)/banned.tsv --resize $(LATE)/resize.tsv --tcl $@
+
+ECO_EDIT_INPUTS := $(ECO)/plan.tcl $(ECO_LATE) $(BUILD)/finish/final.odb flow/eco_edit.tcl $(ECO_COMMON)
+
+$(ECO)/edit.sums: $(ECO)/plan.tcl $(BUILD)/final.def FORCE
+	$(call input_sums,$(ECO_EDIT_INPUTS),$(LAYOUT_VERSION),$(ECO)/edit/edit.odb)
+
+$(ECO)/edit/edit.odb: $(ECO)/edit.sums
+	@mkdir -p $(@D)
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_FROZEN_DB=$(BUILD)/finish/final.odb \
+	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
+	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
+
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON)
+
+$(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
+	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)
+
+$(ECO)/route/route.odb: $(ECO)/route.sums
+	@mkdir -p $(@D)
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_EDIT_DB=$(ECO)/edit/edit.odb \
+	    SGT_SDC=constraints/sgt_func.sdc SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
+	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv \
+	    $(call layout,flow/eco_route.tcl) > $(@D)/log.txt 2>&1,$(@D))
+
+$(ECO)/final.sums: $(ECO)/route/route.odb FORCE
+	$(call input_sums,$(ECO)/route/route.odb flow/finish.tcl flow/common.tcl flow/settings.tcl tools/tools.mk,$(LAYOUT_VERSION),$(ECO)/final.def)
+
+$(ECO)/final.def: $(ECO)/final.sums
+	@mkdir -p $(ECO)/finish
+	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(ECO)/finish SGT_ROUTE_DB=$(ECO)/route/route.odb \
+	    $(call layout,flow/finish.tcl) > $(ECO)/finish/log.txt 2>&1,$(ECO)/finish)
+	cp $(ECO)/finish/final.def $@
+
+$(ECO)/final.gds: $(ECO)/final.def flow/gds_merge.py
+	@mkdir -p $(ECO)/gds
+	$(call timed,klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO)/final.def -rd gds_file=$@ \
+	    > $(ECO)/gds/log.txt 2>&1,$(ECO)/gds)
+
+.PHONY: eco eco-route check-eco-route eco-equivalence
+eco: $(ECO)/final.gds
+eco-route: $(ECO)/route/route.odb
+
+# The ECO's routed stage held to the route checks of the frozen flow.
+check-eco-route: $(ECO)/route/route.odb
+	python3 scripts/check_route.py --stage $(ECO)/route --pending signoff/pending --unmatched '$(SDC_UNMATCHED)'
+
+# The ECO netlist proved equal to the RTL through the frozen synthesized netlist, with scan held off.
+eco-equivalence: $(ECO)/final.def
+	$(MAKE) --no-print-directory equivalence EQ_DEF=$(ECO)/final.def EQ_DIR=$(ECO)/eq
+
+# ===============================================================
 # Picture and checks
 # ===============================================================
 doc/figures/placed.png: $(BUILD)/placed.def flow/picture.tcl
@@ -259,7 +322,7 @@ ci-route-fault: $(BUILD)/route/route.odb
 # The ECO layout against the frozen one. Both are read as they stand, so the check builds neither, and a
 # missing layout or banned-cell list fails it.
 ECO_CHECK_DEF    ?= build/eco/final.def
-ECO_CHECK_BANNED ?= build/late/banned.txt
+ECO_CHECK_BANNED ?= build/late/banned.tsv
 ECO_CHECK_DIR    := build/eco-check
 
 .PHONY: check-eco check-eco-fault
@@ -286,15 +349,22 @@ check-eco-fault:
 # ===============================================================
 # Sign-off
 # ===============================================================
-# From a clean build folder: the flow to GDS, the whole sign-off run, then the project's own checks on the
-# same layout. Every step runs even after a failure, and the target fails if any did. The sign-off run takes
-# about an hour and up to 36 GB, so nothing else should run beside it.
-SIGNOFF_LOG := $(dir $(BUILD))signoff.log
+# From a clean build folder: the frozen flow to GDS, its whole sign-off run and the project's own checks on the
+# same layout, then the late-kit ECO on that layout with its own sign-off run and checks. Every step runs even
+# after a failure, and the target fails if any did. Each sign-off run takes one to two hours and up to 36 GB,
+# so nothing else should run beside it.
+SIGNOFF_LOG     := $(dir $(BUILD))signoff.log
+ECO_SIGNOFF_LOG := $(dir $(BUILD))signoff_eco.log
 
 signoff: gds
 	@status=0; \
 	signoff run signoff/sgt.toml -j 4 > $(SIGNOFF_LOG) 2>&1 || status=1; tail -3 $(SIGNOFF_LOG); \
 	for check in check-floorplan ci-route equivalence scan-flush ci-xcheck; do \
+	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
+	done; \
+	echo "=== eco"; $(MAKE) --no-print-directory eco || { echo "=== eco: FAIL"; status=1; }; \
+	signoff run signoff/sgt_eco.toml -j 4 > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; tail -3 $(ECO_SIGNOFF_LOG); \
+	for check in check-eco check-eco-route eco-equivalence; do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: some step failed"; exit $$status

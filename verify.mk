@@ -79,7 +79,7 @@ ci-xcheck-fault: $(XCHECK_DIR)/files.f
 # Equivalence of the last netlist with the RTL
 # ===============================================================
 # The last netlist is written from the final DEF; EQ_DEF or EQ_NETLIST can name another.
-EQ_DIR     := build/eq
+EQ_DIR     ?= build/eq
 EQ_SYNTH   ?= $(BUILD)/synth.v
 EQ_DEF     ?= $(BUILD)/final.def
 EQ_NETLIST ?= $(EQ_DIR)/$(basename $(notdir $(EQ_DEF))).v

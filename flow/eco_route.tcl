@@ -1,0 +1,369 @@
+# ---------------------------------------------------------------
+# eco_route.tcl  ECO repair and routing on the late wire values
+# ---------------------------------------------------------------
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/eco_settings.tcl
+set out   $::env(SGT_STAGE_DIR)
+set rules $::env(SGT_LATE_RULES)
+
+sgt_read_corner_libs
+read_db $::env(SGT_EDIT_DB)
+set ::clock_tree_built 1
+sgt_timing_setup
+source $::env(SGT_LATE_RC)
+unset_dont_use {*_ASAP7_75t_SL HB*}
+
+# The banned cells stay out of every repair, in all three flavours.
+set listing [open $::env(SGT_BANNED)]
+set banned {}
+foreach line [lrange [split [read $listing] \n] 1 end] {
+    if {[llength $line]} {
+        lappend banned [lindex $line 0]
+    }
+}
+close $listing
+set_dont_use $banned
+set block [ord::get_db_block]
+
+# ===============================================================
+# Cells that stay in place
+# ===============================================================
+# A cell of the frozen layout that keeps its name and master is not replaced by the ECO. The repairs place
+# their buffers by shifting cells aside, so before each legalization every such cell goes back to its frozen
+# place and orientation and is locked, and the new, resized and remapped cells are legalized around it.
+set listing [open $::env(SGT_FROZEN_CELLS)]
+set frozen [dict create]
+foreach line [split [read $listing] \n] {
+    if {[llength $line] == 5} {
+        lassign $line name master x y orient
+        dict set frozen $name [list $master $x $y $orient]
+    }
+}
+close $listing
+
+proc eco_legalize {} {
+    global block frozen
+    set locked {}
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $frozen $name]} {
+            continue
+        }
+        lassign [dict get $frozen $name] master x y orient
+        if {$master ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr restored
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    puts "frozen cells put back in place $restored"
+    detailed_placement -disallow_one_site_gaps
+    check_placement -disallow_one_site_gaps
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The repair passes over nets behind a constant, and scan_en is held by case analysis in both modes, so
+# its buffer tree is repaired for slew with scan_en free.
+proc eco_repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Nets whose pins a repair or the legalizer changed carry no wire from then on.
+proc eco_reroute_changed {before} {
+    global block
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+        }
+        if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [lsort $pins]} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "nets to route again $destroyed"
+}
+
+proc eco_net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        set list {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend list [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+        }
+        dict set pins [$net getName] [lsort $list]
+    }
+    return $pins
+}
+
+# ===============================================================
+# Router markers at cell pins
+# ===============================================================
+# A marker beside a cell's pin is opened by mirroring that cell in its row, as in the frozen flow, and the
+# marker's nets are routed again. Only a cell that the ECO replaced is mirrored, so that no frozen cell moves.
+# The first route is cleared this way too, because extraction refuses a layout with shorts.
+proc eco_clear_markers {report_file} {
+    global block frozen
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    for {set round 1} {$round <= 3} {incr round} {
+        set listing [open $report_file]
+        set report [read $listing]
+        close $listing
+        set nets {}
+        set insts {}
+        foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $report] {
+            set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+            if {$object eq "NULL"} {
+                set name [string map {\\ {}} $name]
+                set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
+            }
+            if {$kind eq "net"} {
+                lappend nets $object
+            } else {
+                lappend insts $object
+            }
+        }
+        if {$nets eq {} && $insts eq {}} {
+            return
+        }
+
+        global_route -start_incremental
+        foreach inst [lsort -unique $insts] {
+            set name [$inst getName]
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
+                || ([dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName])} {
+                continue
+            }
+            $inst setLocationOrient [dict get $mirror [$inst getOrient]]
+            puts "router markers: $name mirrored to [$inst getOrient]"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report_file -droute_end_iter 64 -verbose 1
+    }
+}
+
+# ===============================================================
+# Repair at global-route parasitics
+# ===============================================================
+set_routing_layers -signal $sgt_signal_layers -clock $sgt_clock_layers
+set before [eco_net_pins]
+global_route -start_incremental
+estimate_parasitics -global_routing
+sgt_report_corners
+eco_repair_electrical
+repair_timing -setup -setup_margin $sgt_eco_setup_margin
+eco_repair_electrical
+repair_timing -hold -hold_margin $sgt_eco_hold_margin
+eco_legalize
+eco_reroute_changed $before
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+estimate_parasitics -global_routing
+sgt_report_corners
+report_tns -max -digits 1
+report_design_area
+write_db $out/global_route.odb
+
+# ===============================================================
+# Detailed route
+# ===============================================================
+detailed_route -output_drc $out/drc_first.rpt -droute_end_iter 64 -verbose 1
+eco_clear_markers $out/drc_first.rpt
+
+# ===============================================================
+# Electrical repair on extracted wires
+# ===============================================================
+extract_parasitics -ext_model_file $rules
+write_spef $out/route_first.spef
+read_spef  $out/route_first.spef
+sgt_report_corners
+report_check_types -max_slew -max_capacitance -violators
+
+set before [eco_net_pins]
+global_route -start_incremental
+# Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
+eco_repair_electrical
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $sgt_eco_hold_margin
+eco_repair_electrical
+eco_legalize
+eco_reroute_changed $before
+global_route -end_incremental
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+
+eco_clear_markers $out/drc.rpt
+
+global_connect
+
+# ===============================================================
+# Timing on extracted wires
+# ===============================================================
+extract_parasitics -ext_model_file $rules
+write_spef $out/route.spef
+read_spef  $out/route.spef
+
+# ===============================================================
+# SRAM clock taps on extracted wires
+# ===============================================================
+# The late wire values move the SRAM clock arrivals. A tap whose SRAM leads its registers by less than 60 ps
+# or more than 100 ps takes the threshold flavour of its own size with the lead nearest 75 ps, as in the
+# frozen flow; the flavours share one layout.
+set sram_lead   75
+set lead_window {60.0 100.0}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set sram [$inst getName]
+    set registers [sgt_driver_arrival $sram]
+    set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+    if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+        continue
+    }
+    set clock_net [get_nets -of_objects [get_pins $sram/clk]]
+    set tap [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction==output"]]
+    set master [get_property $tap ref_name]
+    if {[llength [get_pins -of_objects $clock_net]] != 2} {
+        error "the clock net of $sram has other loads, so its driver $master is no tap of its own"
+    }
+    if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> size]} {
+        error "the clock tap $master of $sram has no threshold flavours"
+    }
+    set best [list $lead $master]
+    foreach flavour {L R SL} {
+        replace_cell $tap ${size}_ASAP7_75t_$flavour
+        set lead [expr {$registers - [get_property [get_pins $sram/clk] arrival_max_rise]}]
+        if {abs($lead - $sram_lead) < abs([lindex $best 0] - $sram_lead)} {
+            set best [list $lead ${size}_ASAP7_75t_$flavour]
+        }
+    }
+    replace_cell $tap [lindex $best 1]
+    puts [format "sram clock tap %s: %s to %s, lead %.1f ps" [string map {\\ ""} $sram] $master [lindex $best 1] [lindex $best 0]]
+}
+
+write_db  $out/route.odb
+write_def $out/route.def
+
+sgt_report_corners
+report_tns -max -digits 1
+report_design_area
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
+set listing [open $out/electrical.rpt]
+set electrical_misses [regexp -all {VIOLATED} [read $listing]]
+close $listing
+puts "electrical misses $electrical_misses"
+sgt_write_sram_leads $out/sram_clock.tsv
+
+# ===============================================================
+# Route checks
+# ===============================================================
+set block [ord::get_db_block]
+
+# Ports and pins that the constraint check finds untimed. A maximum delay bounds the reset pins and the
+# synchronizer stages behind them, which the check does not count, and an input that drives nothing is no
+# endpoint; both are left out.
+check_setup -verbose > $out/check_setup.txt
+set untimed {}
+set listing [open $out/check_setup.txt]
+foreach line [split [read $listing] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set object [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+    if {$object ne "" && [get_property $object slack_max] < 1e9} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+        continue
+    }
+    lappend untimed $name
+}
+close $listing
+set die [$block getDieArea]
+
+# Routed nets: every net with two or more pins carries wire.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+
+# Macros: fixed, in R0 or MY, inside the die and clear of each other.
+set illegal {}
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER} || [$inst getOrient] ni {R0 MY}
+        || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend illegal [$inst getName]
+    }
+    foreach {other corners} $boxes {
+        lassign $corners x0 y0 x1 y1
+        if {[lindex $edges 0] < $x1 && $x0 < [lindex $edges 2] && [lindex $edges 1] < $y1 && $y0 < [lindex $edges 3]} {
+            lappend illegal "[$inst getName] over $other"
+        }
+    }
+    lappend boxes [$inst getName] $edges
+}
+
+# Supply pins on no net.
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr floating
+        }
+    }
+}
+
+set facts [open $out/facts.tsv w]
+puts $facts "untimed\t[llength $untimed]\t[lrange $untimed 0 9]"
+puts $facts "unrouted_nets\t[llength $unrouted]\t[lrange $unrouted 0 9]"
+puts $facts "illegal_macros\t[llength $illegal]\t$illegal"
+puts $facts "floating_supply_pins\t$floating"
+puts $facts "electrical_misses\t$electrical_misses"
+foreach corner {slow fast} {
+    foreach {side delay} {setup max hold min} {
+        puts $facts "slack_${side}_$corner\t[sgt_worst_slack $corner $delay]"
+    }
+}
+close $facts
