@@ -279,10 +279,15 @@ doc/figures/placed.png: $(BUILD)/placed.def flow/picture.tcl
 
 picture: doc/figures/placed.png
 
-doc/figures/routed.png: $(BUILD)/final.def flow/picture_routed.tcl
-	SGT_DEF=$(BUILD)/final.def SGT_IMAGE=$@ $(call picture,flow/picture_routed.tcl) > $(BUILD)/finish/picture.log 2>&1
+# Routed pictures drawn from the DEF: macros, cells and the M2 to M4 wiring, with the supply and the upper
+# signal layers left out.
+doc/figures/routed.png: $(BUILD)/final.def flow/picture_layout.py
+	klayout -zz -r flow/picture_layout.py -rd def_file=$(BUILD)/final.def -rd image=$@ > $(BUILD)/finish/picture.log 2>&1
 
-picture-routed: doc/figures/routed.png
+doc/figures/routed_eco.png: $(ECO)/final.def flow/picture_layout.py
+	klayout -zz -r flow/picture_layout.py -rd def_file=$(ECO)/final.def -rd image=$@ > $(ECO)/finish/picture.log 2>&1
+
+picture-routed: doc/figures/routed.png doc/figures/routed_eco.png
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --netlist $(BUILD)/synth.v --settings flow/settings.tcl
