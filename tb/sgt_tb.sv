@@ -492,6 +492,8 @@ module sgt_tb;
     .scan_out    (scan_out)
   );
 
+  sgt_checks u_checks (.*);
+
   logic core_acted;
   logic apb_acted;
 

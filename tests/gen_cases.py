@@ -149,12 +149,15 @@ def case_stalls(rng):
     width, height = 37, 29
     regs = registers(width, height, accept=20, penalty=6, new_distance=24,
                        match_limit=200, min_count=2, merge_distance=4)
+    # The second backward field reads the history that the first one wrote, so a history write in the
+    # wrong direction shows at the ports.
     layouts = (
-        ((4, 7), (20, 11), (8, 23)),
-        ((24, 7), (4, 7), (16, 23)),
+        (0, ((4, 7), (20, 11), (8, 23))),
+        (1, ((24, 7), (4, 7), (16, 23))),
+        (1, ((24, 7), (4, 7), (16, 23))),
     )
     fields = []
-    for direction, origins in enumerate(layouts):
+    for direction, origins in layouts:
         sign = 1 - 2 * direction
         background = Background(vx=32 * sign, vy=16, slopes=(2400, 0, 0, 1800), noise=1)
         (x1, y1), (x2, y2), (x3, y3) = origins
