@@ -104,7 +104,7 @@ word and then the eleven counters.
                                       ``FIGURE blocks_per_kcycle`` over the full-map passes
                                       and ``FIGURE lanes``; gives the activity for power
    test=stalls seed=1     stalls      heavy gaps and one long hold on all four streams; odd   design 4.15,
-                                      width, two fields of two passes                         interface 5
+                                      width, a forward and two backward fields of two passes  interface 5
    test=stalls seed=2     stalls      as above with other gap sequences                       design 4.15
    test=objects           objects     wide new object, new-label entry exhaustion,            design 4.9, 4.10
                                       unreliable blocks
