@@ -16,6 +16,7 @@ module sgt_projector
   input  config_t      pass_cfg,
   input  logic         pass_start,
   input  logic         proj_start,
+  input  logic         hist_free,
   input  logic         pass,
   input  logic         dir,
   input  merge_pair_t  merge_table [MERGE_PAIRS],
@@ -42,7 +43,7 @@ module sgt_projector
   output logic         ev_dropped
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 10;
 
   // ===============================================================
   // Field geometry
@@ -80,6 +81,7 @@ module sgt_projector
   phase_t     phase;
   logic       running;
   logic       started;
+  logic       models_ready;
   logic       models_held;
   logic [8:0] rows_done;
   logic       all_done;
@@ -100,8 +102,8 @@ module sgt_projector
   assign clear_needed = (10'(clear_row) <= 10'(source_row) + 10'd14) & (clear_row <= grid_height_m1);
 
   // The projection starts with the pass, and empty cells need no model, so the map of a first field is
-  // consumed while the sequencer still loads the lanes. Models are read, and rows reported done, only after
-  // proj_start, which also keeps every block out until the lanes hold their models.
+  // consumed while the sequencer still loads the lanes. Rows are reported done only after proj_start, which
+  // keeps every block out until the lanes hold their models.
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= PHASE_IDLE;
@@ -143,8 +145,20 @@ module sgt_projector
     end
   end
 
-  // The history port belongs to the projector from proj_start until the projection ends.
-  assign models_held = started & running;
+  // The history port belongs to the projector from hist_free, or from proj_start in a pass without a model
+  // copy, until the projection ends. The copy has then read its last history word, and nothing writes the
+  // histories before the refit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      models_ready <= 1'b0;
+    end else if (proj_start | hist_free) begin
+      models_ready <= 1'b1;
+    end else if (pass_start) begin
+      models_ready <= 1'b0;
+    end
+  end
+
+  assign models_held = models_ready & running;
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
@@ -308,11 +322,10 @@ module sgt_projector
   logic [7:0]   cell_label;
   logic [15:0]  word_cells;
   logic         credit_ok;
-  logic         spacing_ok;
   logic         issue;
-  logic [2:0]   in_flight;
-  logic [2:0]   queue_count;
-  logic [9:1]   step;
+  logic [3:0]   in_flight;
+  logic [3:0]   queue_count;
+  logic [7:1]   step;
 
   assign cell_first = cell_pending & (~cell_pending + 16'd1);
   assign cell_rest  = cell_pending & ~cell_first;
@@ -333,11 +346,10 @@ module sgt_projector
     end
   end
 
-  // The multiplier takes four cycles per cell in pass 0, and every issued cell owns a queue place.
-  assign spacing_ok = pass | ~(step[1] | step[2] | step[3]);
-  assign credit_ok  = (3'(queue_count) + in_flight) < 3'(QUEUE_DEPTH);
-  assign issue      = (phase == PHASE_PROJECT) & (cell_pending != 16'd0) & (pass | models_held) & spacing_ok &
-                      credit_ok;
+  // Every issued cell owns a queue place. Ten places hold the seven steps of pass 0, the head and two more,
+  // so a cell issues every cycle while the store keeps up.
+  assign credit_ok  = (5'(queue_count) + 5'(in_flight)) < 5'(QUEUE_DEPTH);
+  assign issue      = (phase == PHASE_PROJECT) & (cell_pending != 16'd0) & (pass | models_held) & credit_ok;
   assign word_load  = (phase == PHASE_PROJECT) & map_valid & (words_taken <= words_m1) &
                       ((cell_pending == 16'd0) | (issue & (cell_rest == 16'd0)));
 
@@ -416,7 +428,7 @@ module sgt_projector
   // Pass 0 displacement
   // ===============================================================
   // Step k is the k-th cycle after issue. The model arrives in step 2, the products a1*xc, a2*yc, a4*xc and
-  // a5*yc enter the multiplier in steps 3 to 6, and the destination is known in step 9.
+  // a5*yc each take their own multiplier in steps 3 and 4, and the destination is known in step 7.
   logic [8:0]                   gx_s1;
   logic [7:0]                   label_s1;
   logic [8:0]                   gx_s2;
@@ -428,7 +440,7 @@ module sgt_projector
     if (rst) begin
       step <= '0;
     end else begin
-      step <= {step[8:1], issue & ~pass};
+      step <= {step[6:1], issue & ~pass};
     end
   end
 
@@ -441,72 +453,99 @@ module sgt_projector
     yc       <= $signed({source_row, 2'b10}) - $signed({1'b0, half_height});
   end
 
-  // Model slot, held for the four products of one cell
-  logic signed [PARAM_BITS-1:0] slot_a0;
-  logic signed [PARAM_BITS-1:0] slot_a2;
-  logic signed [PARAM_BITS-1:0] slot_a3;
-  logic signed [PARAM_BITS-1:0] slot_a4;
-  logic signed [PARAM_BITS-1:0] slot_a5;
-  logic signed [COORD_BITS-1:0] slot_xc;
-  logic [8:0]                   slot_gx;
-  logic [7:0]                   slot_label;
+  // Multiplier operands
+  logic signed [PARAM_BITS-1:0] a1_s3;
+  logic signed [PARAM_BITS-1:0] a2_s3;
+  logic signed [PARAM_BITS-1:0] a4_s3;
+  logic signed [PARAM_BITS-1:0] a5_s3;
+  logic signed [COORD_BITS-1:0] a1_xc_s3;
+  logic signed [COORD_BITS-1:0] a2_yc_s3;
+  logic signed [COORD_BITS-1:0] a4_xc_s3;
+  logic signed [COORD_BITS-1:0] a5_yc_s3;
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
-      slot_a0    <= own_model.a0;
-      slot_a2    <= own_model.a2;
-      slot_a3    <= own_model.a3;
-      slot_a4    <= own_model.a4;
-      slot_a5    <= own_model.a5;
-      slot_xc    <= xc_s2;
-      slot_gx    <= gx_s2;
-      slot_label <= label_s2;
-    end
+    a1_s3    <= own_model.a1;
+    a2_s3    <= own_model.a2;
+    a4_s3    <= own_model.a4;
+    a5_s3    <= own_model.a5;
+    a1_xc_s3 <= xc_s2;
+    a2_yc_s3 <= yc;
+    a4_xc_s3 <= xc_s2;
+    a5_yc_s3 <= yc;
   end
 
-  // Shared multiplier: operand registers, then a low and a high partial product, then their sum
-  logic signed [PARAM_BITS-1:0]  operand_a;
-  logic signed [COORD_BITS-1:0]  operand_b;
-  logic signed [22:0]            partial_low;
-  logic signed [20:0]            partial_high;
-  logic signed [27:0]            sum_x;
-  logic signed [27:0]            sum_y;
+  // Offsets and cell alongside the products
+  logic signed [PARAM_BITS-1:0] a0_s3;
+  logic signed [PARAM_BITS-1:0] a3_s3;
+  logic signed [PARAM_BITS-1:0] a0_s4;
+  logic signed [PARAM_BITS-1:0] a3_s4;
+  logic signed [PARAM_BITS-1:0] a0_s5;
+  logic signed [PARAM_BITS-1:0] a3_s5;
+  logic [8:0]                   gx_s3;
+  logic [7:0]                   label_s3;
+  logic [8:0]                   gx_s4;
+  logic [7:0]                   label_s4;
+  logic [8:0]                   gx_s5;
+  logic [7:0]                   label_s5;
+  logic [8:0]                   gx_s6;
+  logic [7:0]                   label_s6;
 
   always_ff @(posedge clk) begin
-    if (step[2]) begin
-      operand_a <= own_model.a1;
-      operand_b <= xc_s2;
-    end else if (step[3]) begin
-      operand_a <= slot_a2;
-      operand_b <= yc;
-    end else if (step[4]) begin
-      operand_a <= slot_a4;
-      operand_b <= slot_xc;
-    end else if (step[5]) begin
-      operand_a <= slot_a5;
-      operand_b <= yc;
-    end
+    a0_s3    <= own_model.a0;
+    a3_s3    <= own_model.a3;
+    a0_s4    <= a0_s3;
+    a3_s4    <= a3_s3;
+    a0_s5    <= a0_s4;
+    a3_s5    <= a3_s4;
+    gx_s3    <= gx_s2;
+    label_s3 <= label_s2;
+    gx_s4    <= gx_s3;
+    label_s4 <= label_s3;
+    gx_s5    <= gx_s4;
+    label_s5 <= label_s4;
+    gx_s6    <= gx_s5;
+    label_s6 <= label_s5;
   end
 
-  always_ff @(posedge clk) begin
-    partial_low  <= operand_a * $signed({1'b0, operand_b[5:0]});
-    partial_high <= operand_a * $signed(operand_b[10:6]);
-  end
+  // Products and their sums
+  logic signed [PARAM_BITS+COORD_BITS-1:0] a1_xc_s5;
+  logic signed [PARAM_BITS+COORD_BITS-1:0] a2_yc_s5;
+  logic signed [PARAM_BITS+COORD_BITS-1:0] a4_xc_s5;
+  logic signed [PARAM_BITS+COORD_BITS-1:0] a5_yc_s5;
+  logic signed [27:0]                      sum_x;
+  logic signed [27:0]                      sum_y;
 
-  // The first product of each pair waits in pending_product until its partner arrives. Each sum takes both
-  // partial products as it is written, so that it is one adder tree and not two carry chains in a row.
-  logic signed [27:0] pending_product;
+  sgt_product #(.A_BITS(PARAM_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_a1_xc (
+    .clk     (clk),
+    .a       (a1_s3),
+    .b       (a1_xc_s3),
+    .product (a1_xc_s5)
+  );
+
+  sgt_product #(.A_BITS(PARAM_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_a2_yc (
+    .clk     (clk),
+    .a       (a2_s3),
+    .b       (a2_yc_s3),
+    .product (a2_yc_s5)
+  );
+
+  sgt_product #(.A_BITS(PARAM_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_a4_xc (
+    .clk     (clk),
+    .a       (a4_s3),
+    .b       (a4_xc_s3),
+    .product (a4_xc_s5)
+  );
+
+  sgt_product #(.A_BITS(PARAM_BITS), .B_BITS(COORD_BITS), .LOW_BITS(6)) u_a5_yc (
+    .clk     (clk),
+    .a       (a5_s3),
+    .b       (a5_yc_s3),
+    .product (a5_yc_s5)
+  );
 
   always_ff @(posedge clk) begin
-    if (step[4] | step[6]) begin
-      pending_product <= (28'(partial_high) <<< 6) + 28'(partial_low);
-    end
-    if (step[5]) begin
-      sum_x <= pending_product + (28'(partial_high) <<< 6) + 28'(partial_low);
-    end
-    if (step[7]) begin
-      sum_y <= pending_product + (28'(partial_high) <<< 6) + 28'(partial_low);
-    end
+    sum_x <= 28'(a1_xc_s5) + 28'(a2_yc_s5);
+    sum_y <= 28'(a4_xc_s5) + 28'(a5_yc_s5);
   end
 
   // Rounded displacement in grid cells
@@ -521,12 +560,10 @@ module sgt_projector
   logic signed [11:0]           dgy;
 
   always_ff @(posedge clk) begin
-    if (step[6]) begin
-      final_a0    <= 17'(slot_a0) + 17'sd32;
-      final_a3    <= 17'(slot_a3) + 17'sd32;
-      final_gx    <= slot_gx;
-      final_label <= slot_label;
-    end
+    final_a0    <= 17'(a0_s5) + 17'sd32;
+    final_a3    <= 17'(a3_s5) + 17'sd32;
+    final_gx    <= gx_s6;
+    final_label <= label_s6;
   end
 
   assign shift_x = 18'(final_a0) + 18'(sum_x >>> 14);
@@ -556,7 +593,7 @@ module sgt_projector
     if (rst) begin
       ev_dropped <= 1'b0;
     end else begin
-      ev_dropped <= step[9] & ~in_range;
+      ev_dropped <= step[7] & ~in_range;
     end
   end
 
@@ -601,19 +638,19 @@ module sgt_projector
   logic [8:0] queue_row   [QUEUE_DEPTH];
   logic [8:0] queue_col   [QUEUE_DEPTH];
   logic [7:0] queue_label [QUEUE_DEPTH];
-  logic [1:0] queue_write;
-  logic [1:0] queue_read;
+  logic [3:0] queue_write;
+  logic [3:0] queue_read;
   logic       retire;
   logic [8:0] head_row;
   logic [8:0] head_col;
   logic [7:0] head_label;
   logic       head_valid;
 
-  assign queue_push = (step[9] & in_range) | merge_valid;
+  assign queue_push = (step[7] & in_range) | merge_valid;
   assign push_row   = pass ? source_row : target_y[8:0];
   assign push_col   = pass ? gx_s1 : target_x[8:0];
   assign push_label = pass ? merged_label : final_label;
-  assign retire     = step[9] | merge_valid;
+  assign retire     = step[7] | merge_valid;
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -630,17 +667,31 @@ module sgt_projector
       queue_count <= '0;
       in_flight   <= '0;
     end else begin
-      queue_write <= queue_write + 2'(queue_push);
-      queue_read  <= queue_read + 2'(queue_pop);
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      in_flight   <= in_flight + 3'(issue) - 3'(retire);
+      if (queue_push) begin
+        queue_write <= (queue_write == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
+      end
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      in_flight   <= in_flight + 4'(issue) - 4'(retire);
     end
   end
 
-  assign head_row   = queue_row[queue_read];
-  assign head_col   = queue_col[queue_read];
-  assign head_label = queue_label[queue_read];
-  assign head_valid = queue_count != 3'd0;
+  // The read pointer never passes the last place, so the head is an OR of the decoded places, and no pointer
+  // value reads an undefined entry.
+  always_comb begin
+    head_row   = '0;
+    head_col   = '0;
+    head_label = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      head_row   = head_row | ({9{queue_read == 4'(k)}} & queue_row[k]);
+      head_col   = head_col | ({9{queue_read == 4'(k)}} & queue_col[k]);
+      head_label = head_label | ({8{queue_read == 4'(k)}} & queue_label[k]);
+    end
+  end
+
+  assign head_valid = queue_count != 4'd0;
 
   // ===============================================================
   // Open word
@@ -669,7 +720,7 @@ module sgt_projector
   assign store_free   = (store_state == STORE_IDLE) | ((store_state == STORE_WRITE) & proj_grant);
   assign same_word    = open_valid & (open_row == head_row) & (open_word == head_col[8:4]);
   assign queue_pop    = head_valid & (same_word | ~open_valid | store_free);
-  assign engine_empty = (words_taken > words_m1) & (cell_pending == 16'd0) & (in_flight == 3'd0);
+  assign engine_empty = (words_taken > words_m1) & (cell_pending == 16'd0) & (in_flight == 4'd0);
   assign end_flush    = (phase == PHASE_PROJECT) & open_valid & ~head_valid & engine_empty & store_free;
   assign open_move    = (queue_pop & open_valid & ~same_word) | end_flush;
   assign clear_load   = (phase == PHASE_CLEAR) & clear_needed & slot_dirty[clear_row[4:0]] & store_free;
@@ -776,7 +827,7 @@ module sgt_projector
     if (!rst) begin
       assert (!(hist_en && models_held));
       assert (!(pass_start && running));
-      assert (!(queue_push && queue_count == 3'(QUEUE_DEPTH) && !queue_pop));
+      assert (!(queue_push && queue_count == 4'(QUEUE_DEPTH) && !queue_pop));
       assert (!(store_load && !store_free));
       assert (!(map_take && map_count == 2'd2));
     end

@@ -21,6 +21,7 @@ module sgt_sequencer
   output logic                  sweeping,
   output logic                  refitting,
   output logic                  proj_start,
+  output logic                  hist_free,
 
   output logic                  seq_en    [LANES],
   output logic                  seq_we,
@@ -1208,6 +1209,9 @@ module sgt_sequencer
     refitting   <= (phase_next == PH_WAIT) || (phase_next == PH_REFIT) || (phase_next == PH_MERGE)
                    || (phase_next == PH_SCAN) || (phase_next == PH_CHILD);
     proj_start  <= (phase == PH_START);
+    // The last history word of the copy is on the port while hist_free is high, and the projector may
+    // read the history from the next cycle on.
+    hist_free   <= (phase == PH_COPY) && (copy_count == 9'd256);
     if (phase == PH_SETTLE && settle_count != 2'd3) begin
       settle_count <= settle_count + 2'd1;
     end
@@ -1231,6 +1235,7 @@ module sgt_sequencer
       sweeping     <= 1'b0;
       refitting    <= 1'b0;
       proj_start   <= 1'b0;
+      hist_free    <= 1'b0;
       settle_count <= 2'd0;
       sweep_count  <= 10'd0;
       sweep_done     <= 1'b0;

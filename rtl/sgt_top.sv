@@ -167,6 +167,7 @@ module sgt_top
   logic                  pass_end;
   logic                  proj_idle;
   logic                  proj_start;
+  logic                  hist_free;
   logic                  seq_en       [LANES];
   logic                  seq_we;
   logic [7:0]            seq_addr     [LANES];
@@ -205,6 +206,7 @@ module sgt_top
     .sweeping       (sweeping),
     .refitting      (refitting),
     .proj_start     (proj_start),
+    .hist_free      (hist_free),
     .seq_en         (seq_en),
     .seq_we         (seq_we),
     .seq_addr       (seq_addr),
@@ -266,6 +268,7 @@ module sgt_top
     .pass_cfg       (pass_cfg),
     .pass_start     (pass_start),
     .proj_start     (proj_start),
+    .hist_free      (hist_free),
     .pass           (pass_pass),
     .dir            (pass_dir),
     .merge_table    (merge_table),
