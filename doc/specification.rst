@@ -156,6 +156,11 @@ min(15, GH - 1), therefore takes about GW cycles for its cells, NW for one clear
 the queue, write the last word and change rows, and row 0 also clears rows 0 to 14. Averaged over the
 lead that is about GW + 2*NW + 12 cycles a row, which stays below 2*GW + 16 at every width.
 
+With pass bit 0 the projector also issues one source cell a cycle. Each of the four products of a
+model has its own multiplier, and a projection reaches the queue seven cycles after its cell is issued,
+six cycles later than with pass bit 1, so a lead row takes about six cycles more to drain. The queue
+has ten places, and a cell is issued only while fewer than ten cells are in flight or queued.
+
 The first block of a pass with pass bit 1 must therefore be admitted within 2*GW + 16 cycles per lead
 row plus 32 cycles after ``lmi_ready`` rises. Cycles in which ``lmi_ready`` is high and ``lmi_valid``
 low, or ``lf_valid`` or ``lmo_valid`` is high and its ready low, are not counted. With pass bit 0 the
@@ -377,27 +382,33 @@ its decided row.
 6.1 Pass start
 --------------
 
-The first block of a pass waits until the projector has built its lead of 16 source rows (4.4). Before
-a pass with pass bit 0 the sequencer loads the current models and builds the free list, which takes
-about 520 cycles, and only then can the projector read the history models. It projects a labeled cell
-in four cycles, because one multiplier forms the four products of the model. With pass bit 1 a labeled
-cell takes one cycle. Empty cells take no projection time, so a pass with an empty map waits only for
-the models.
+The first block of a pass waits until the projector has built its lead of 16 source rows (4.4). The
+projector takes one cycle for a labeled cell in both passes, and empty cells take no projection time.
+
+Before a pass with pass bit 0 the sequencer copies history[dir] into the lanes, which reads the history
+for 256 cycles, and then builds the free list, about 520 cycles in all. No block is admitted before
+both are done, so a pass with an empty map waits for them alone. The projector reads the history models
+from the cycle after the copy has read its last word, while the free list is built. A history is
+written only by the sweep and after a pass with pass bit 1 (section 5), and both end before the pass
+starts, so the projector reads the same models as the copy.
 
 The cycles lost at the start of each pass (the cycles of the pass less its blocks) are given below, as
-measured by the testbench run ``test=workload`` on a field of 96 x 1080 blocks and as scaled to 8K. The
-part that grows with the width is four or one cycles for each cell of 16 source rows, and a row grows
-from 24 to 480 cells. The rest does not depend on the width.
+measured by the testbench run ``test=workload`` on its field of 96 x 1080 blocks and on a workload case
+of 1920 x 72 blocks from the case generator. That field holds the whole lead of 16 source rows at the
+8K width, and a taller field loses no more at its start, so the last column stands for an 8K field.
 
 .. table:: Cycles lost at the start of a pass
 
-   ====================  =====  ==============  ===========  ===============  ======  ===========
-   Pass                  Map    Cycles a cell   96 x 1080    Grows with W     Rest    1920 x 1080
-   ====================  =====  ==============  ===========  ===============  ======  ===========
-   first after START     empty  0               531          0                531     531
-   pass bit 1            full   1               597          384              213     7,893
-   pass bit 0            full   4               2,349        1,536            813     31,533
-   ====================  =====  ==============  ===========  ===============  ======  ===========
+   ====================  =====  ==============  ===========  ===========
+   Pass                  Map    Cycles a cell   96 x 1080    1920 x 72
+   ====================  =====  ==============  ===========  ===========
+   first after START     empty  0               531          553
+   pass bit 1            full   1               597          7,834
+   pass bit 0            full   1               949          8,452
+   ====================  =====  ==============  ===========  ===========
+
+Of these, 16 rows of one cycle a cell take 384 cycles at the width of 96 blocks and 7,680 at 1920. The
+rest is the wait for the models, the clears and the drain of every lead row.
 
 6.2 Sustained figure
 --------------------
@@ -408,14 +419,13 @@ sink always ready (Dogwhelk-SGT testbench test plan, section 3). It also reports
 ``ID`` register. The specification requires at least 990 blocks per 1000 cycles, scaled to eight lanes.
 
 Run ``test=workload`` plays a forward field of 96 x 1080 blocks and the first pass of the next forward
-field. Its passes 1 and 2 start from full maps and take 207,360 blocks in 210,306 cycles, which gives
-986.0 and misses the required 990. Its first pass, whose map is empty, gives 994.9.
+field. Its passes 1 and 2 start from full maps and take 207,360 blocks in 208,906 cycles, which gives
+992.6. Its first pass, whose map is empty, gives 994.9.
 
-Because the field has the full height, the growing part takes the same share of a pass as at 8K,
-16/1080 = 1.48% with pass bit 0 and 4/1080 = 0.37% with pass bit 1. The rest takes 20 times its 8K
-share in a field of 96 blocks, so the run gives a lower figure than an 8K field. The two passes of an
-8K field take 4,147,200 + 31,533 + 7,893 = 4,186,626 cycles for 4,147,200 blocks, which gives 990.6.
-Most of the loss is the lead of the pass with pass bit 0.
+Because the field has the full height, the cells of the lead take the same share of a pass as at 8K,
+4/1080 = 0.37%. The rest of the loss takes 20 times its 8K share in a field of 96 blocks, so the run
+gives a lower figure than an 8K field. The two passes of an 8K field take 4,147,200 + 8,452 + 7,834 =
+4,163,486 cycles for 4,147,200 blocks, which gives 996.1.
 
 6.3 Refit
 ---------
@@ -456,17 +466,17 @@ all 255 labels live.
    Item                                                 Run's refits     255 live labels
    ===================================================  ===============  ===============
    blocks of four passes                                8,294,400        8,294,400
-   pass starts, two with pass bit 0 and two with 1      78,852           78,852
+   pass starts, two with pass bit 0 and two with 1      32,572           32,572
    two refits after a pass with pass bit 0              10,362           187,728
    two refits after a pass with pass bit 1              8,826            110,734
-   total                                                8,392,440        8,671,714
-   load of the 9,166,667 cycles of a frame              91.6%            94.6%
-   spare cycles for frame gaps                          774,227          494,953
+   total                                                8,346,160        8,625,434
+   load of the 9,166,667 cycles of a frame              91.0%            94.1%
+   spare cycles for frame gaps                          820,507          541,233
    ===================================================  ===============  ===============
 
 The requirements plan a load of 90% at one block a cycle. The blocks alone take 90.5%, and with the
-pass starts and refits the load is 91.6% with the labels of the run and 94.6% with all labels live. A
-frame then still closes with at least 494,953 cycles (5.4%) to spare.
+pass starts and refits the load is 91.0% with the labels of the run and 94.1% with all labels live. A
+frame then still closes with at least 541,233 cycles (5.9%) to spare.
 
 7 Clock, power and timing plan
 ==============================
