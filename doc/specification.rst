@@ -156,8 +156,11 @@ min(15, GH - 1), therefore takes about GW cycles for its cells, NW for one clear
 the queue, write the last word and change rows, and row 0 also clears rows 0 to 14. Averaged over the
 lead that is about GW + 2*NW + 12 cycles a row, which stays below 2*GW + 16 at every width.
 
-With pass bit 0 the projector also issues one source cell a cycle. Each of the four products of a
-model has its own multiplier, and a projection reaches the queue seven cycles after its cell is issued,
+With pass bit 0 the projector also issues one source cell a cycle while the projections of consecutive
+cells stay in one window word. A projection that leaves the open word costs a read-modify-write of at
+least four cycles, and the queue absorbs only two of them, so a map whose labeled cells alternate between
+two destination rows still takes four cycles a cell. Each of the four products of a model has its own
+multiplier, and a projection reaches the queue seven cycles after its cell is issued,
 six cycles later than with pass bit 1, so a lead row takes about six cycles more to drain. The queue
 has ten places, and a cell is issued only while fewer than ten cells are in flight or queued.
 
@@ -383,7 +386,8 @@ its decided row.
 --------------
 
 The first block of a pass waits until the projector has built its lead of 16 source rows (4.4). The
-projector takes one cycle for a labeled cell in both passes, and empty cells take no projection time.
+projector takes one cycle for a labeled cell in both passes while consecutive projections stay in one
+window word (4.4), and empty cells take no projection time.
 
 Before a pass with pass bit 0 the sequencer copies history[dir] into the lanes, which reads the history
 for 256 cycles, and then builds the free list, about 520 cycles in all. No block is admitted before
