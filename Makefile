@@ -39,6 +39,9 @@ endef
 # Kit views
 # ===============================================================
 KIT := $(BUILD)/kit
+# Named, not found by wildcard: a wildcard is empty in a clean build, and the next make would find the
+# stage inputs changed.
+KIT_LEFS := $(foreach vt,L R SL,$(KIT)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(KIT)/stamp: flow/kit_lefs.py flow/sgt_design.py
 	python3 flow/kit_lefs.py $(KIT)
@@ -120,7 +123,7 @@ synth: $(BUILD)/synth.v
 # ===============================================================
 # Floorplan
 # ===============================================================
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(wildcard $(KIT)/*.lef) flow/floorplan.py flow/sgt_design.py flow/floorplan.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(KIT_LEFS) flow/floorplan.py flow/sgt_design.py flow/floorplan.tcl flow/pdn.tcl \
                     flow/scan_swap.tcl flow/common.tcl flow/settings.tcl constraints/sgt_func.sdc tools/tools.mk
 
 $(BUILD)/floorplan.sums: $(BUILD)/synth.v $(KIT)/stamp FORCE
@@ -259,9 +262,16 @@ $(ECO)/final.gds: $(ECO)/final.def flow/gds_merge.py
 	$(call timed,klayout -zz -r flow/gds_merge.py -rd def_file=$(ECO)/final.def -rd gds_file=$@ \
 	    > $(ECO)/gds/log.txt 2>&1,$(ECO)/gds)
 
-.PHONY: eco eco-route check-eco-route eco-equivalence
+.PHONY: eco eco-route eco-final check-eco-route eco-equivalence ci-eco
 eco: $(ECO)/final.gds
 eco-route: $(ECO)/route/route.odb
+eco-final: $(ECO)/final.def
+
+# The ECO through fill, timed, and held to the route checks; CI runs it after the frozen flow.
+ci-eco:
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-final; status=$$?; \
+	    echo "ECO through fill: $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory check-eco-route
 
 # The ECO's routed stage held to the route checks of the frozen flow.
 check-eco-route: $(ECO)/route/route.odb

@@ -30,40 +30,101 @@ set block [ord::get_db_block]
 # Cells that stay in place
 # ===============================================================
 # A cell of the frozen layout that keeps its name and master is not replaced by the ECO. The repairs place
-# their buffers by shifting cells aside, so before each legalization every such cell goes back to its frozen
-# place and orientation and is locked, and the new, resized and remapped cells are legalized around it.
+# their buffers by shifting such cells aside. Before each legalization the shifted cells go back to their
+# frozen places, except the ones on the paths of least setup slack, which may stay where the repair put
+# them up to a share of the frozen cells below the limit of 5%. Every other frozen cell is locked, and the
+# new, resized and remapped cells are legalized around them.
 set listing [open $::env(SGT_FROZEN_CELLS)]
 set frozen [dict create]
+# Names carry backslashes before their brackets, so the lines are split at tabs and never read as lists.
 foreach line [split [read $listing] \n] {
-    if {[llength $line] == 5} {
-        lassign $line name master x y orient
+    set fields [split $line \t]
+    if {[llength $fields] == 5} {
+        lassign $fields name master x y orient
         dict set frozen $name [list $master $x $y $orient]
     }
 }
 close $listing
+set kept_moved [dict create]
 
-proc eco_legalize {} {
+proc eco_cell_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack ne "" && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# The first setup repair works with every unreplaced frozen cell locked, so that it sizes and buffers the
+# replaced cells instead of shifting the frozen ones; a second repair with them free closes what is left.
+proc eco_lock_frozen {state} {
     global block frozen
-    set locked {}
-    set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $frozen $name]} {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED} && [dict exists $frozen $name]
+            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus $state
+        }
+    }
+}
+
+proc eco_repair_setup {margin} {
+    eco_lock_frozen LOCKED
+    repair_timing -setup -setup_margin $margin
+    eco_lock_frozen PLACED
+    sgt_report_corners
+    repair_timing -setup -setup_margin $margin
+}
+
+proc eco_legalize {} {
+    global block frozen kept_moved sgt_eco_moved_share
+    set unreplaced 0
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $frozen $name]} {
             continue
         }
         lassign [dict get $frozen $name] master x y orient
-        if {$master ne [[$inst getMaster] getName]} {
+        if {$master ne [[$inst getMaster] getName] || ![regexp {^CORE(_TIEHIGH|_TIELOW)?$} [[$inst getMaster] getType]]} {
             continue
         }
+        incr unreplaced
         if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            incr restored
+            lappend moved [list [eco_cell_slack $inst] $inst]
         }
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
-    puts "frozen cells put back in place $restored"
+
+    set budget [expr {int($sgt_eco_moved_share * $unreplaced)}]
+    set restored 0
+    foreach entry [lsort -real -index 0 $moved] {
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        if {[dict exists $kept_moved $name] || [dict size $kept_moved] < $budget} {
+            dict set kept_moved $name 1
+            continue
+        }
+        lassign [dict get $frozen $name] master x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr restored
+    }
+    puts "frozen cells moved [llength $moved], put back $restored, left moved [dict size $kept_moved] of $unreplaced"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $name] && ![dict exists $kept_moved $name]
+            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement -disallow_one_site_gaps
     check_placement -disallow_one_site_gaps
     foreach inst $locked {
@@ -179,7 +240,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 sgt_report_corners
 eco_repair_electrical
-repair_timing -setup -setup_margin $sgt_eco_setup_margin
+eco_repair_setup $sgt_eco_setup_margin
 eco_repair_electrical
 repair_timing -hold -hold_margin $sgt_eco_hold_margin
 eco_legalize
@@ -199,36 +260,44 @@ detailed_route -output_drc $out/drc_first.rpt -droute_end_iter 64 -verbose 1
 eco_clear_markers $out/drc_first.rpt
 
 # ===============================================================
-# Electrical repair on extracted wires
+# Repair on extracted wires
 # ===============================================================
-extract_parasitics -ext_model_file $rules
-write_spef $out/route_first.spef
-read_spef  $out/route_first.spef
+# Sign-off read the lane's SRAM read path 9.6 ps slower than the flow in the first ECO trial, so repair on
+# the extracted wires runs in rounds until the flow's setup slack at SS reaches the margin, or the rounds
+# run out. Each round routes only the nets that it changed.
+proc eco_extract {name} {
+    global rules out
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$name.spef
+    read_spef  $out/$name.spef
+}
+
+eco_extract route_first
 sgt_report_corners
 report_check_types -max_slew -max_capacitance -violators
 
-set before [eco_net_pins]
-global_route -start_incremental
-# Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
-eco_repair_electrical
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $sgt_eco_hold_margin
-eco_repair_electrical
-eco_legalize
-eco_reroute_changed $before
-global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
+    set before [eco_net_pins]
+    global_route -start_incremental
+    # Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
+    eco_repair_electrical
+    eco_repair_setup $sgt_eco_setup_margin
+    repair_timing -hold -hold_margin $sgt_eco_hold_margin
+    eco_repair_electrical
+    eco_legalize
+    eco_reroute_changed $before
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+    eco_clear_markers $out/drc.rpt
+    global_connect
 
-eco_clear_markers $out/drc.rpt
-
-global_connect
-
-# ===============================================================
-# Timing on extracted wires
-# ===============================================================
-extract_parasitics -ext_model_file $rules
-write_spef $out/route.spef
-read_spef  $out/route.spef
+    eco_extract route
+    set setup [sgt_worst_slack slow max]
+    puts [format "repair round %d: setup at SS %.1f ps" $round $setup]
+    if {$setup >= $sgt_eco_setup_margin} {
+        break
+    }
+}
 
 # ===============================================================
 # SRAM clock taps on extracted wires
