@@ -319,12 +319,12 @@ ci-route:
 	python3 scripts/check_route.py --stage $(BUILD)/route --pending signoff/pending --unmatched '$(SDC_UNMATCHED)'
 
 # The route check must fail on a routed stage with a router violation, an unrouted net, a failing slack and an
-# SRAM clock lead outside its window.
+# SRAM clock lead outside its window. It reads no pending list here, so that a listed item cannot hide a fault.
 ci-route-fault: $(BUILD)/route/route.odb
 	rm -rf $(BUILD)/check/route
 	mkdir -p $(BUILD)/check/route
 	python3 tests/route/spoil_stage.py $(BUILD)/route $(BUILD)/check/route
-	! python3 scripts/check_route.py --stage $(BUILD)/check/route --pending signoff/pending \
+	! python3 scripts/check_route.py --stage $(BUILD)/check/route --pending /dev/null \
 	    --unmatched '$(SDC_UNMATCHED)' > $(BUILD)/check/route/check.txt
 	grep -q "^MISS drc" $(BUILD)/check/route/check.txt
 	grep -q "^MISS unrouted" $(BUILD)/check/route/check.txt

@@ -35,6 +35,17 @@ start  = "build/sgt/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "late kit release: banned cells replaced on the frozen layout, outline, macros and pins kept"
 
+# The frozen check's cells_moved counts every start cell that moved, the resized and remapped ones too, so
+# it is recorded here without a bound. The limit of the specification, at most 5% of the instances that the
+# ECO does not replace, is held by the project's ECO check (scripts/check_eco.py).
+[[goal]]
+figure = "eco_start_cells_moved"
+value  = "cells_moved"
+
+[[goal]]
+figure = "eco_start_cells_resized"
+value  = "cells_resized"
+
 # ---------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------
