@@ -2,6 +2,7 @@
 # Makefile  sgt_top from RTL to GDS and sign-off
 # ---------------------------------------------------------------
 include tools/tools.mk
+include tools/eco.mk
 
 SHELL       := /bin/bash
 DESIGN_JSON ?= design.json
@@ -236,7 +237,7 @@ $(ECO)/edit/edit.odb: $(ECO)/edit.sums
 	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
 	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
-ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON)
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON) tools/eco.mk
 
 $(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
 	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)
@@ -245,7 +246,7 @@ $(ECO)/route/route.odb: $(ECO)/route.sums
 	@mkdir -p $(@D)
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_EDIT_DB=$(ECO)/edit/edit.odb \
 	    SGT_SDC=constraints/sgt_func.sdc SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
-	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv \
+	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv SGT_KEEP_PLACES='$(LAYOUT_KEEP_PLACES)' \
 	    $(call layout,flow/eco_route.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
 $(ECO)/final.sums: $(ECO)/route/route.odb FORCE

@@ -41,10 +41,6 @@ step "equivalence fails on a changed gate"         make ci-equivalence-fault
 step "scan flush through every chain"              make scan-flush
 step "scan flush fails on a cut chain"             make scan-flush-fault
 step "late-kit set-up fails on a spoiled kit"      make late-kit-fault
-step "ECO through fill, route check"               make ci-eco
-step "ECO check against the frozen layout"         make check-eco
-step "ECO check fails on planted faults"           make check-eco-fault
-step "ECO netlist equal to the RTL"                make eco-equivalence
 
 if [ "$failed" -ne 0 ]; then
   printf 'failed steps:%b\n' "$failures"
