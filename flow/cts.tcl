@@ -149,6 +149,108 @@ foreach pin $sram_clock_pins {
 }
 
 # ===============================================================
+# Port registers
+# ===============================================================
+# The port budgets count from the mean clock arrival at the port registers, and sign-off holds each of them
+# within 5% of the period of that mean. The tree builder bounds the skew only on its own estimate, and the
+# projector's 17 port registers on one branch came out 62 ps late, here and in sign-off alike. A port
+# register further than port_spread from the mean joins the nearest tree net whose registers arrive within
+# port_aim of the mean, and the repair below prices the new arrival. A register behind a clock gate stays.
+set port_spread 25.0
+set port_aim    8.0
+set port_tries  12
+
+proc sgt_port_registers {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(rst_n|presetn|scan_)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst ne "NULL" && [sgt_is_flop $inst] && [sgt_clock_root [$inst findITerm CLK]] eq "clk"} {
+            dict set registers [$inst getName] $inst
+        }
+    }
+    return [dict values $registers]
+}
+
+proc sgt_clock_arrival {inst} {
+    get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set port_registers [sgt_port_registers]
+set arrivals {}
+foreach inst $port_registers {
+    lappend arrivals [sgt_clock_arrival $inst]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "port registers %d, mean clock arrival %.1f ps" [llength $port_registers] $mean]
+
+# Tree nets that clock registers, with the arrival at their first register.
+set leaves {}
+foreach tap $taps {
+    lassign $tap net arrival x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [sgt_is_flop [$iterm getInst]]} {
+            lappend leaves [list $net [sgt_clock_arrival [$iterm getInst]] $x $y]
+            break
+        }
+    }
+}
+
+foreach inst $port_registers arrival $arrivals {
+    if {abs($arrival - $mean) <= $port_spread} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    if {![sgt_free_running $old_net]} {
+        puts [format "port register %s at %+.1f ps is behind a clock gate and stays" [$inst getName] [expr {$arrival - $mean}]]
+        continue
+    }
+    lassign [$inst getLocation] register_x register_y
+    set candidates {}
+    foreach leaf $leaves {
+        lassign $leaf net leaf_arrival x y
+        if {$net ne $old_net && abs($leaf_arrival - $mean) <= $port_aim} {
+            lappend candidates [list [expr {abs($x - $register_x) + abs($y - $register_y)}] $net]
+        }
+    }
+    set best [list $arrival $old_net]
+    foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$port_tries - 1}]] {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set new_arrival [sgt_clock_arrival $inst]
+        if {abs($new_arrival - $mean) < abs([lindex $best 0] - $mean)} {
+            set best [list $new_arrival [lindex $candidate 1]]
+        }
+        if {abs($new_arrival - $mean) <= $port_aim} {
+            break
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    puts [format "port register %s: %+.1f ps to %+.1f ps on %s" [$inst getName] [expr {$arrival - $mean}] \
+        [expr {[lindex $best 0] - $mean}] [[lindex $best 1] getName]]
+}
+
+# ===============================================================
 # Scan outputs
 # ===============================================================
 # Port buffering passes over the scan outputs, which case analysis holds at 0 in the functional mode, so each
