@@ -247,6 +247,7 @@ $(ECO)/route/route.odb: $(ECO)/route.sums
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_EDIT_DB=$(ECO)/edit/edit.odb \
 	    SGT_SDC=constraints/sgt_func.sdc SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
 	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv SGT_KEEP_PLACES='$(LAYOUT_KEEP_PLACES)' \
+	    SGT_REPAIR_PRICE='$(LAYOUT_REPAIR_PRICE)' \
 	    $(call layout,flow/eco_route.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
 $(ECO)/final.sums: $(ECO)/route/route.odb FORCE
@@ -363,12 +364,147 @@ check-eco-fault:
 	rm -f $(ECO_CHECK_DIR)/fault/*.def
 
 # ===============================================================
+# Hand-off views
+# ===============================================================
+# The views that chip integration receives, written from the ECO's routed database. Every input is a
+# variable, so that the views of another database come from naming its files on the command line, which
+# then stand as the prerequisites in place of the ECO's.
+.PHONY: handoff views check-pins check-pins-fault check-model check-model-fault
+
+HANDOFF         := build/handoff
+HANDOFF_ODB     ?= $(ECO)/finish/final.odb
+HANDOFF_DEF     ?= $(ECO)/final.def
+HANDOFF_GDS     ?= $(ECO)/final.gds
+HANDOFF_RULES   ?= $(LATE)/rcx_late.rules
+HANDOFF_PLAN    ?= $(BUILD)/floorplan/plan.json
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_COMMON  := flow/common.tcl flow/settings.tcl tools/tools.mk
+
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/,sgt_top.v sgt_top_physical.v sgt_top.lef sgt_top_SS.spef)
+HANDOFF_VIEWS  := $(HANDOFF_LAYOUT) $(addprefix $(HANDOFF)/,sgt_top.gds sgt_top.pins sgt_func.sdc sgt_shift.sdc) \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgt_top_$(corner).lib $(HANDOFF)/sgt_top_$(corner).spef)
+
+# Files that a stage writes beside its target.
+$(ECO)/finish/final.odb: $(ECO)/final.def ;
+$(BUILD)/floorplan/plan.json: $(BUILD)/floorplan/floorplan.odb ;
+$(LATE)/rcx_late.rules: $(LATE)/resize.tsv ;
+
+$(HANDOFF)/sgt_top.gds: $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sgt_func.sdc $(HANDOFF)/sgt_shift.sdc: $(HANDOFF)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sgt_top.pins: $(HANDOFF_PLAN) flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py $(HANDOFF_PLAN) $@
+
+# Netlists, abstract and the extraction on the late rules, in one session. The abstract and the models are
+# committed, so each names the script that wrote it in place of the layout tool's stamp.
+$(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_RULES) flow/handoff_views.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(HANDOFF_WORK)
+	SGT_THREADS=$(HANDOFF_THREADS) SGT_FINAL_DB=$(HANDOFF_ODB) SGT_LATE_RULES=$(HANDOFF_RULES) SGT_HANDOFF_DIR=$(HANDOFF) \
+	    SGT_SPEF=$(HANDOFF)/sgt_top_SS.spef $(call layout,flow/handoff_views.tcl) > $(HANDOFF_WORK)/views.txt 2>&1 \
+	    || { rm -f $(HANDOFF_LAYOUT); exit 1; }
+	sed -i '1s|^# generated-by: .*|# sgt_top abstract, written by flow/handoff_views.tcl|' $(HANDOFF)/sgt_top.lef
+	head -1 $(HANDOFF)/sgt_top.lef | grep -q 'written by flow/' || { rm -f $(HANDOFF_LAYOUT); exit 1; }
+
+# The kit has one set of extraction rules, so the three corners share one extraction.
+$(HANDOFF)/sgt_top_TT.spef $(HANDOFF)/sgt_top_FF.spef: $(HANDOFF)/sgt_top_SS.spef
+	cp $< $@
+
+# The driving cells leave the model's SDC, because their delay would enter every arc of the model.
+$(HANDOFF_WORK)/sgt_func_model.sdc: constraints/sgt_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+# A session for each corner: with several corners loaded, the fast model takes the slow clock to output.
+$(HANDOFF)/sgt_top_%.lib: $(HANDOFF)/sgt_top_%.spef $(HANDOFF_ODB) $(HANDOFF_WORK)/sgt_func_model.sdc flow/handoff_model.tcl \
+                          flow/corner_libs.tcl $(HANDOFF_COMMON)
+	SGT_THREADS=$(HANDOFF_THREADS) SGT_CORNER=$* SGT_FINAL_DB=$(HANDOFF_ODB) SGT_SDC=$(HANDOFF_WORK)/sgt_func_model.sdc \
+	    SGT_SPEF=$< SGT_LIBERTY=$@ $(call layout,flow/handoff_model.tcl) > $(HANDOFF_WORK)/model_$*.txt 2>&1 \
+	    || { rm -f $@; exit 1; }
+	sed -i '1s|^/\* generated-by: .*|/* sgt_top timing model at $*, written by flow/handoff_model.tcl */|' $@
+	head -1 $@ | grep -q 'written by flow/' || { rm -f $@; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+
+# The committed copies of the abstract, the models and the pin order, which sign-off holds to the rebuilt ones.
+views: $(addprefix $(HANDOFF)/,sgt_top.lef sgt_top_SS.lib sgt_top_TT.lib sgt_top_FF.lib sgt_top.pins)
+	cp $^ views/
+
+# ===============================================================
+# Pin order check
+# ===============================================================
+# The hand-off DEF and abstract against the pin order file: edge, order along the edge and layer of every
+# signal pin, and the abstract's supply pins against the DEF's straps.
+PINS_DEF ?= $(HANDOFF_DEF)
+PINS_LEF ?= $(HANDOFF)/sgt_top.lef
+PINS_DIR := build/pins-check
+
+check-pins: $(HANDOFF)/sgt_top.pins $(PINS_DEF) $(PINS_LEF)
+	@mkdir -p $(PINS_DIR)
+	python3 scripts/check_pins.py --pins $(HANDOFF)/sgt_top.pins --def $(PINS_DEF) --lef $(PINS_LEF) \
+	    | tee $(PINS_DIR)/check.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail on copies with two neighbouring pins swapped, and on an abstract without its VSS pin.
+check-pins-fault: $(HANDOFF)/sgt_top.pins $(PINS_DEF) $(PINS_LEF)
+	rm -rf $(PINS_DIR)/fault
+	mkdir -p $(PINS_DIR)/fault
+	python3 tests/handoff/swap_pins.py $(PINS_DEF) $(PINS_LEF) $(PINS_DIR)/fault/swapped.def $(PINS_DIR)/fault/swapped.lef
+	! python3 scripts/check_pins.py --pins $(HANDOFF)/sgt_top.pins --def $(PINS_DIR)/fault/swapped.def \
+	    --lef $(PINS_DIR)/fault/swapped.lef > $(PINS_DIR)/fault/check.txt
+	grep "^MISS def.pins: .*mf_data\[0\] north/2/M5 for north/1/M5" $(PINS_DIR)/fault/check.txt
+	grep "^MISS lef.pins: .*mf_data\[1\] north/1/M5 for north/2/M5" $(PINS_DIR)/fault/check.txt
+	grep "^MISS lef.supply: .*no VSS pin" $(PINS_DIR)/fault/check.txt
+	rm -f $(PINS_DIR)/fault/swapped.def
+
+# ===============================================================
+# Timing model check
+# ===============================================================
+# Each corner's model against the full design timed at that corner on the same extraction. The margin is
+# derived in the hand-off notes.
+MODEL_CHECK     := build/liberty-check
+MODEL_CORNERS   := SS FF
+MODEL_MARGIN_PS := 4
+
+$(MODEL_CHECK)/reports_%.txt: $(HANDOFF)/sgt_top_%.spef $(HANDOFF_ODB) constraints/sgt_func.sdc flow/model_check.tcl \
+                              flow/corner_libs.tcl $(HANDOFF_COMMON)
+	@mkdir -p $(@D)
+	SGT_THREADS=$(HANDOFF_THREADS) SGT_CORNER=$* SGT_FINAL_DB=$(HANDOFF_ODB) SGT_SPEF=$< SGT_SDC=constraints/sgt_func.sdc \
+	    SGT_STAGE_DIR=$(@D) SGT_REPORTS=$@.new $(call layout,flow/model_check.tcl) > $(@D)/log_$*.txt 2>&1
+	mv $@.new $@
+
+MODEL_INPUTS := $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK)/reports_$(corner).txt $(HANDOFF)/sgt_top_$(corner).lib)
+
+check-model: $(MODEL_INPUTS)
+	python3 scripts/check_model.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(MODEL_CHECK)/reports_$(corner).txt \
+	    $(HANDOFF)/sgt_top_$(corner).lib) --sdc constraints/sgt_func.sdc --margin $(MODEL_MARGIN_PS) \
+	    | tee $(MODEL_CHECK)/check.txt; exit $${PIPESTATUS[0]}
+
+# The check must fail on a copy of the slow model with the setup arc of mf_data[5] dropped and the late
+# clock to output of lf_valid delayed by three times the margin.
+check-model-fault: $(MODEL_CHECK)/reports_SS.txt $(HANDOFF)/sgt_top_SS.lib
+	rm -rf $(MODEL_CHECK)/fault
+	mkdir -p $(MODEL_CHECK)/fault
+	python3 tests/handoff/spoil_model.py $(HANDOFF)/sgt_top_SS.lib $(MODEL_CHECK)/fault/sgt_top_SS.lib --margin $(MODEL_MARGIN_PS)
+	! python3 scripts/check_model.py --corner SS $(MODEL_CHECK)/reports_SS.txt $(MODEL_CHECK)/fault/sgt_top_SS.lib \
+	    --sdc constraints/sgt_func.sdc --margin $(MODEL_MARGIN_PS) > $(MODEL_CHECK)/fault/check.txt
+	grep "^MISS SS setup mf_data\[5\] rise (clk): in the design, not in the model" $(MODEL_CHECK)/fault/check.txt
+	grep "^MISS SS output_max lf_valid rise (clk): model .* difference +" $(MODEL_CHECK)/fault/check.txt
+
+# ===============================================================
 # Sign-off
 # ===============================================================
 # From a clean build folder: the frozen flow to GDS, its whole sign-off run and the project's own checks on the
-# same layout, then the late-kit ECO on that layout with its own sign-off run and checks. Every step runs even
-# after a failure, and the target fails if any did. Each sign-off run takes one to two hours and up to 36 GB,
-# so nothing else should run beside it.
+# same layout, then the late-kit ECO on that layout and its hand-off views, with its own sign-off run and
+# checks. Every step runs even after a failure, and the target fails if any did. Each sign-off run takes one
+# to two hours and up to 36 GB, so nothing else should run beside it.
 SIGNOFF_LOG     := $(dir $(BUILD))signoff.log
 ECO_SIGNOFF_LOG := $(dir $(BUILD))signoff_eco.log
 
@@ -379,8 +515,9 @@ signoff: gds
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
 	echo "=== eco"; $(MAKE) --no-print-directory eco || { echo "=== eco: FAIL"; status=1; }; \
+	echo "=== handoff"; $(MAKE) --no-print-directory handoff || { echo "=== handoff: FAIL"; status=1; }; \
 	signoff run signoff/sgt_eco.toml -j 4 > $(ECO_SIGNOFF_LOG) 2>&1 || status=1; tail -3 $(ECO_SIGNOFF_LOG); \
-	for check in check-eco check-eco-route eco-equivalence; do \
+	for check in check-eco check-eco-route eco-equivalence check-pins check-model; do \
 	    echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && echo "make signoff: every step passed" || echo "make signoff: some step failed"; exit $$status

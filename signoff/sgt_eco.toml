@@ -191,3 +191,19 @@ sources.VSS = [
     ["M9", 612.56, 29.02], ["M9", 612.56, 82.75], ["M9", 623.36, 29.02], ["M9", 623.36, 82.75],
     ["M9", 634.16, 29.02], ["M9", 634.16, 82.75], ["M9", 644.96, 29.02], ["M9", 644.96, 82.75],
 ]
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+# make views copies these from build/handoff, which make handoff writes from the ECO's routed database.
+[[rebuilt]]
+committed = "views/sgt_top.lef"
+built     = "build/handoff/sgt_top.lef"
+
+[[rebuilt]]
+committed = "views/sgt_top_*.lib"
+built     = "build/handoff/sgt_top_*.lib"
+
+[[rebuilt]]
+committed = "views/sgt_top.pins"
+built     = "build/handoff/sgt_top.pins"
