@@ -237,7 +237,7 @@ $(ECO)/edit/edit.odb: $(ECO)/edit.sums
 	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
 	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
-ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON) tools/eco.mk
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
 
 $(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
 	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)
@@ -247,7 +247,7 @@ $(ECO)/route/route.odb: $(ECO)/route.sums
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_EDIT_DB=$(ECO)/edit/edit.odb \
 	    SGT_SDC=constraints/sgt_func.sdc SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
 	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv SGT_KEEP_PLACES='$(LAYOUT_KEEP_PLACES)' \
-	    SGT_REPAIR_PRICE='$(LAYOUT_REPAIR_PRICE)' \
+	    SGT_REPAIR_PRICE='$(LAYOUT_REPAIR_PRICE)' SGT_ROUTED_REPAIR=$(LAYOUT_ROUTED_REPAIR) \
 	    $(call layout,flow/eco_route.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
 $(ECO)/final.sums: $(ECO)/route/route.odb FORCE

@@ -26,6 +26,16 @@ close $listing
 set_dont_use $banned
 set block [ord::get_db_block]
 
+# Options of the setup and hold repair that keep every cell where it stands; the make include of the tools
+# gives them, since they are the layout tool's own.
+set keep_places [expr {[info exists ::env(SGT_KEEP_PLACES)] ? $::env(SGT_KEEP_PLACES) : {}}]
+
+# The repair weighs slack against cell area, and by default it stops while the ECO still misses setup. The
+# make include of the tools gives the layout tool's own setting that prices slack higher.
+if {[info exists ::env(SGT_REPAIR_PRICE)] && $::env(SGT_REPAIR_PRICE) ne ""} {
+    set_opt_config {*}$::env(SGT_REPAIR_PRICE)
+}
+
 # ===============================================================
 # Cells that stay in place
 # ===============================================================
@@ -46,6 +56,7 @@ foreach line [split [read $listing] \n] {
 }
 close $listing
 set kept_moved [dict create]
+set mirrored [dict create]
 
 proc eco_cell_slack {inst} {
     set worst 1e9
@@ -60,29 +71,30 @@ proc eco_cell_slack {inst} {
     return $worst
 }
 
-# The first setup repair works with every unreplaced frozen cell locked, so that it sizes and buffers the
-# replaced cells instead of shifting the frozen ones; a second repair with them free closes what is left.
-proc eco_lock_frozen {state} {
-    global block frozen
+# The setup repair may resize and shift only the frozen cells on paths with less than sgt_eco_free_slack of
+# setup slack at SS; every other unreplaced frozen cell is locked while it runs, so that it sizes and buffers
+# the replaced cells there instead.
+proc eco_repair_setup {} {
+    global block frozen keep_places sgt_eco_setup_margin sgt_eco_free_slack
+    set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] in {PLACED LOCKED} && [dict exists $frozen $name]
-            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus $state
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $name]
+            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]
+            && [eco_cell_slack $inst] > $sgt_eco_free_slack} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
+    }
+    puts "frozen cells locked for the setup repair [llength $locked]"
+    repair_timing -setup -setup_margin $sgt_eco_setup_margin {*}$keep_places
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
 
-proc eco_repair_setup {margin} {
-    eco_lock_frozen LOCKED
-    repair_timing -setup -setup_margin $margin
-    eco_lock_frozen PLACED
-    sgt_report_corners
-    repair_timing -setup -setup_margin $margin
-}
-
 proc eco_legalize {} {
-    global block frozen kept_moved sgt_eco_moved_share
+    global block frozen kept_moved mirrored sgt_eco_moved_share
     set unreplaced 0
     set moved {}
     foreach inst [$block getInsts] {
@@ -100,12 +112,59 @@ proc eco_legalize {} {
         }
     }
 
+    # Sites in use, by row: a shifted cell whose frozen place is still free goes back at no cost to any other
+    # cell, whatever its slack.
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set free_back {}
+    set costly {}
+    foreach entry $moved {
+        set inst [lindex $entry 1]
+        if {[dict exists $mirrored [$inst getName]]} {
+            continue
+        }
+        lassign [dict get $frozen [$inst getName]] master x y orient
+        set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+        set victims {}
+        if {[dict exists $rows $y]} {
+            foreach span [dict get $rows $y] {
+                if {[lindex $span 0] < $x1 && [lindex $span 1] > $x && [lindex $span 2] ne $inst} {
+                    lappend victims [lindex $span 2]
+                }
+            }
+        }
+        if {[llength $victims]} {
+            # A cell in the way is pushed aside by the legalizer, so the least slack of the cell and of the
+            # cells in its way decides which cells stay shifted.
+            set slack [lindex $entry 0]
+            foreach victim $victims {
+                set slack [expr {min($slack, [eco_cell_slack $victim])}]
+            }
+            lappend costly [list $slack $inst]
+        } else {
+            lappend free_back $inst
+            dict lappend rows $y [list $x $x1 $inst]
+        }
+    }
+
     set budget [expr {int($sgt_eco_moved_share * $unreplaced)}]
     set restored 0
-    foreach entry [lsort -real -index 0 $moved] {
+    foreach inst $free_back {
+        lassign [dict get $frozen [$inst getName]] master x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        dict unset kept_moved [$inst getName]
+    }
+    foreach entry [lsort -real -index 0 $costly] {
         set inst [lindex $entry 1]
         set name [$inst getName]
-        if {[dict exists $kept_moved $name] || [dict size $kept_moved] < $budget} {
+        if {[dict exists $kept_moved $name] || [dict size $kept_moved] + [dict size $mirrored] < $budget} {
             dict set kept_moved $name 1
             continue
         }
@@ -114,7 +173,8 @@ proc eco_legalize {} {
         $inst setLocation $x $y
         incr restored
     }
-    puts "frozen cells moved [llength $moved], put back $restored, left moved [dict size $kept_moved] of $unreplaced"
+    puts "frozen cells moved [llength $moved]: [llength $free_back] back to free places, $restored back in the way,\
+        [dict size $kept_moved] left moved and [dict size $mirrored] mirrored of $unreplaced"
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -125,10 +185,17 @@ proc eco_legalize {} {
             lappend locked $inst
         }
     }
+    # Where the legalizer finds no room for a cell beside the locked ones, it runs again with all cells free,
+    # and the frozen cells that it then shifts are counted by the ECO check.
     detailed_placement -disallow_one_site_gaps
-    check_placement -disallow_one_site_gaps
+    set illegal [catch {check_placement -disallow_one_site_gaps}]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    if {$illegal} {
+        puts "legalization with the frozen cells locked failed; legalized again with all cells free"
+        detailed_placement -disallow_one_site_gaps
+        check_placement -disallow_one_site_gaps
     }
 }
 
@@ -179,10 +246,11 @@ proc eco_net_pins {} {
 # Router markers at cell pins
 # ===============================================================
 # A marker beside a cell's pin is opened by mirroring that cell in its row, as in the frozen flow, and the
-# marker's nets are routed again. Only a cell that the ECO replaced is mirrored, so that no frozen cell moves.
-# The first route is cleared this way too, because extraction refuses a layout with shorts.
+# marker's nets are routed again. The markers left in the first ECO route stood at frozen flip-flops beside
+# new wires, so a frozen cell is mirrored too; it keeps its footprint and counts as moved. The first route is
+# cleared this way too, because extraction refuses a layout with shorts.
 proc eco_clear_markers {report_file} {
-    global block frozen
+    global block frozen mirrored
     set mirror {R0 MY MY R0 MX R180 R180 MX}
     for {set round 1} {$round <= 3} {incr round} {
         set listing [open $report_file]
@@ -209,9 +277,11 @@ proc eco_clear_markers {report_file} {
         global_route -start_incremental
         foreach inst [lsort -unique $insts] {
             set name [$inst getName]
-            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
-                || ([dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName])} {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
                 continue
+            }
+            if {[dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
+                dict set mirrored $name 1
             }
             $inst setLocationOrient [dict get $mirror [$inst getOrient]]
             puts "router markers: $name mirrored to [$inst getOrient]"
@@ -235,15 +305,21 @@ proc eco_clear_markers {report_file} {
 # Repair at global-route parasitics
 # ===============================================================
 set_routing_layers -signal $sgt_signal_layers -clock $sgt_clock_layers
+# Each pass repairs with every cell free and then puts the shifted frozen cells back. The later passes mend
+# what the cells that made room for them lost.
 set before [eco_net_pins]
 global_route -start_incremental
 estimate_parasitics -global_routing
 sgt_report_corners
-eco_repair_electrical
-eco_repair_setup $sgt_eco_setup_margin
-eco_repair_electrical
-repair_timing -hold -hold_margin $sgt_eco_hold_margin
-eco_legalize
+for {set pass 1} {$pass <= $sgt_eco_passes} {incr pass} {
+    eco_repair_electrical
+    eco_repair_setup
+    eco_repair_electrical
+    repair_timing -hold -hold_margin $sgt_eco_hold_margin {*}$keep_places
+    eco_legalize
+    estimate_parasitics -global_routing
+    puts [format "repair pass %d at global route: setup at SS %.1f ps" $pass [sgt_worst_slack slow max]]
+}
 eco_reroute_changed $before
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
@@ -280,11 +356,13 @@ for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
     set before [eco_net_pins]
     global_route -start_incremental
     # Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
-    eco_repair_electrical
-    eco_repair_setup $sgt_eco_setup_margin
-    repair_timing -hold -hold_margin $sgt_eco_hold_margin
-    eco_repair_electrical
-    eco_legalize
+    for {set pass 1} {$pass <= $sgt_eco_passes} {incr pass} {
+        eco_repair_electrical
+        eco_repair_setup
+        repair_timing -hold -hold_margin $sgt_eco_hold_margin {*}$keep_places
+        eco_repair_electrical
+        eco_legalize
+    }
     eco_reroute_changed $before
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
@@ -297,6 +375,14 @@ for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
     if {$setup >= $sgt_eco_setup_margin} {
         break
     }
+}
+
+# Where the make include of the tools names one, the layout tool's own repair of a routed layout follows.
+# It routes and extracts again in rounds of its own and takes back the rounds that lose slack.
+if {[info exists ::env(SGT_ROUTED_REPAIR)] && $::env(SGT_ROUTED_REPAIR) ne ""} {
+    source $::env(SGT_ROUTED_REPAIR)
+    eco_extract route
+    puts [format "routed repair: setup at SS %.1f ps" [sgt_worst_slack slow max]]
 }
 
 # ===============================================================
