@@ -8,3 +8,12 @@
 # setup slack at SS fell from -78 ps at the repair's end to -269 ps after the first route, so the options
 # are left out.
 LAYOUT_KEEP_PLACES :=
+
+# Price of slack against cell area in the ECO's repairs. At the layout tool's default the setup repair on
+# extracted wires stopped at -146 ps with 17,000 um2 of the core free, since each further step cost more area
+# than its slack was worth. At 30, with the ends within reach closed as well, it reached -124 ps.
+LAYOUT_REPAIR_PRICE := -area_per_period 30 -close_reachable 1
+
+# The layout tool's own repair of a routed layout, after the ECO's repair rounds: it reached -120 ps where
+# the rounds had stopped at -124 ps.
+LAYOUT_ROUTED_REPAIR := tools/eco_routed_repair.tcl
