@@ -38,6 +38,12 @@ the clock tree on.
                         route
    signoff-4            sign-off      +30.2       0              +9.5        0           0          45,718      6f0eb38
    eco-start            late RC       +28.0       0              +10.1       not run     not run    not given   2870e8b
+   route-5              detailed      +21.1       0              +10.2       0           0          not given   b1a9f7e
+                        route
+   signoff-5            sign-off      not read    not read       not read    0           not read   not read    b1a9f7e
+   route-6              detailed      +35.6       0              +9.5        0           0          46,437      9361237
+                        route
+   signoff-6            sign-off      +43.4       0              +9.2        0           0          46,149      9361237
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -46,11 +52,13 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 4.
+the figures of sign-off run 6.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
 its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
-sign-off of the frozen design. Their design area is the cell and macro area that the command measures.
+sign-off of the design at freeze. Sign-off run 5 was stopped after its port skew check failed on the
+projector change, and sign-off run 6 gave SIGNOFF PASS on the layout of route run 6, which makes it the
+sign-off of the frozen design as it now stands. Their design area is the cell and macro area that the command measures.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: grid-1 (static drop of grid and feed variants on the placed design),
