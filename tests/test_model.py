@@ -162,7 +162,7 @@ def check_workload(case, results):
 def check_stalls(case, results):
     assert case.config.width % 2 == 1, "stalls needs an odd width"
     fields = [(case.first_block(n).direction, case.first_block(n).pass_bit) for n in range(case.passes)]
-    assert fields == [(0, 0), (0, 1), (1, 0), (1, 1)], f"field order {fields}"
+    assert fields == [(0, 0), (0, 1), (1, 0), (1, 1), (1, 0), (1, 1)], f"field order {fields}"
     assert case.counter("SOF_ERRORS") > 0, "no sof error"
     assert case.counter("UNRELIABLE") > 0, "no unreliable block"
     raw = [word & 0xFFFF for word in case.mf]
