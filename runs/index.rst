@@ -44,6 +44,10 @@ the clock tree on.
    route-6              detailed      +35.6       0              +9.5        0           0          46,437      9361237
                         route
    signoff-6            sign-off      +43.4       0              +9.2        0           0          46,149      9361237
+   eco-1, ECO           sign-off      -109.4      -4,287         +10.8       not read    0          49,209      a9fe803
+   sign-off run 1
+   eco-1, ECO           sign-off      -92.2       -3,505         +9.3        not read    0          49,203      bf70252
+   sign-off run 2
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -60,8 +64,12 @@ sign-off of the design at freeze. Sign-off run 5 was stopped after its port skew
 projector change, and sign-off run 6 gave SIGNOFF PASS on the layout of route run 6, which makes it the
 sign-off of the frozen design as it now stands. Their design area is the cell and macro area that the command measures.
 
+The two ECO rows are the whole sign-off runs of the late-kit ECO on the layout of route run 6, on the
+late extraction rules; ``eco-1`` also gives the repair attempts that led to them. The file
+``signoff.csv`` holds the figures of ECO sign-off run 2 under the name ``sgt_eco``.
+
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
-Records without a layout stage: grid-1 (static drop of grid and feed variants on the placed design),
+Records without a layout stage: model-1 (the hand-off views and the check of the timing models), grid-1 (static drop of grid and feed variants on the placed design),
 flow-synth-cells (cells by unit at the first synthesis),
 mutants-1 (mutant runs and the cases that answered the survivors), mutants-2 (the tests for the
 five survivors of mutant run 1 and why bound checks could not stay), equivalence-1 (the equivalence
