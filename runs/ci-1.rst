@@ -53,3 +53,44 @@ The route check of trials 1 and 2 gave the figures of route run 3 exactly: setup
 +24.5 ps at SS, setup +234.8 ps and hold +10.0 ps at FF, no router marker and no unrouted net. Trial 3
 gave those of route run 4: setup +32.9 ps at SS, the rest unchanged, and so did trial 4, with all 18
 SRAM clock leads in their window. Trial 3's scan flush is recorded in ``scan-2.rst``.
+
+3 Trials on the projector change
+================================
+
+Two more trials ran ``.ci/run`` from a clean clone with an empty ``HOME``, beside a whole sign-off run
+of the ECO. Trial 5, at commit ``a49048e``, failed one step in 728 s: the model's test of case
+``stalls`` still expected two fields, where the case has had a forward and two backward fields since
+the bench's second backward field was added.
+
+.. code-block:: text
+
+   FAIL test_case_stalls
+   AssertionError: field order [(0, 0), (0, 1), (1, 0), (1, 1), (1, 0), (1, 1)]
+
+The test now expects the three fields of the case, and trial 6, at commit ``bdb09d0``, passed every
+step in 714 s (12 minutes), as the lines below give.
+
+.. table:: Step times of trial 6
+
+   ================================================  ============
+   Step                                              Trial 6 (s)
+   ================================================  ============
+   tools present                                     0
+   reference model and cases                         12
+   sign-off: lock, design, bench, coverage           25
+   sign-off: mutants                                 238
+   four-state run after reset, and its fault         1
+   flow through placement, floorplan check           63
+   sign-off: early on the placed design              131
+   flow through detailed routing, route check        127
+   last netlist equal to the RTL                     93
+   equivalence fails on a changed gate               7
+   scan flush and its fault                          7
+   late-kit set-up fails on a spoiled kit            10
+   Total                                             714
+   ================================================  ============
+
+The route check gave the figures of route run 6: setup +35.6 ps and hold +26.2 ps at SS, setup
++237.9 ps and hold +9.5 ps at FF, no router marker, and the four SRAM clock leads of the pending list.
+The scan flush passed on all 16 chains, 15 in ``clk`` of 1,456 or 1,457 flip-flops and one in ``pclk``
+of 169.

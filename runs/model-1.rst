@@ -101,10 +101,33 @@ and the missing ``VSS`` pin:
    PASS lef.supply: M9 straps of the DEF's special nets (VDD 60, VSS 60), each a shape of its supply pin
    MISS lef.supply: M9 straps of the DEF's special nets (VDD 60, VSS 60); no VSS pin
 
-4 Not run
+4 ECO database
+==============
+
+``make handoff`` and ``make check-model`` then ran on the ECO database of commit ``bf70252``, the layout
+of ECO sign-off run 2 (``eco-1.rst``), and ``make views`` copied its abstract, models and pin order file
+into ``views/``. The
+abstract now marks every used layer as one obstruction over the whole block, which takes it from 4.3 MB
+to 81 kB. The pin check passed, and the model check passed at both corners with the largest differences
+below.
+
+.. table:: Largest difference on the ECO database, model less design
+
+   ======  ==============  ====================================  ==========
+   Corner  Arc             Port                                  Diff (ps)
+   ======  ==============  ====================================  ==========
+   SS      setup           ``lmo_ready`` fall                    -2.95
+   SS      hold            ``apb_pwdata[11]`` fall               -1.84
+   SS      clk to output   ``apb_prdata[1]`` rise (late)         +1.05
+   FF      setup           ``apb_paddr[3]`` fall                 +1.19
+   FF      hold            ``apb_pwdata[11]`` fall               -1.06
+   FF      clk to output   ``lf_data[10]`` fall (early)          -0.58
+   ======  ==============  ====================================  ==========
+
+ECO sign-off run 1 held the committed views to the rebuilt ones and passed its rebuilt check.
+
+5 Not run
 =========
 
-The views and checks have not been run on the ECO database, and the files in ``views/`` are those of the
-frozen database of ``9361237``, which ``make views`` must replace once the ECO is built. The TT model is
-written but not checked. Sign-off's rebuilt check, an LVS run on the physical netlist and a top-level
-run with the model were not made. The scan shift mode has no model.
+The TT model is written but not checked. An LVS run on the physical netlist and a top-level run with the
+model were not made. The scan shift mode has no model.
