@@ -4,67 +4,98 @@ Dogwhelk-SGT is the temporal segment tracker of an 8K frame-rate-conversion SoC.
 4x4 block of the motion estimator's vector field with one of 256 segments at one block per cycle,
 fits a six-parameter affine model to each segment between passes, and splits and merges segments
 on their residual statistics. The block is one flat level, `sgt` (top `sgt_top`), with eight
-candidate lanes, 18 fakeram SRAMs and about 92,000 synthesized cells, on ASAP7 at 1.10 GHz (SS,
-0.63 V, 100 C).
+candidate lanes, 18 fakeram SRAMs and 94,620 synthesized cells, on ASAP7 at 1.10 GHz (SS, 0.63 V,
+100 C). The frozen design was taken through the kit's late release as an ECO on its routed database.
 
-![Routed sgt_top](doc/figures/routed.png)
+![Routed sgt_top after the late-kit ECO](doc/figures/routed_eco.png)
 
-The routed layout of route run 4 (flow at commit `6f0eb38`), with the macro row along the south edge.
+The ECO layout of `make eco` at commit `bf70252` on the frozen layout of route run 6, drawn from its DEF
+with the cells and the M2 to M4 wiring; the M5 to M9 layers and the supply nets are left out so that the
+macro row along the south edge and the logic columns between the macros can be read.
 
 ## Status
 
-The RTL is frozen at commit `60c1853`. The outline was derived from its synthesis at 62% starting
-utilization and 6:1 and is fixed from then on: core 644.76 x 107.46 um (69,286 um2), die 649.08 x
-111.78 um (72,554 um2), with the derivation in `doc/floorplan.rst`. Any later RTL change names in its
-commit the report, review finding or failing test that calls for it.
+The frozen design is signed off. The whole run of the sign-off command on the layout of route run 6
+(RTL of commit `3db5408`, flow of commit `9361237`) ended SIGNOFF PASS with 28 checks passed
+(`runs/signoff-6.rst`).
 
-The frozen design is signed off. The whole run of the sign-off command on the routed GDS of the flow at
-commit `6f0eb38` ended SIGNOFF PASS, with 28 checks passed and none failed (`runs/signoff-4.rst`). The
-project's own checks pass on the same layout: floorplan and scan targets, the route check, the
-equivalence proof of the final netlist and the scan flush of all 16 chains (`runs/ci-1.rst`, trial 3).
-Every SRAM clock pin leads the registers that drive it by 65 to 89 ps, inside the plan's window of 60 to
-100 ps, and `signoff/pending` lists nothing.
+The late-kit ECO is not signed off. It replaces every one of the 49,045 banned instances of the frozen
+layout, moves 4.0% of the instances that it does not replace, and keeps the outline, macros, pins and
+pin order. Its whole sign-off run on the layout of commit `bf70252` (ECO sign-off run 2,
+`runs/eco-1.rst`) ended SIGNOFF OPEN: every check passed but setup at SS, which stands in
+`signoff/pending`. The hand-off views are built from this best routed ECO database.
 
-What is open: the late-kit ECO has not been started. The sign-off's DRC ran on 156 of the 780 windows of
-the die, and its RTL comparison rests 1,709 of 67,069 compare points on random cycles rather than a
-proof. Five mutants survive within the bars (`runs/mutants-1.rst`); for one of them, the projector's
-`ram_we[0]` stuck at 1, the sign-off's netlist of the mutant passes while the same fault in the RTL
-fails three cases, and that difference is not explained.
+What is open:
 
-The table gives each target of the specification against the measured result. Unless a row says
-otherwise, the figures come from sign-off run 4, made on the layout of the flow at commit `6f0eb38`
-with the RTL of commit `60c1853`. Timing rests on the typical-only SRAM views with 10% derates, so its
-SRAM paths, the power and the IR drop are estimates.
+- ECO setup at SS misses by 92.2 ps on 87 of 46,850 endpoints (TNS -3.5 ns), most of them on the read
+  paths of the lanes' model SRAMs, after three different approaches to placing and repairing the
+  changed cells (`runs/eco-1.rst`).
+- The moved share of 4.0% counts a frozen cell that a repair resized as replaced. Counted as moved, the
+  7,783 such cells would take the share to 17.1% (`doc/eco.rst`, section 8).
+- 4 of the 18 SRAM clock leads lie outside the plan's window of 60 to 100 ps, in the frozen design
+  (39.9 to 179.6 ps) and in the ECO (44.7 to 191.2 ps), listed as `sram-clock-lead`. The command's
+  setup and hold checks at the SRAM pins pass in the frozen design.
+- The sign-off's DRC ran on 156 of the 780 windows of the die, and its RTL comparison rests about 1,815
+  of 68,600 compare points on random cycles rather than a proof.
+- Three mutants survive within the bars (18, 99 and 108): no port shows them, the sign-off refuses a
+  bench that checks inside the design, and `runs/mutants-2.rst` gives the written argument for each.
+- The SRAMs have typical-only timing and power views, so their paths, the power and the IR drop are
+  estimates, and the block's timing models carry the same caveat.
+- Release 1.0, a clean-checkout `make signoff` with both sign-off runs, has not been run.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 996 | testbench `test=workload` in sign-off run 4 |
-| Core clock, setup | 1.10 GHz, no negative slack | func +30.2 ps SS, +176.7 TT, +230.0 FF; shift +659.6 ps SS; TNS 0 | sign-off run 4 |
-| Hold at SS, TT and FF | no negative slack | func and shift +24.7 ps SS, +15.8 TT, +9.5 FF | sign-off run 4 |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 22.8 ps at SS | sign-off run 4 |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.275 ns against 0.32 | sign-off run 4 |
-| SLVT share | <= 25% of cells | 8.0% of 103,429 logic cells | floorplan check on the final DEF, `runs/route-4.rst` |
-| Outline | 6:1 at 62% starting utilization | 6.0:1 at 62.3%; 67.4% after repair | sign-off run 4 |
-| Pin sides, macros, chains | as planned | met | floorplan check, `runs/route-4.rst`, `runs/scan-2.rst` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met; 0 global-route overflow | sign-off run 4, `runs/route-4.rst` |
-| Router DRC | none | 0 in the router and in sign-off | `runs/route-4.rst`, sign-off run 4 |
-| DRC, LVS | kit's deck, no new class | pass, pass | sign-off run 4 |
-| Static IR drop | <= 3% per rail | 1.67% (VDD), 1.10% (VSS) | sign-off run 4 |
-| Equivalence, final netlist and RTL | proved | proved (sign-off `rtl` and `equiv`; the project's two-job proof) | sign-off run 4, `runs/ci-1.rst` |
-| SRAM clock lead | 60 to 100 ps | 18 of 18, 65.0 to 88.5 ps | `runs/route-4.rst` |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | sign-off run 4 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 16 of 20 | sign-off run 4 |
-| Cells | about 78,000 (estimate) | 92,469 synthesized, 103,429 placed | sign-off run 4 |
-| Power at the workload | not bounded | 140.6 mW, 97.8 mW of it in the SRAMs | sign-off run 4 |
-| CI run time | about 30 minutes | 19 to 22 minutes | `runs/ci-1.rst`, trials 2 to 4 at `e9384ab`, `6f0eb38` and `4fbe50a` |
+The table gives each target of the specification against the measured result, for the frozen design
+(sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 2, layout of commit
+`bf70252`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
+estimates on the SRAM paths.
 
-The synthesized count lies 19% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
-would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the
-planned size is taken as about 92,000 cells; the locked ceiling is 156,000.
+| Target | Specification | Frozen design | ECO | Source |
+|---|---|---|---|---|
+| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload`, `runs/throughput-1.rst` |
+| 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4 |
+| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func -92.2 ps SS (87 endpoints, TNS -3.5 ns), +98.7 TT, +199.9 FF; shift +652.8 SS | sign-off |
+| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +23.3, +16.8, +9.3 ps | sign-off |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 27.6 ps at SS | sign-off |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.306 ns | sign-off |
+| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 19.0% of 120,233 logic cells | floorplan check on the final DEF |
+| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | sign-off `frozen`, ECO check |
+| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,876 gates) | ECO check |
+| Moved instances | <= 5% of those not replaced | - | 4.00% (1,965 of 49,113); 17.1% if the 7,783 unbanned cells that the repairs resized counted as moved | ECO check |
+| Routing layers | signals M1 to M7, M8 and M9 power | met | met | sign-off |
+| Router DRC | none | 0 | 0 | route check, sign-off |
+| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | sign-off |
+| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.67% (VDD), 1.12% (VSS) | sign-off |
+| Equivalence, final netlist and RTL | proved | proved | proved | sign-off `rtl` and `equiv`; `make equivalence`, `make eco-equivalence` |
+| SRAM clock lead | 60 to 100 ps | 14 of 18 | 14 of 18 | route check |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | sign-off |
+| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | sign-off |
+| Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | sign-off |
+| CI run time | about 30 minutes | 12 minutes (trial 6 at `bdb09d0`) | not in CI | `runs/ci-1.rst` |
 
-A pass that starts with a full label map holds its first block while the projector builds its lead
-of 15 grid rows. The throughput figure is measured on a first pass, whose map is empty, and does not
-include that wait.
+The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
+would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
+size is taken as the eight-lane design; the locked ceiling is 156,000.
+
+## Hand-off views
+
+`make handoff` builds the views of the ECO database into `build/handoff/`, and `make views` copies the
+abstract, the timing models and the pin order file into `views/`, which the ECO's sign-off
+configuration holds to the rebuilt ones. `doc/handoff.rst` describes them and `doc/integration.rst`
+gives the notes for chip integration.
+
+| View | File | Committed |
+|---|---|---|
+| GDS, merged as sign-off reads it | `sgt_top.gds` | no |
+| Verilog netlist, and one with fill, taps and decap for LVS | `sgt_top.v`, `sgt_top_physical.v` | no |
+| LEF abstract, M9 straps as supply pins | `sgt_top.lef` | `views/` |
+| Liberty timing models at SS, TT and FF | `sgt_top_SS.lib`, `sgt_top_TT.lib`, `sgt_top_FF.lib` | `views/` |
+| SPEF on the late-kit extraction rules | `sgt_top_SS.spef`, `_TT`, `_FF` | no |
+| SDC of each mode | `sgt_func.sdc`, `sgt_shift.sdc` | no |
+| Pin order: edge, order, layer and place of every port | `sgt_top.pins` | `views/` |
+
+`make check-pins` holds the layout and the abstract to the pin order file, and `make check-model`
+compares the models at SS and FF with the full design on the same parasitics (largest difference
+2.95 ps against a margin of 4 ps, `runs/model-1.rst`).
 
 ## Repository
 
@@ -75,10 +106,11 @@ include that wait.
 | `model/` | bit-exact reference model (Python) |
 | `tests/` | generated test cases and their generator, unit benches, checks of the flow |
 | `constraints/` | SDC by mode: `sgt_func.sdc`, `sgt_shift.sdc` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, fill and GDS scripts |
-| `tools/` | the make include and scripts that name the tools, with their versions |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification, interface, floorplan, model, test plan and design review |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, fill, GDS, late-kit, ECO and hand-off scripts |
+| `tools/` | the make includes and scripts that name the tools, with their versions |
+| `signoff/` | sign-off configurations of the frozen design and the ECO, the specification's limits and the pending list |
+| `views/` | committed hand-off views of the ECO database |
+| `doc/` | specification, interface, floorplan, model, test plan, design review, ECO, hand-off and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -87,17 +119,22 @@ The tools are listed in `tools/README.rst`: synthesis, the router, the simulator
 equivalence checker, OpenROAD and KLayout for pictures and the GDS merge, and the installed
 `signoff` command, which is the project's sign-off. Verilator and Python 3 are needed as well.
 
-    make place             # synthesis, floorplan and placement into build/sgt
-    make gds               # clock tree, routing, fill and the merged GDS
-    make signoff           # GDS, the whole sign-off run and the project's own checks
+    make gds               # the frozen design from RTL to the merged GDS in build/sgt
+    make late-kit          # the late release's banned cells and wire values, derived from the kit
+    make eco               # the late-kit ECO on the frozen routed database, in build/eco
+    make handoff           # the hand-off views of the ECO database, in build/handoff
+    make signoff           # both databases, both sign-off runs, the project's own checks and the views
     make cases             # regenerate tests/cases from the reference model
     make ci                # the landing checks (the test command)
 
 `make ci` runs the model's own checks, `signoff run signoff/sgt.toml --only lock,design,bench,coverage`,
 the mutant check, a four-state run in which no control output may be unknown after reset, the flow
 through placement with the floorplan check and the early sign-off of the placed DEF, the flow through
-detailed routing with its route check, the equivalence proof of the last netlist and a scan flush
-through all 16 chains, each project check with its fault case. It ends with a line of the form `N passed, N failed`.
-`make signoff` runs outside the landing checks and takes about two hours: the flow to GDS, `signoff run
-signoff/sgt.toml` with all its checks, then the floorplan and route checks, the equivalence proof, the
-scan flush and the four-state run.
+detailed routing with its route check, the equivalence proof of the last netlist, a scan flush through
+all 16 chains and the late-kit set-up's fault case, each project check with its fault case. It ends
+with a line of the form `N passed, N failed`. The ECO stage takes about 15 minutes and would take the
+landing checks past 40 minutes, so it is kept out of them and runs in `make signoff`. `make signoff`
+runs outside the landing checks and takes about two and a half hours: the frozen flow to GDS and `signoff run
+signoff/sgt.toml` with the floorplan, route, equivalence, scan and four-state checks, then the ECO, the
+hand-off views, `signoff run signoff/sgt_eco.toml`, the ECO check, the ECO's route check, its
+equivalence proof and the pin and model checks.
