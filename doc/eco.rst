@@ -219,27 +219,27 @@ their nets keep the RTL signal's unit. A net of the top level, which includes th
 named, gives way to the unit of the instance name. What remains in ``sgt_top`` is the glue between the
 units and the buffers of repairs.
 
-The run eco-start gave the figures below. The frozen layout holds 47,005 banned instances, 36,084 in R,
-6,782 in L and 4,139 in SL. Of these, 40,101 take a larger size and 6,904, of 22 cell kinds, have no
-permitted cell of the same function and must be remapped. The late rules cost the design the slack
-given below, in ps, with every check still met.
+The run eco-start, on the frozen layout of route run 6, gave the figures below. The frozen layout holds
+49,045 banned instances, 36,669 in R, 5,058 in L and 7,318 in SL. Of these, 41,821 take a larger size
+and 7,224, of 22 cell kinds, have no permitted cell of the same function and must be remapped. The late
+rules cost the design the slack given below, in ps, with every check still met.
 
 .. table:: Worst slack of the frozen layout on both rules (ps)
 
    =====  ======  ======  ======  ======  ======
    Mode   Corner  Check   Frozen  Late    Change
    =====  ======  ======  ======  ======  ======
-   func   SS      setup   +32.9   +28.0   -4.9
-   func   FF      hold    +10.0   +10.1   +0.1
-   shift  SS      setup   +657.9  +653.0  -4.9
-   shift  FF      hold    +10.0   +10.1   +0.1
+   func   SS      setup   +35.6   +27.4   -8.2
+   func   FF      hold    +9.5    +9.7    +0.2
+   shift  SS      setup   +645.1  +639.7  -5.4
+   shift  FF      hold    +9.5    +9.7    +0.2
    =====  ======  ======  ======  ======  ======
 
-These are the flow's own extraction and timer. Sign-off extracts the layout itself and gave +30.2 ps of
-setup at SS for the frozen design, so the cost of the late rules is to be read as a difference. The
-twenty worst setup endpoints of the functional mode lose 3.0 to 8.5 ps, the most on a lane's error path
-and on the sequencer's product (8.5 and 8.3 ps). The twenty worst hold endpoints at FF move by 0.3 ps at
-most, and no slew or capacitance limit fails on the late rules.
+These are the flow's own extraction and timer. Sign-off extracts the layout itself and gave +43.4 ps of
+setup at SS for the frozen design (sign-off run 6), so the cost of the late rules is to be read as a
+difference. Among the ten worst setup endpoints of the functional mode the loss runs from 4.3 to
+12.8 ps, the most on a lane's error term, and the worst hold endpoints at FF move by 0.2 ps at most. No
+slew or capacitance limit fails on the late rules.
 
 7 ECO stage
 ===========

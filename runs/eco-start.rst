@@ -191,3 +191,32 @@ frozen design +30.2 ps of setup at SS and +9.5 ps of hold at FF with its own ext
 late rules is therefore a difference between two flow runs. The fakeram views are typical only, so the
 SRAM paths are estimates at both corners. The late layer RC was loaded and reported by the timing runs,
 but no estimate was timed with it, since the layout is already routed.
+
+5 Start on the layout of route run 6
+====================================
+
+The frozen layout changed after this run, with the projector rate fix and the clock taps of the port
+registers (route run 6, sign-off run 6), so ``make late-start`` ran again at commit ``40cc921`` on the
+new frozen database, on 4 threads in 42 s. It holds 49,045 banned instances among 106,621 logic cells,
+36,669 in R, 5,058 in L and 7,318 in SL. Of these, 41,821 take a larger size and 7,224, of 22 cell
+kinds, have no permitted cell of the same function, and every banned kind still has either. The late
+rules cost the slack given below, with every check still met.
+
+.. table:: Worst slack of the frozen layout of route run 6 (ps)
+
+   =====  ======  ======  ========  ======  ======  ================
+   Mode   Corner  Check   Frozen    Late    Change  Failing, late
+   =====  ======  ======  ========  ======  ======  ================
+   func   SS      setup   +35.6     +27.4   -8.2    0
+   func   SS      hold    +26.2     +26.4   +0.2    0
+   func   FF      setup   +237.8    +235.1  -2.7    0
+   func   FF      hold    +9.5      +9.7    +0.2    0
+   shift  SS      setup   +645.1    +639.7  -5.4    0
+   shift  SS      hold    +26.2     +26.4   +0.2    0
+   shift  FF      setup   +779.6    +777.1  -2.5    0
+   shift  FF      hold    +9.5      +9.7    +0.2    0
+   =====  ======  ======  ========  ======  ======  ================
+
+The worst functional endpoint is now a moment adder (``u_moments.sum_s19[0][391]``, +27.4 ps), and the
+path that loses most among the ten worst is a lane's error term (``g_lane[7].u_lane.error_y_s9[15]``,
+-12.8 ps). No slew or capacitance limit fails on the late rules.
