@@ -25,7 +25,7 @@ listed below with the script that writes each.
    ``sgt_top_physical.v``      gate netlist with taps, fill, decap and the supply   ``flow/handoff_views.tcl``
                                connections, for LVS
    ``sgt_top.lef``             abstract: signal pins, the M9 straps as ``VDD`` and  ``flow/handoff_views.tcl``
-                               ``VSS`` pins, obstructions as the writer gives them
+                               ``VSS`` pins, each used layer one obstruction
    ``sgt_top_SS.lib`` (TT,     Liberty timing model of the functional mode          ``flow/handoff_model.tcl``
    FF)
    ``sgt_top_SS.spef`` (TT,    parasitics on the late-kit extraction rules          ``flow/handoff_views.tcl``
@@ -38,7 +38,9 @@ listed below with the script that writes each.
 The abstract's supply pins are the 60 ``VDD`` and 60 ``VSS`` straps on M9, 1.6 um wide, over the full
 core height (y = 2.151 to 109.629 um), marked ``USE POWER`` and ``USE GROUND``. The abstract writer gives
 them from the database, so no step adds them. Every signal pin is a 0.024 um wide shape on M4 (east and
-west edges) or M5 (north and south edges) at the die edge.
+west edges) or M5 (north and south edges) at the die edge. Every layer that the block uses is one
+obstruction over the whole die, since the chip routes nothing over the block on M1 to M7 and joins the
+supply only at the M9 straps.
 
 The views stand at three corners. The kit has one set of extraction rules, so the three SPEF files hold
 one extraction on the late rules (``build/late/rcx_late.rules``) and are the same file. The SRAM
