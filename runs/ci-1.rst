@@ -94,3 +94,6 @@ The route check gave the figures of route run 6: setup +35.6 ps and hold +26.2 p
 +237.9 ps and hold +9.5 ps at FF, no router marker, and the four SRAM clock leads of the pending list.
 The scan flush passed on all 16 chains, 15 in ``clk`` of 1,456 or 1,457 flip-flops and one in ``pclk``
 of 169.
+
+Trial 7, at commit ``6cb1c68`` with the ECO records and the hand-off views in place, passed every step in
+850 s with nothing else running beside it.
