@@ -277,7 +277,8 @@ ci-eco:
 
 # The ECO's routed stage held to the route checks of the frozen flow.
 check-eco-route: $(ECO)/route/route.odb
-	python3 scripts/check_route.py --stage $(ECO)/route --pending signoff/pending --unmatched '$(SDC_UNMATCHED)'
+	python3 scripts/check_route.py --stage $(ECO)/route --pending signoff/pending --level sgt_eco \
+	    --unmatched '$(SDC_UNMATCHED)'
 
 # The ECO netlist proved equal to the RTL through the frozen synthesized netlist, with scan held off.
 eco-equivalence: $(ECO)/final.def

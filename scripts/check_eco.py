@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import sgt_design  # noqa: E402
+from check_report import Report  # noqa: E402
 
 # ===============================================================
 # Limit and counting basis
@@ -226,15 +227,6 @@ def edge_orders(layout, die):
 # ===============================================================
 # Report
 # ===============================================================
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def figure(self, name, ok, text):
-        print(f"{'PASS' if ok else 'MISS'} {name}: {text}")
-        self.misses += not ok
-
-
 def listing(items, limit=5):
     items = list(items)
     return ", ".join(items[:limit]) + (f" and {len(items) - limit} more" if len(items) > limit else "")

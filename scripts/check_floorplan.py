@@ -11,6 +11,7 @@ from collections import defaultdict, deque
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import floorplan  # noqa: E402
 import sgt_design  # noqa: E402
+from check_report import Report  # noqa: E402
 
 # ===============================================================
 # Targets
@@ -235,15 +236,6 @@ class Netlist:
 # ===============================================================
 # Checks
 # ===============================================================
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def figure(self, name, ok, text):
-        print(f"{'PASS' if ok else 'MISS'} {name}: {text}")
-        self.misses += not ok
-
-
 def core_box(layout):
     x0 = min(r[0] for r in layout.rows)
     y0 = min(r[1] for r in layout.rows)

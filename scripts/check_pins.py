@@ -10,6 +10,7 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from pin_order import EDGES, read_pin_order  # noqa: E402
+from check_report import Report  # noqa: E402
 
 EDGE_REACH_UM = 0.5
 SUPPLY_LAYER = "M9"
@@ -108,15 +109,6 @@ def read_lef(path):
 # ===============================================================
 # Checks
 # ===============================================================
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def figure(self, name, ok, text):
-        print(f"{'PASS' if ok else 'MISS'} {name}: {text}")
-        self.misses += not ok
-
-
 def placed_order(die, pins):
     """Port name to (edge, order, layer), each edge counted from 1 at its west or south end."""
     x0, y0, x1, y1 = die

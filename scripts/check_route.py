@@ -9,6 +9,8 @@ import re
 import sys
 
 LEVEL = "sgt"
+# The flow's corners by the sign-off's names.
+SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 SRAM_COUNT = 18
 SRAM_LEAD_PS = (60.0, 100.0)
 
@@ -16,7 +18,7 @@ SRAM_LEAD_PS = (60.0, 100.0)
 # ===============================================================
 # Inputs
 # ===============================================================
-def read_pending(path):
+def read_pending(path, level):
     """Keys of the pending list: sign-off keys of the level as (check, item) pairs, with an empty item for a whole
     check, and the project's own keys, which have no colon, as (key, None)."""
     keys = set()
@@ -28,7 +30,7 @@ def read_pending(path):
             parts = words[0].split(":", 2)
             if len(parts) == 1:
                 keys.add((parts[0], None))
-            elif parts[0] == LEVEL:
+            elif parts[0] == level:
                 keys.add((parts[1], parts[2] if len(parts) == 3 else ""))
     return keys
 
@@ -68,6 +70,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True, help="folder of the routing stage")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--level", default=LEVEL, help="name of the sign-off configuration whose pending rows apply")
     parser.add_argument("--unmatched", required=True, help="pattern of the log lines for constraints that match nothing")
     args = parser.parse_args()
 
@@ -77,7 +80,7 @@ def main():
             print("ROUTE FAIL: the checks could not run")
             return 1
 
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.level)
     facts = read_facts(os.path.join(args.stage, "facts.tsv"))
     results = []
 
@@ -85,7 +88,7 @@ def main():
         if not misses:
             results.append(("PASS", name, passed))
         elif check and listed(pending, check, item):
-            key = check if item is None else f"{LEVEL}:{check}{':' + item if item else ''}"
+            key = check if item is None else f"{args.level}:{check}{':' + item if item else ''}"
             results.append(("OPEN", name, f"{misses}, listed as {key}"))
         else:
             results.append(("MISS", name, misses))
@@ -140,7 +143,7 @@ def main():
                 continue
             slack = float(value[0])
             judge("slack", f"{side} at {corner} misses by {-slack:.1f} ps" if slack < 0 else "",
-                  f"{side} at {corner} {slack:+.1f} ps", "slack", f"{side}/func")
+                  f"{side} at {corner} {slack:+.1f} ps", "slack", f"{side}/func/{SIGNOFF_CORNER[corner]}")
 
     for verdict, name, text in results:
         print(f"{verdict} {name}: {text}")

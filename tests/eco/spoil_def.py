@@ -44,8 +44,9 @@ def write(source, offset, lines, target):
 
 def main():
     source, banned_path, folder = sys.argv[1:4]
+    # The set-up's table: a header line, then the cell name first on each line.
     with open(banned_path) as handle:
-        banned = {line.strip() for line in handle if line.strip()}
+        banned = {line.split("\t")[0] for line in list(handle)[1:] if line.strip()}
     with open(source, "rb") as handle:
         lines, offset = read_head(handle)
 

@@ -48,29 +48,29 @@ The table gives each target of the specification against the measured result, fo
 `bf70252`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
 estimates on the SRAM paths.
 
-| Target | Specification | Frozen design | ECO | Source |
+| Target | Specification | Frozen design: sign-off run 6, layout of `9361237` | ECO: ECO sign-off run 2, layout of `bf70252` | Source |
 |---|---|---|---|---|
-| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload`, `runs/throughput-1.rst` |
-| 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4 |
-| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func -92.2 ps SS (87 endpoints, TNS -3.5 ns), +98.7 TT, +199.9 FF; shift +652.8 SS | sign-off |
-| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +23.3, +16.8, +9.3 ps | sign-off |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 27.6 ps at SS | sign-off |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.306 ns | sign-off |
-| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 19.0% of 120,233 logic cells | floorplan check on the final DEF |
-| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | sign-off `frozen`, ECO check |
-| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,876 gates) | ECO check |
-| Moved instances | <= 5% of those not replaced | - | 4.00% (1,965 of 49,113); 17.1% if the 7,783 unbanned cells that the repairs resized counted as moved | ECO check |
-| Routing layers | signals M1 to M7, M8 and M9 power | met | met | sign-off |
-| Router DRC | none | 0 | 0 | route check, sign-off |
-| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | sign-off |
-| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.67% (VDD), 1.12% (VSS) | sign-off |
-| Equivalence, final netlist and RTL | proved | proved | proved | sign-off `rtl` and `equiv`; `make equivalence`, `make eco-equivalence` |
-| SRAM clock lead | 60 to 100 ps | 14 of 18 | 14 of 18 | route check |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | sign-off |
-| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | sign-off |
-| Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | sign-off |
-| CI run time | about 30 minutes | 12 minutes (trial 6 at `bdb09d0`) | not in CI | `runs/ci-1.rst` |
+| Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload` in both sign-off runs (RTL `3db5408`), `runs/throughput-1.rst` |
+| 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4, from the same run |
+| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func -92.2 ps SS (87 endpoints, TNS -3.5 ns), +98.7 TT, +199.9 FF; shift +652.8 SS | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +23.3, +16.8, +9.3 ps | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 27.6 ps at SS | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.306 ns | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 19.0% of 120,233 logic cells | floorplan check on each final DEF, `runs/route-6.rst`, `runs/eco-1.rst` |
+| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | ECO sign-off run 2 `frozen` and the ECO check, `runs/eco-1.rst` |
+| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,876 gates) | ECO check on the layout of `bf70252`, `runs/eco-1.rst` |
+| Moved instances | <= 5% of those not replaced | - | 4.00% (1,965 of 49,113); 17.1% if the 7,783 unbanned cells that the repairs resized counted as moved | ECO check on the layout of `bf70252`, `runs/eco-1.rst` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met | met | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Router DRC | none | 0 | 0 | route checks and both sign-off runs, `runs/route-6.rst`, `runs/eco-1.rst` |
+| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.67% (VDD), 1.12% (VSS) | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Equivalence, final netlist and RTL | proved | proved | proved | both sign-off runs (`rtl`, `equiv`); `make equivalence` in CI trial 7 at `6cb1c68`, `make eco-equivalence` at `bf70252` |
+| SRAM clock lead | 60 to 100 ps | 14 of 18 | 14 of 18 | route checks of route run 6 and of the ECO, `runs/route-6.rst`, `runs/eco-1.rst` |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| CI run time | about 30 minutes | 14 minutes (trial 7 at `6cb1c68`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
