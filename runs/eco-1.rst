@@ -33,8 +33,8 @@ run 2 judged that layout with ``--record``. It took 60 minutes, and its verdict 
 Setup at SS misses by 92.2 ps on 87 endpoints, which ``signoff/pending`` lists, and every other check
 passes, the frozen table and the rebuilt views included. The run recorded the ECO's figures in
 ``runs/signoff.csv``. The ECO check (4.00% moved, no banned instance), the pin and model checks and the
-equivalence proof (``make eco-equivalence``, both jobs EQUIVALENT) passed on this database, and its
-route check fails only on the setup miss.
+equivalence proof (``make eco-equivalence``, both jobs EQUIVALENT) passed on this database. Its route
+check reports the setup miss and the SRAM leads as open under their pending rows and passes otherwise.
 
 2 Edit
 ======
