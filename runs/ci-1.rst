@@ -97,3 +97,5 @@ of 169.
 
 Trial 7, at commit ``6cb1c68`` with the ECO records and the hand-off views in place, passed every step in
 850 s with nothing else running beside it.
+Trial 8, at commit ``d5361d9`` with the shared report of the layout checks and the route check's
+configuration name, passed every step in 926 s.
