@@ -136,6 +136,30 @@ ECO sign-off run 2, after the repair at high effort, reports the same endpoint:
    setup/func/SS  fail -0.092178 ns (at least 0), g_lane[7].u_lane.u_model_ram.u_macro/rd_out[23] to
                   g_lane[7].u_lane.a1_x_low_s8[21]$_DFF_P_/D; 87 of 46850 endpoints miss, by 3.505 ns in all
 
+The endpoints that miss in ECO sign-off run 2 are grouped below by the start of their worst path, read
+from the run's endpoint table at SS. On that path the lane 7 SRAM is clocked at 358 ps and its capture
+register at 347 ps, so the SRAM lags the register by 11 ps where the plan wants it to lead by 60 to 100
+ps. The SRAM's own inputs keep 350 ps of setup slack, so an earlier tap would cost them nothing.
+
+.. table:: Failing endpoints of ECO sign-off run 2 by start of path
+
+   ==========================================  ==========  ==========
+   Start of the worst path                     Endpoints   Worst (ps)
+   ==========================================  ==========  ==========
+   lane 7 model SRAM                           51          -92.2
+   lane 7 ``a4_x_high_s8``                     13          -70.6
+   candidate unit ``label_s1``                 10          -68.2
+   sequencer ``digit``                         5           -24.8
+   lane 3 model SRAM                           3           -40.9
+   neighbor stage ``valid_s15``, ``decision``  2           -70.9
+   lane 7 ``y_s7``, lane 4 ``error_x_s9``,     3           -50.4
+   lane 0 model SRAM
+   ==========================================  ==========  ==========
+
+Tapping the lane 7 SRAM clock one tree level earlier would gain about 85 ps on its 51 endpoints, but 36
+endpoints elsewhere would still miss by up to 70.9 ps, so that change alone does not close the ECO and
+was not tried as a fourth attempt.
+
 4 Before and after
 ==================
 
