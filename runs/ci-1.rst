@@ -99,3 +99,5 @@ Trial 7, at commit ``6cb1c68`` with the ECO records and the hand-off views in pl
 850 s with nothing else running beside it.
 Trial 8, at commit ``d5361d9`` with the shared report of the layout checks and the route check's
 configuration name, passed every step in 926 s.
+Trial 9, at commit ``23349c8``, passed every step in 845 s while the release run (``runs/release-1.rst``)
+ran its first sign-off beside it on four jobs.

@@ -48,6 +48,8 @@ the clock tree on.
    sign-off run 1
    eco-1, ECO           sign-off      -92.2       -3,505         +9.3        not read    0          49,203      bf70252
    sign-off run 2
+   release-1, frozen    sign-off      +43.4       0              +9.2        0           0          46,149      410fa3d
+   release-1, ECO       sign-off      -92.2       -3,505         +9.3        not read    0          49,203      410fa3d
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -56,7 +58,8 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 6.
+the figures of sign-off run 6 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 2. Release
+1.0 gave the same figures, and its record checks passed against the file.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
 its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
@@ -65,13 +68,17 @@ projector change, and sign-off run 6 gave SIGNOFF PASS on the layout of route ru
 sign-off of the frozen design as it now stands. Their design area is the cell and macro area that the command measures.
 
 The two ECO rows are the whole sign-off runs of the late-kit ECO on the layout of route run 6, on the
-late extraction rules; ``eco-1`` also gives the repair attempts that led to them. The file
+late extraction rules, and ``eco-1`` also gives the repair attempts that led to them. The file
 ``signoff.csv`` holds the figures of ECO sign-off run 2 under the name ``sgt_eco``.
+
+The two release rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
+``410fa3d`` (``release-1``). They rebuilt both layouts and gave the figures of sign-off run 6 and ECO
+sign-off run 2.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: model-1 (the hand-off views and the check of the timing models), grid-1 (static drop of grid and feed variants on the placed design),
 flow-synth-cells (cells by unit at the first synthesis),
 mutants-1 (mutant runs and the cases that answered the survivors), mutants-2 (the tests for the
 five survivors of mutant run 1 and why bound checks could not stay), equivalence-1 (the equivalence
-proof of the final netlist against the RTL), scan-1 and scan-2 (the scan flush) and ci-1 (three runs of the
+proof of the final netlist against the RTL), scan-1 and scan-2 (the scan flush) and ci-1 (the runs of the
 landing checks from a clean checkout, with their times).

@@ -13,40 +13,47 @@ The ECO layout of `make eco` at commit `bf70252` on the frozen layout of route r
 with the cells and the M2 to M4 wiring; the M5 to M9 layers and the supply nets are left out so that the
 macro row along the south edge and the logic columns between the macros can be read.
 
-## Status
+## Release 1.0
 
-The frozen design is signed off. The whole run of the sign-off command on the layout of route run 6
-(RTL of commit `3db5408`, flow of commit `9361237`) ended SIGNOFF PASS with 28 checks passed
-(`runs/signoff-6.rst`).
+Release 1.0 is commit `410fa3d`. From a clean checkout of it, with an empty build folder, `make signoff`
+rebuilt both layouts to GDS, ran the sign-off command on both and the project's own checks, and built
+the hand-off views, in 2 h 39 min (`runs/release-1.rst`). Its two verdicts were:
+
+    SIGNOFF PASS sgt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN sgt_eco (not signed off): 29 passed; open: slack; not applicable: lock, antenna, levels, faults
+
+The frozen design is signed off. The release reproduced every figure of sign-off run 6 on the layout of
+route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`).
 
 The late-kit ECO is not signed off. It replaces every one of the 49,045 banned instances of the frozen
 layout, moves 4.0% of the instances that it does not replace, and keeps the outline, macros, pins and
-pin order. Its whole sign-off run on the layout of commit `bf70252` (ECO sign-off run 2,
-`runs/eco-1.rst`) ended SIGNOFF OPEN: every check passed but setup at SS, which stands in
-`signoff/pending`. The hand-off views are built from this best routed ECO database.
+pin order. Every check passed but setup at SS, which stands in `signoff/pending`, and the release
+reproduced the figures of ECO sign-off run 2 on the layout of commit `bf70252` (`runs/eco-1.rst`). The
+hand-off views are built from this best routed ECO database, and the release rebuilt the committed ones
+byte for byte. `signoff run --release` was not run, because the pending list is not empty.
 
-What is open:
+What is open or weak, with the best figure of each:
 
 - ECO setup at SS misses by 92.2 ps on 87 of 46,850 endpoints (TNS -3.5 ns), most of them on the read
-  paths of the lanes' model SRAMs, after three different approaches to placing and repairing the
-  changed cells (`runs/eco-1.rst`).
+  paths of the lanes' model SRAMs, which the resized and rebuilt cells load. Three different approaches
+  to placing and repairing the changed cells missed (`runs/eco-1.rst`).
 - The moved share of 4.0% counts a frozen cell that a repair resized as replaced. Counted as moved, the
   7,783 such cells would take the share to 17.1% (`doc/eco.rst`, section 8).
 - 4 of the 18 SRAM clock leads lie outside the plan's window of 60 to 100 ps, in the frozen design
   (39.9 to 179.6 ps) and in the ECO (44.7 to 191.2 ps), listed as `sram-clock-lead`. The command's
   setup and hold checks at the SRAM pins pass in the frozen design.
-- The sign-off's DRC ran on 156 of the 780 windows of the die, and its RTL comparison rests about 1,815
-  of 68,600 compare points on random cycles rather than a proof.
+- The sign-off's DRC ran on 156 of the 780 windows of the die. Its RTL comparison rests 1,815 of
+  68,602 compare points on random cycles rather than a proof, and its counts moved slightly between two
+  runs on the same ECO netlist.
 - Three mutants survive within the bars (18, 99 and 108): no port shows them, the sign-off refuses a
   bench that checks inside the design, and `runs/mutants-2.rst` gives the written argument for each.
 - The SRAMs have typical-only timing and power views, so their paths, the power and the IR drop are
   estimates, and the block's timing models carry the same caveat.
-- Release 1.0, a clean-checkout `make signoff` with both sign-off runs, has not been run.
 
 The table gives each target of the specification against the measured result, for the frozen design
 (sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 2, layout of commit
-`bf70252`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
-estimates on the SRAM paths.
+`bf70252`). Release 1.0 gave the same sign-off figures on both. Timing, power and IR drop rest on the
+typical-only SRAM views with 10% derates and are estimates on the SRAM paths.
 
 | Target | Specification | Frozen design: sign-off run 6, layout of `9361237` | ECO: ECO sign-off run 2, layout of `bf70252` | Source |
 |---|---|---|---|---|
@@ -70,7 +77,7 @@ estimates on the SRAM paths.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-1.rst` |
 | Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | `runs/signoff-6.rst`, `runs/eco-1.rst` |
 | Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| CI run time | about 30 minutes | 14 minutes (trial 7 at `6cb1c68`) | not in CI | `runs/ci-1.rst` |
+| CI run time | about 30 minutes | 14 minutes (trial 9 at `23349c8`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
@@ -81,7 +88,8 @@ size is taken as the eight-lane design; the locked ceiling is 156,000.
 `make handoff` builds the views of the ECO database into `build/handoff/`, and `make views` copies the
 abstract, the timing models and the pin order file into `views/`, which the ECO's sign-off
 configuration holds to the rebuilt ones. `doc/handoff.rst` describes them and `doc/integration.rst`
-gives the notes for chip integration.
+gives the notes for chip integration. Release 1.0 hands over the views below, built from the ECO
+database, which is not signed off.
 
 | View | File | Committed |
 |---|---|---|
@@ -95,7 +103,7 @@ gives the notes for chip integration.
 
 `make check-pins` holds the layout and the abstract to the pin order file, and `make check-model`
 compares the models at SS and FF with the full design on the same parasitics (largest difference
-2.95 ps against a margin of 4 ps, `runs/model-1.rst`).
+2.95 ps against a margin of 4 ps, `runs/model-1.rst`). Both passed again in release 1.0.
 
 ## Repository
 
