@@ -101,3 +101,4 @@ Trial 8, at commit ``d5361d9`` with the shared report of the layout checks and t
 configuration name, passed every step in 926 s.
 Trial 9, at commit ``23349c8``, passed every step in 845 s while the release run (``runs/release-1.rst``)
 ran its first sign-off beside it on four jobs.
+Trial 10, at commit ``a2fa7a6`` with the records of release 1.0, passed every step in 797 s.
