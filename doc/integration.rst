@@ -13,8 +13,8 @@ clocks. Coordinates in this document are in um from the lower left corner of the
 
 Unless a measured figure names another run, it comes from ECO sign-off run 2, the whole sign-off run of
 the late-kit ECO database that the hand-off views are written from. Release 1.0, at commit ``410fa3d``,
-rebuilt that database and its views from a clean checkout and gave the same figures. Timing through the SRAMs, the power
-and the static drop rest on typical-only SRAM views and are estimates (section 9).
+rebuilt that database and its views from a clean checkout and gave the same figures. Timing through the
+SRAMs, the power and the static drop rest on typical-only SRAM views and are estimates (section 9).
 
 1 Supply connection
 ===================

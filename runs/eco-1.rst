@@ -138,8 +138,9 @@ ECO sign-off run 2, after the repair at high effort, reports the same endpoint:
 
 The endpoints that miss in ECO sign-off run 2 are grouped below by the start of their worst path, read
 from the run's endpoint table at SS. On that path the lane 7 SRAM is clocked at 358 ps and its capture
-register at 347 ps, so the SRAM lags the register by 11 ps where the plan wants it to lead by 60 to 100
-ps. The SRAM's own inputs keep 350 ps of setup slack, so an earlier tap would cost them nothing.
+register at 347 ps, so the SRAM lags that register by 11 ps. The ECO's route check gives the SRAM's lead
+over the mean register arrival as 45.8 ps, against the plan's window of 60 to 100 ps. The SRAM's own
+inputs keep 350 ps of setup slack, so an earlier tap would cost them nothing.
 
 .. table:: Failing endpoints of ECO sign-off run 2 by start of path
 
@@ -156,9 +157,9 @@ ps. The SRAM's own inputs keep 350 ps of setup slack, so an earlier tap would co
    lane 0 model SRAM
    ==========================================  ==========  ==========
 
-Tapping the lane 7 SRAM clock one tree level earlier would gain about 85 ps on its 51 endpoints, but 36
-endpoints elsewhere would still miss by up to 70.9 ps, so that change alone does not close the ECO and
-was not tried as a fourth attempt.
+Within the plan's window the lane 7 SRAM clock can come at most about 54 ps earlier (a lead of 100 ps),
+which would leave its 51 endpoints near -38 ps, and 36 endpoints elsewhere would still miss by up to
+70.9 ps. That change alone therefore does not close the ECO, and it was not tried as a fourth attempt.
 
 4 Before and after
 ==================

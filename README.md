@@ -77,7 +77,7 @@ typical-only SRAM views with 10% derates and are estimates on the SRAM paths.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-1.rst` |
 | Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | `runs/signoff-6.rst`, `runs/eco-1.rst` |
 | Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| CI run time | about 30 minutes | 14 minutes (trial 9 at `23349c8`) | not in CI | `runs/ci-1.rst` |
+| CI run time | about 30 minutes | 13 minutes (trial 10 at `a2fa7a6`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
