@@ -226,7 +226,7 @@ $(ECO)/plan.tcl: $(LATE)/resize.tsv flow/eco_plan.py
 	@mkdir -p $(@D)
 	python3 flow/eco_plan.py --banned $(LATE)/banned.tsv --resize $(LATE)/resize.tsv --tcl $@
 
-ECO_EDIT_INPUTS := $(ECO)/plan.tcl $(ECO_LATE) $(BUILD)/finish/final.odb flow/eco_edit.tcl $(ECO_COMMON)
+ECO_EDIT_INPUTS := $(ECO)/plan.tcl $(ECO_LATE) $(BUILD)/finish/final.odb flow/eco_edit.tcl flow/eco_sram_taps.tcl $(ECO_COMMON)
 
 $(ECO)/edit.sums: $(ECO)/plan.tcl $(BUILD)/final.def FORCE
 	$(call input_sums,$(ECO_EDIT_INPUTS),$(LAYOUT_VERSION),$(ECO)/edit/edit.odb)
@@ -237,7 +237,7 @@ $(ECO)/edit/edit.odb: $(ECO)/edit.sums
 	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
 	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
-ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl flow/eco_skew.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
 
 $(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
 	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)

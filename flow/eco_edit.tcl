@@ -37,6 +37,85 @@ close $listing
 puts "fill cells removed $fill_removed"
 
 global_route -start_incremental
+source [file dirname [info script]]/eco_sram_taps.tcl
+
+# ===============================================================
+# Frozen timing on the late wire values
+# ===============================================================
+# The placement estimate of the frozen cells is the reference for the plan's own cost below, and its
+# arrivals choose the templates.
+estimate_parasitics -placement
+puts [format "frozen cells, placement estimate: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+
+# ===============================================================
+# Template choice
+# ===============================================================
+# A rebuilt cell with less setup slack than sgt_eco_plan_slack takes the template with the earliest output,
+# counting each input's arrival and its stages to the output; any other takes the narrowest template.
+proc eco_pin_arrival {name pin} {
+    set object [sta::find_pin $name/$pin]
+    set arrival 0.0
+    foreach edge {rise fall} {
+        set value [get_property $object arrival_max_$edge]
+        if {[string is double -strict $value] && $value > -1e9 && $value < 1e9} {
+            set arrival [expr {max($arrival, $value)}]
+        }
+    }
+    return $arrival
+}
+
+proc eco_output_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+proc eco_choose {inst choices} {
+    global db sgt_eco_plan_slack sgt_eco_stage_delay
+    set name [$inst getName]
+    set critical [expr {[eco_output_slack $inst] < $sgt_eco_plan_slack}]
+    set best ""
+    set index 0
+    foreach choice $choices {
+        lassign $choice gates depths
+        set width 0
+        foreach gate $gates {
+            incr width [[$db findMaster [lindex $gate 0]] getWidth]
+        }
+        set output 0.0
+        if {$critical} {
+            foreach {pin stages} $depths {
+                set output [expr {max($output, [eco_pin_arrival $name $pin] + $stages * $sgt_eco_stage_delay)}]
+            }
+        }
+        if {$best eq "" || $output < [lindex $best 0] - 0.05
+            || ($output <= [lindex $best 0] + 0.05 && $width < [lindex $best 1])} {
+            set best [list $output $width $index $critical]
+        }
+        incr index
+    }
+    return [lrange $best 2 3]
+}
+
+set chosen [dict create]
+set by_arrival 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $eco_remap $master]} {
+        continue
+    }
+    lassign [eco_choose $inst [dict get $eco_remap $master]] index critical
+    dict set chosen [$inst getName] $index
+    incr by_arrival $critical
+}
+puts "templates chosen by arrival $by_arrival, narrowest [expr {[dict size $chosen] - $by_arrival}]"
 
 # ===============================================================
 # Larger sizes
@@ -62,19 +141,8 @@ puts "banned cells resized $resized"
 # ===============================================================
 # The gates of a template start on the replaced cell's place, in its row's orientation, and the legalizer
 # spreads them into the free sites nearby. An output that drives nothing gets no gate.
-proc eco_rebuild {inst gates number} {
+proc eco_build {signals x y orient gates number} {
     global db block
-    set signals {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        dict set signals [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-    set x [lindex [$inst getLocation] 0]
-    set y [lindex [$inst getLocation] 1]
-    set orient [$inst getOrient]
-
     set created {}
     set index 0
     foreach gate $gates {
@@ -104,28 +172,122 @@ proc eco_rebuild {inst gates number} {
         set x [expr {$x + [[$new getMaster] getWidth]}]
         lappend created $new
     }
-    odb::dbInst_destroy $inst
     return $created
 }
 
 set remapped 0
-set gates_added 0
-set listing [open $out/remapped.tsv w]
+set rebuilt [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $eco_remap $master]} {
         continue
     }
+    set signals {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            dict set signals [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
     set name [$inst getName]
-    set created [eco_rebuild $inst [dict get $eco_remap $master] [incr remapped]]
+    set index [dict get $chosen $name]
+    odb::dbInst_destroy $inst
+    set created [eco_build $signals $x $y $orient [lindex [dict get $eco_remap $master] $index 0] [incr remapped]]
+    dict set rebuilt $remapped [list $name $master $signals $x $y $orient $index $created]
+}
+
+# ===============================================================
+# Template choice again
+# ===============================================================
+# The frozen arrivals miss the delay that the rebuilt cells add themselves, most on chains of them. Each
+# pass times the edited design, and a rebuilt cell with less setup slack than sgt_eco_plan_pass_slack takes
+# the template of earliest output at the arrivals now on its inputs.
+proc eco_net_arrival {net} {
+    if {$net eq "NULL"} {
+        return 0.0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [eco_pin_arrival [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        set value [get_property [get_ports [$bterm getName]] arrival_max_rise]
+        if {[string is double -strict $value] && abs($value) < 1e9} {
+            return $value
+        }
+    }
+    return 0.0
+}
+
+for {set pass 1} {$pass <= $sgt_eco_plan_passes} {incr pass} {
+    estimate_parasitics -placement
+    set swapped 0
+    dict for {number record} $rebuilt {
+        lassign $record name master signals x y orient index created
+        set slack 1e9
+        foreach gate $created {
+            set slack [expr {min($slack, [eco_output_slack $gate])}]
+        }
+        if {$slack >= $sgt_eco_plan_pass_slack} {
+            continue
+        }
+        set best ""
+        set choice 0
+        foreach template [dict get $eco_remap $master] {
+            lassign $template gates depths
+            set width 0
+            foreach gate $gates {
+                incr width [[$db findMaster [lindex $gate 0]] getWidth]
+            }
+            set output 0.0
+            foreach {pin stages} $depths {
+                set output [expr {max($output, [eco_net_arrival [dict get $signals $pin]] + $stages * $sgt_eco_stage_delay)}]
+            }
+            if {$best eq "" || $output < [lindex $best 0] - 0.05
+                || ($output <= [lindex $best 0] + 0.05 && $width < [lindex $best 1])} {
+                set best [list $output $width $choice]
+            }
+            incr choice
+        }
+        if {[lindex $best 2] == $index} {
+            continue
+        }
+        foreach gate $created {
+            odb::dbInst_destroy $gate
+        }
+        foreach signal {n1 n2} {
+            set net [$block findNet eco_net_${number}_$signal]
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+        set index [lindex $best 2]
+        set created [eco_build $signals $x $y $orient [lindex [dict get $eco_remap $master] $index 0] $number]
+        dict set rebuilt $number [list $name $master $signals $x $y $orient $index $created]
+        incr swapped
+    }
+    puts [format "template pass %d: setup at SS %.1f ps before it, %d cells took another template" \
+        $pass [sgt_worst_slack slow max] $swapped]
+}
+
+set gates_added 0
+set template_counts [dict create]
+set listing [open $out/remapped.tsv w]
+dict for {number record} $rebuilt {
+    lassign $record name master signals x y orient index created
     foreach new $created {
-        puts $listing "$name\t$master\t[$new getName]\t[[$new getMaster] getName]"
+        puts $listing "$name\t$master\t[$new getName]\t[[$new getMaster] getName]\t[expr {$index + 1}]"
     }
     set changed [concat $changed $created]
     incr gates_added [llength $created]
+    dict incr template_counts "[regsub {_ASAP7_75t_.*} $master {}] [expr {$index + 1}]"
 }
 close $listing
 puts "banned cells rebuilt $remapped with $gates_added gates"
+foreach key [lsort [dict keys $template_counts]] {
+    puts "template [lindex $key 0] [lindex $key 1]: [dict get $template_counts $key]"
+}
 
 set left 0
 foreach inst [$block getInsts] {
@@ -136,6 +298,12 @@ foreach inst [$block getInsts] {
 if {$left} {
     error "$left banned cells are left"
 }
+
+# The changed cells still stand on their own places, overlapping, so this estimate gives the cost of the
+# plan itself before any cell is spread.
+estimate_parasitics -placement
+puts [format "changed cells on their own places, placement estimate: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+report_tns -max -digits 1
 
 # ===============================================================
 # Placement of the changed cells

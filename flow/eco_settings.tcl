@@ -8,6 +8,15 @@
 # Target density of the incremental placement that spreads the changed cells, as in the frozen placement.
 set sgt_eco_density       0.85
 
+# Rebuilt cells with less setup slack than this at SS take the template of earliest output, at this delay
+# per inverting stage; the others take the narrowest template.
+set sgt_eco_plan_slack    100.0
+set sgt_eco_stage_delay   15.0
+
+# Passes that time the edited design and let rebuilt cells under this setup slack at SS choose again.
+set sgt_eco_plan_passes     3
+set sgt_eco_plan_pass_slack 20.0
+
 # ===============================================================
 # Repair and routing
 # ===============================================================
@@ -17,9 +26,17 @@ set sgt_eco_passes        1
 set sgt_eco_hold_margin   10
 
 # Frozen cells on paths with less setup slack than this at SS are free in the setup repair; the others
-# are locked while it runs.
-set sgt_eco_free_slack    50.0
+# are locked while it runs. At 50 ps the repair at global route stopped at -16 ps; with the cells around
+# the late paths free as well it reached -2 ps. A shifted frozen cell under this slack also keeps its new
+# place within the moved share below, rather than going back to a free frozen place.
+set sgt_eco_free_slack    150.0
+
+# Registers that miss setup at SS after the first route get a later clock where the paths they launch and
+# their hold can spare it, this many endpoints at most, each aiming at this setup margin.
+set sgt_eco_skew_count    400
+set sgt_eco_skew_margin   10.0
 
 # Share of the unreplaced frozen cells that may stay where the repairs shifted them, below the limit of 5%
-# since a later resize can still change the count. The others go back to their frozen places.
-set sgt_eco_moved_share   0.04
+# since the later rounds and the router markers can still add a few. The others go back to their frozen
+# places.
+set sgt_eco_moved_share   0.045
