@@ -94,7 +94,7 @@ proc eco_repair_setup {} {
 }
 
 proc eco_legalize {} {
-    global block frozen kept_moved mirrored sgt_eco_moved_share
+    global block frozen kept_moved mirrored sgt_eco_moved_share sgt_eco_free_slack
     set unreplaced 0
     set moved {}
     foreach inst [$block getInsts] {
@@ -113,7 +113,8 @@ proc eco_legalize {} {
     }
 
     # Sites in use, by row: a shifted cell whose frozen place is still free goes back at no cost to any other
-    # cell, whatever its slack.
+    # cell. On a path of little slack the repair may have moved it on purpose, so it then competes for the
+    # budget like a cell whose place is taken.
     set rows [dict create]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
@@ -147,6 +148,8 @@ proc eco_legalize {} {
                 set slack [expr {min($slack, [eco_cell_slack $victim])}]
             }
             lappend costly [list $slack $inst]
+        } elseif {[lindex $entry 0] < $sgt_eco_free_slack} {
+            lappend costly $entry
         } else {
             lappend free_back $inst
             dict lappend rows $y [list $x $x1 $inst]
@@ -258,17 +261,40 @@ proc eco_clear_markers {report_file} {
         close $listing
         set nets {}
         set insts {}
-        foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $report] {
-            set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
-            if {$object eq "NULL"} {
-                set name [string map {\\ {}} $name]
-                set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
+        foreach marker [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+            set marker_nets {}
+            set marker_insts {}
+            foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $marker] {
+                set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+                if {$object eq "NULL"} {
+                    set name [string map {\\ {}} $name]
+                    set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
+                }
+                if {$kind eq "net"} {
+                    lappend marker_nets $object
+                } else {
+                    lappend marker_insts $object
+                }
             }
-            if {$kind eq "net"} {
-                lappend nets $object
-            } else {
-                lappend insts $object
+
+            # A marker between wires alone that outlives a route of its nets is opened by mirroring the cells
+            # of those nets that stand within a micron of it.
+            if {$round > 1 && $marker_insts eq {}
+                && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> x0 y0 x1 y1]} {
+                set dbu [$block getDbUnitsPerMicron]
+                lassign [lmap value [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] \
+                    {expr {round($value * $dbu)}}] x0 y0 x1 y1
+                foreach net $marker_nets {
+                    foreach iterm [$net getITerms] {
+                        set box [[$iterm getInst] getBBox]
+                        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                            lappend marker_insts [$iterm getInst]
+                        }
+                    }
+                }
             }
+            set nets [concat $nets $marker_nets]
+            set insts [concat $insts $marker_insts]
         }
         if {$nets eq {} && $insts eq {}} {
             return
@@ -355,6 +381,9 @@ report_check_types -max_slew -max_capacitance -violators
 for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
     set before [eco_net_pins]
     global_route -start_incremental
+    if {$round == 1} {
+        source [file dirname [info script]]/eco_skew.tcl
+    }
     # Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
     for {set pass 1} {$pass <= $sgt_eco_passes} {incr pass} {
         eco_repair_electrical
@@ -388,10 +417,10 @@ if {[info exists ::env(SGT_ROUTED_REPAIR)] && $::env(SGT_ROUTED_REPAIR) ne ""} {
 # ===============================================================
 # SRAM clock taps on extracted wires
 # ===============================================================
-# The late wire values move the SRAM clock arrivals. A tap whose SRAM leads its registers by less than 60 ps
-# or more than 100 ps takes the threshold flavour of its own size with the lead nearest 75 ps, as in the
-# frozen flow; the flavours share one layout.
-set sram_lead   75
+# The repairs can still move the SRAM clock arrivals. A tap whose SRAM leads its registers by less than 60 ps
+# or more than 100 ps takes the threshold flavour of its own size with the lead nearest the edit's aim of
+# 90 ps; the flavours share one layout.
+set sram_lead   90
 set lead_window {60.0 100.0}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
