@@ -343,19 +343,22 @@ def check_outline(report, frozen, eco):
                   f"{' '.join(next(iter(lost or gained)))}")
 
 
-def check_moved(report, frozen, eco, classes):
+def check_moved(report, frozen, eco, classes, banned):
     def in_basis(master):
         kind = classes[master]
         return kind.startswith("CORE") and kind not in LEFT_OUT_CLASSES
 
     basis = {name: c for name, c in frozen.components.items() if in_basis(c[0])}
-    unreplaced = moved = resized = removed = 0
+    unreplaced = moved = resized = removed = repaired = repaired_moved = 0
     for name, (master, _, x, y, orient) in basis.items():
         after = eco.components.get(name)
         if after is None:
             removed += 1
         elif after[0] != master:
             resized += 1
+            if master not in banned:
+                repaired += 1
+                repaired_moved += (after[2], after[3], after[4]) != (x, y, orient)
         else:
             unreplaced += 1
             moved += (after[2], after[3], after[4]) != (x, y, orient)
@@ -371,6 +374,13 @@ def check_moved(report, frozen, eco, classes):
     report.figure("moved_share", unreplaced and share <= MOVED_SHARE,
                   f"{moved} of {unreplaced} unreplaced instances moved, {100 * share:.2f}% "
                   f"(at most {100 * MOVED_SHARE:.0f}%)")
+
+    # A permitted frozen cell that a repair resized counts as replaced above. Counted as unreplaced, and as
+    # moved where it also changed place, it gives the other reading of the share.
+    other = (moved + repaired_moved) / (unreplaced + repaired) if unreplaced + repaired else 1.0
+    print(f"INFO other_reading: {repaired} permitted frozen cells were resized by a repair, {repaired_moved} of them "
+          f"also changed place; counted as unreplaced, {moved + repaired_moved} of {unreplaced + repaired} moved, "
+          f"{100 * other:.2f}%")
 
     for layout, label in ((frozen, "frozen"), (eco, "eco")):
         left_out = collections.Counter(classes[c[0]] for c in layout.components.values() if not in_basis(c[0]))
@@ -411,7 +421,7 @@ def main():
     check_macros(report, frozen, eco, classes)
     check_pins(report, frozen, eco)
     check_outline(report, frozen, eco)
-    check_moved(report, frozen, eco, classes)
+    check_moved(report, frozen, eco, classes, read_banned(args.banned))
 
     print(f"{'ECO PASS' if report.misses == 0 else 'ECO FAIL'}: {report.misses} misses")
     return 1 if report.misses else 0
