@@ -237,7 +237,7 @@ $(ECO)/edit/edit.odb: $(ECO)/edit.sums
 	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
 	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
-ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl flow/eco_skew.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl flow/eco_skew.tcl flow/eco_sram_taps.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
 
 $(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
 	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)

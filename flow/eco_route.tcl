@@ -453,6 +453,29 @@ foreach inst [$block getInsts] {
     puts [format "sram clock tap %s: %s to %s, lead %.1f ps" [string map {\\ ""} $sram] $master [lindex $best 1] [lindex $best 0]]
 }
 
+# ===============================================================
+# SRAM clock taps at the end of long tree wires
+# ===============================================================
+# A tap at the far end of a long tree wire can see more than the slew limit at its input once the late
+# wire values apply: sign-off read 323 ps at one such input where this timer read 286. A tap whose input
+# slew on the final wires is over 250 ps is taken again by the edit's tap search, on another tree net or
+# place, keeping its lead in the window, so that only the tap's own nets are routed again. Taken in the
+# edit instead, the same change turned the repair's course, and setup at the first extraction fell from
+# -16 to -876 ps.
+set db             [ord::get_db]
+set tap_input_slew 250.0
+set tap_slew_only  1
+set pins_before_taps [eco_net_pins]
+global_route -start_incremental
+source [file dirname [info script]]/eco_sram_taps.tcl
+eco_reroute_changed $pins_before_taps
+global_route -end_incremental
+detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
+eco_clear_markers $out/drc_taps.rpt
+global_connect
+eco_extract route
+puts [format "sram clock taps on the final wires: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+
 write_db  $out/route.odb
 write_def $out/route.def
 

@@ -11,7 +11,10 @@
 # extracted wires back and then the estimates of the changed nets alone. The clock nets are estimated on M5,
 # the layer that their trunks are routed on, as in the clock tree stage. With the default clock wire values
 # the changed taps came out up to 12 ps off their routed leads. A small tap that slows the clock can miss the
-# slew limit of 320 ps at the SRAM pin, so a try above tap_slew is refused.
+# slew limit of 320 ps at the SRAM pin, and a tap far from its tree buffer at its own input, so a try above
+# tap_slew at the SRAM pin or tap_input_slew at the tap's input is refused, and a tap already above either
+# is taken again. The route step sets tap_input_slew and tap_slew_only when it takes the taps again on the
+# final wires, where the edit leaves the input free (see eco_route.tcl).
 set tap_aim        90.0
 set tap_window     {60.0 100.0}
 set tap_tolerance  3.0
@@ -20,6 +23,12 @@ set tap_tries      10
 set tap_wire_delay 0.4
 set tap_reach      400.0
 set tap_slew       280.0
+if {![info exists tap_input_slew]} {
+    set tap_input_slew 1e9
+}
+if {![info exists tap_slew_only]} {
+    set tap_slew_only 0
+}
 set tap_extracted  $out/sram_taps_extracted.spef
 set tap_estimated  $out/sram_taps_estimated
 set tap_changed    $out/sram_taps_changed.spef
@@ -32,6 +41,15 @@ set_wire_rc -clock -layer M5
 
 proc eco_tap_lead {sram} {
     expr {[sgt_driver_arrival $sram] - [get_property [get_pins $sram/clk] arrival_max_rise]}
+}
+
+proc eco_tap_outside {sram} {
+    global block tap_window tap_slew tap_input_slew tap_slew_only
+    set lead [eco_tap_lead $sram]
+    set tap [[[[[$block findInst $sram] findITerm clk] getNet] getFirstOutput] getInst]
+    set lead_out [expr {!$tap_slew_only && ($lead < [lindex $tap_window 0] || $lead > [lindex $tap_window 1])}]
+    expr {$lead_out || [get_property [get_pins [$tap getName]/Y] slew_max] > $tap_slew
+        || [get_property [get_pins [$tap getName]/A] slew_max] > $tap_input_slew}
 }
 
 # The estimates come in one file for each corner.
@@ -192,8 +210,9 @@ proc eco_tap_try {sram tap net masters} {
     foreach master $masters {
         replace_cell [$tap getName] $master
         set lead [eco_tap_lead $sram]
-        set slew [get_property [get_pins [$tap getName]/Y] slew_max]
-        lappend tries [list [expr {abs($lead - $tap_aim)}] $lead $net $master [$tap getLocation] $slew]
+        set slew_out [get_property [get_pins [$tap getName]/Y] slew_max]
+        set slew_in  [get_property [get_pins [$tap getName]/A] slew_max]
+        lappend tries [list [expr {abs($lead - $tap_aim)}] $lead $net $master [$tap getLocation] $slew_out $slew_in]
     }
     return $tries
 }
@@ -219,11 +238,11 @@ proc eco_tap_changes {} {
 }
 
 proc eco_tap_in_window {tries} {
-    global tap_window tap_slew
+    global tap_window tap_slew tap_input_slew
     set inside {}
     foreach try $tries {
         if {[lindex $try 1] >= [lindex $tap_window 0] && [lindex $try 1] <= [lindex $tap_window 1]
-            && [lindex $try 5] <= $tap_slew} {
+            && [lindex $try 5] <= $tap_slew && [lindex $try 6] <= $tap_input_slew} {
             lappend inside $try
         }
     }
@@ -252,21 +271,20 @@ set slacks_before [dict create]
 for {set round 1} {$round <= $tap_rounds} {incr round} {
     set outside {}
     foreach sram $srams {
-        set lead [eco_tap_lead $sram]
-        if {$lead < [lindex $tap_window 0] || $lead > [lindex $tap_window 1]} {
+        if {[eco_tap_outside $sram]} {
             lappend outside $sram
         }
     }
     if {![llength $outside]} {
         break
     }
-    puts "sram clock taps round $round: [llength $outside] leads outside the window"
+    puts "sram clock taps round $round: [llength $outside] leads outside the window or taps over the slew limit"
 
     foreach sram $outside {
         set label [string map {\\ ""} $sram]
         lassign [dict get $frozen_taps $sram] tap net_frozen master_frozen place_frozen
         set lead_entry [eco_tap_lead $sram]
-        if {$lead_entry >= [lindex $tap_window 0] && $lead_entry <= [lindex $tap_window 1]} {
+        if {![eco_tap_outside $sram]} {
             continue
         }
         set net_entry [[$tap findITerm A] getNet]
