@@ -50,6 +50,10 @@ the clock tree on.
    sign-off run 2
    release-1, frozen    sign-off      +43.4       0              +9.2        0           0          46,149      410fa3d
    release-1, ECO       sign-off      -92.2       -3,505         +9.3        not read    0          49,203      410fa3d
+   eco-2, ECO           sign-off      +17.6       0              +10.8       not read    0          49,155      822651e
+   sign-off run 3
+   eco-2, ECO           sign-off      +15.7       0              +10.8       not read    0          49,155      10e8155
+   sign-off run 4
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -58,8 +62,7 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 6 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 2. Release
-1.0 gave the same figures, and its record checks passed against the file.
+the figures of sign-off run 6 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 4.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
 its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
@@ -67,9 +70,14 @@ sign-off of the design at freeze. Sign-off run 5 was stopped after its port skew
 projector change, and sign-off run 6 gave SIGNOFF PASS on the layout of route run 6, which makes it the
 sign-off of the frozen design as it now stands. Their design area is the cell and macro area that the command measures.
 
-The two ECO rows are the whole sign-off runs of the late-kit ECO on the layout of route run 6, on the
-late extraction rules, and ``eco-1`` also gives the repair attempts that led to them. The file
-``signoff.csv`` holds the figures of ECO sign-off run 2 under the name ``sgt_eco``.
+The two ``eco-1`` rows are the whole sign-off runs of the late-kit ECO on the layout of route run 6, on the
+late extraction rules, and ``eco-1`` also gives the repair attempts that led to them.
+
+The ``eco-2`` rows are the whole sign-off runs of the second ECO on the same frozen layout. Run 3 failed
+only the slew limit at one SRAM clock tap's input, and run 4 gave SIGNOFF PASS, which makes it the
+sign-off of the ECO. ``eco-2`` also gives the path causes of the miss of ECO sign-off run 2 and nine
+attempts with the flow's own figures. The file ``signoff.csv`` now holds the figures of ECO sign-off run 4
+under the name ``sgt_eco``.
 
 The two release rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
 ``410fa3d`` (``release-1``). They rebuilt both layouts and gave the figures of sign-off run 6 and ECO

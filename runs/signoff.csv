@@ -17,19 +17,19 @@ sgt,timed_endpoints,94128
 sgt,wire_length_um,996569
 sgt_eco,bench_blocks_per_kcycle,992.6
 sgt_eco,bench_lanes,8
-sgt_eco,cell_area_um2,18367.5
+sgt_eco,cell_area_um2,18320.7
 sgt_eco,core_area_um2,69285.9
 sgt_eco,die_area_um2,72554.2
-sgt_eco,eco_start_cells_moved,46438
-sgt_eco,eco_start_cells_resized,48822
+sgt_eco,eco_start_cells_moved,48607
+sgt_eco,eco_start_cells_resized,53396
 sgt_eco,eight_lane_blocks_per_kcycle,992.6
 sgt_eco,excepted_endpoints,648
 sgt_eco,exceptions,14
-sgt_eco,hold_slack_ns,0.00934
+sgt_eco,hold_slack_ns,0.010848
 sgt_eco,max_delays_ns,0.9
 sgt_eco,period_ns,0.909
-sgt_eco,power_mw,146.35
-sgt_eco,setup_slack_ns,-0.092178
+sgt_eco,power_mw,146.461
+sgt_eco,setup_slack_ns,0.015736
 sgt_eco,synth_cells,94620
 sgt_eco,timed_endpoints,94128
-sgt_eco,wire_length_um,1.29243e+06
+sgt_eco,wire_length_um,1.27534e+06

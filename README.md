@@ -9,74 +9,75 @@ candidate lanes, 18 fakeram SRAMs and 94,620 synthesized cells, on ASAP7 at 1.10
 
 ![Routed sgt_top after the late-kit ECO](doc/figures/routed_eco.png)
 
-The ECO layout of `make eco` at commit `bf70252` on the frozen layout of route run 6, drawn from its DEF
+The ECO layout of `make eco` at commit `10e8155` on the frozen layout of route run 6, drawn from its DEF
 with the cells and the M2 to M4 wiring; the M5 to M9 layers and the supply nets are left out so that the
 macro row along the south edge and the logic columns between the macros can be read.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit `410fa3d`. From a clean checkout of it, with an empty build folder, `make signoff`
-rebuilt both layouts to GDS, ran the sign-off command on both and the project's own checks, and built
-the hand-off views, in 2 h 39 min (`runs/release-1.rst`). Its two verdicts were:
+Both configurations are signed off. The frozen design gave SIGNOFF PASS in sign-off run 6 on the layout
+of route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`), and release 1.0
+reproduced it from a clean checkout. The late-kit ECO of commit `10e8155` gave SIGNOFF PASS in ECO
+sign-off run 4 (`runs/eco-2.rst`):
 
-    SIGNOFF PASS sgt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN sgt_eco (not signed off): 29 passed; open: slack; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS sgt_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The frozen design is signed off. The release reproduced every figure of sign-off run 6 on the layout of
-route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`).
-
-The late-kit ECO is not signed off. It replaces every one of the 49,045 banned instances of the frozen
-layout, moves 4.0% of the instances that it does not replace, and keeps the outline, macros, pins and
-pin order. Every check passed but setup at SS, which stands in `signoff/pending`, and the release
-reproduced the figures of ECO sign-off run 2 on the layout of commit `bf70252` (`runs/eco-1.rst`). The
-hand-off views are built from this best routed ECO database, and the release rebuilt the committed ones
-byte for byte. `signoff run --release` was not run, because the pending list is not empty.
+The ECO replaces every one of the 49,045 banned instances of the frozen layout, keeps the outline,
+macros, pins and pin order, and closes setup at SS with +15.7 ps. The ECO check, the ECO's route check,
+its equivalence proof and the pin and model checks passed on the same database. The hand-off views are
+built from it.
 
 What is open or weak, with the best figure of each:
 
-- ECO setup at SS misses by 92.2 ps on 87 of 46,850 endpoints (TNS -3.5 ns), most of them on the read
-  paths of the lanes' model SRAMs, which the resized and rebuilt cells load. Three different approaches
-  to placing and repairing the changed cells missed (`runs/eco-1.rst`).
-- The moved share of 4.0% counts a frozen cell that a repair resized as replaced. Counted as moved, the
-  7,783 such cells would take the share to 17.1% (`doc/eco.rst`, section 8).
-- 4 of the 18 SRAM clock leads lie outside the plan's window of 60 to 100 ps, in the frozen design
-  (39.9 to 179.6 ps) and in the ECO (44.7 to 191.2 ps), listed as `sram-clock-lead`. The command's
-  setup and hold checks at the SRAM pins pass in the frozen design.
-- The sign-off's DRC ran on 156 of the 780 windows of the die. Its RTL comparison rests 1,815 of
-  68,602 compare points on random cycles rather than a proof, and its counts moved slightly between two
-  runs on the same ECO netlist.
+- The moved share is 4.54% (2,010 of 44,267) by the ECO check's reading, in which a frozen cell that a
+  repair resized counts as replaced. Counted as unreplaced, the 12,464 such cells add 6,394 moved cells
+  and take the share to 14.81% (`doc/eco.rst`, section 8).
+- SRAM clock leads outside the plan's window of 60 to 100 ps: 4 of 18 in the frozen design (39.9 to
+  179.6 ps) and 2 of 18 in the ECO (174.5 and 101.5 ps), listed as `sram-clock-lead`. The command's
+  setup and hold checks at the SRAM pins pass in both.
+- The sign-off's DRC ran on 156 of the 780 windows of the die. Its RTL comparison rests 1,818 of
+  68,602 compare points on random cycles rather than a proof.
 - Three mutants survive within the bars (18, 99 and 108): no port shows them, the sign-off refuses a
   bench that checks inside the design, and `runs/mutants-2.rst` gives the written argument for each.
 - The SRAMs have typical-only timing and power views, so their paths, the power and the IR drop are
   estimates, and the block's timing models carry the same caveat.
+- `signoff run --release` has not been run on either configuration, because its bars require an empty
+  pending list and `sram-clock-lead` stands in it.
+
+## Release 1.0
+
+Release 1.0 is commit `410fa3d`. From a clean checkout of it, `make signoff` rebuilt both layouts to GDS,
+ran the sign-off command on both and the project's own checks, and built the hand-off views, in
+2 h 39 min (`runs/release-1.rst`). It gave SIGNOFF PASS on the frozen design and SIGNOFF OPEN on the ECO
+of that time, whose setup at SS missed by 92.2 ps (ECO sign-off run 2, `runs/eco-1.rst`).
 
 The table gives each target of the specification against the measured result, for the frozen design
-(sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 2, layout of commit
-`bf70252`). Release 1.0 gave the same sign-off figures on both. Timing, power and IR drop rest on the
-typical-only SRAM views with 10% derates and are estimates on the SRAM paths.
+(sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 4, layout of commit
+`10e8155`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
+estimates on the SRAM paths.
 
-| Target | Specification | Frozen design: sign-off run 6, layout of `9361237` | ECO: ECO sign-off run 2, layout of `bf70252` | Source |
+| Target | Specification | Frozen design: sign-off run 6, layout of `9361237` | ECO: ECO sign-off run 4, layout of `10e8155` | Source |
 |---|---|---|---|---|
 | Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload` in both sign-off runs (RTL `3db5408`), `runs/throughput-1.rst` |
 | 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4, from the same run |
-| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func -92.2 ps SS (87 endpoints, TNS -3.5 ns), +98.7 TT, +199.9 FF; shift +652.8 SS | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +23.3, +16.8, +9.3 ps | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 27.6 ps at SS | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.306 ns | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 19.0% of 120,233 logic cells | floorplan check on each final DEF, `runs/route-6.rst`, `runs/eco-1.rst` |
-| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | ECO sign-off run 2 `frozen` and the ECO check, `runs/eco-1.rst` |
-| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,876 gates) | ECO check on the layout of `bf70252`, `runs/eco-1.rst` |
-| Moved instances | <= 5% of those not replaced | - | 4.00% (1,965 of 49,113); 17.1% if the 7,783 unbanned cells that the repairs resized counted as moved | ECO check on the layout of `bf70252`, `runs/eco-1.rst` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met | met | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Router DRC | none | 0 | 0 | route checks and both sign-off runs, `runs/route-6.rst`, `runs/eco-1.rst` |
-| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.67% (VDD), 1.12% (VSS) | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Equivalence, final netlist and RTL | proved | proved | proved | both sign-off runs (`rtl`, `equiv`); `make equivalence` in CI trial 7 at `6cb1c68`, `make eco-equivalence` at `bf70252` |
-| SRAM clock lead | 60 to 100 ps | 14 of 18 | 14 of 18 | route checks of route run 6 and of the ECO, `runs/route-6.rst`, `runs/eco-1.rst` |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,233 logic cells placed | `runs/signoff-6.rst`, `runs/eco-1.rst` |
-| Power at the workload | not bounded | 142.1 mW at TT | 146.3 mW at TT | `runs/signoff-6.rst`, `runs/eco-1.rst` |
+| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func +15.7 ps SS, +171.2 TT, +239.2 FF; shift +651.6 SS; TNS 0 | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +22.7, +17.6, +10.8 ps | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 33.3 ps at SS | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.276 ns | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 22.8% of 119,167 logic cells | floorplan check on each final DEF, `runs/route-6.rst`, `runs/eco-2.rst` |
+| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | ECO sign-off run 4 `frozen` and the ECO check, `runs/eco-2.rst` |
+| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,629 gates) | ECO check on the layout of `10e8155`, `runs/eco-2.rst` |
+| Moved instances | <= 5% of those not replaced | - | 4.54% (2,010 of 44,267); 14.81% if the 12,464 unbanned cells that were resized counted as unreplaced | ECO check on the layout of `10e8155`, `runs/eco-2.rst` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met | met | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Router DRC | none | 0 | 0 | route checks and both sign-off runs, `runs/route-6.rst`, `runs/eco-2.rst` |
+| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.64% (VDD), 1.18% (VSS) | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Equivalence, final netlist and RTL | proved | proved | proved | both sign-off runs (`rtl`, `equiv`); `make equivalence` in CI trial 7 at `6cb1c68`, `make eco-equivalence` at `10e8155` |
+| SRAM clock lead | 60 to 100 ps | 14 of 18 | 16 of 18 | route checks of route run 6 and of the ECO, `runs/route-6.rst`, `runs/eco-2.rst` |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 119,167 logic cells placed | `runs/signoff-6.rst`, `runs/eco-2.rst` |
+| Power at the workload | not bounded | 142.1 mW at TT | 146.5 mW at TT | `runs/signoff-6.rst`, `runs/eco-2.rst` |
 | CI run time | about 30 minutes | 13 minutes (trial 10 at `a2fa7a6`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
@@ -88,8 +89,8 @@ size is taken as the eight-lane design; the locked ceiling is 156,000.
 `make handoff` builds the views of the ECO database into `build/handoff/`, and `make views` copies the
 abstract, the timing models and the pin order file into `views/`, which the ECO's sign-off
 configuration holds to the rebuilt ones. `doc/handoff.rst` describes them and `doc/integration.rst`
-gives the notes for chip integration. Release 1.0 hands over the views below, built from the ECO
-database, which is not signed off.
+gives the notes for chip integration. The views below are built from the signed-off ECO database of
+commit `10e8155`.
 
 | View | File | Committed |
 |---|---|---|
@@ -103,7 +104,7 @@ database, which is not signed off.
 
 `make check-pins` holds the layout and the abstract to the pin order file, and `make check-model`
 compares the models at SS and FF with the full design on the same parasitics (largest difference
-2.95 ps against a margin of 4 ps, `runs/model-1.rst`). Both passed again in release 1.0.
+1.85 ps against a margin of 4 ps on the ECO of `10e8155`, `runs/eco-2.rst`). Both passed there.
 
 ## Repository
 
@@ -140,7 +141,7 @@ the mutant check, a four-state run in which no control output may be unknown aft
 through placement with the floorplan check and the early sign-off of the placed DEF, the flow through
 detailed routing with its route check, the equivalence proof of the last netlist, a scan flush through
 all 16 chains and the late-kit set-up's fault case, each project check with its fault case. It ends
-with a line of the form `N passed, N failed`. The ECO stage takes about 15 minutes and would take the
+with a line of the form `N passed, N failed`. The ECO stage takes about 10 minutes and would take the
 landing checks past 40 minutes, so it is kept out of them and runs in `make signoff`. `make signoff`
 runs outside the landing checks and takes about two and a half hours: the frozen flow to GDS and `signoff run
 signoff/sgt.toml` with the floorplan, route, equivalence, scan and four-state checks, then the ECO, the
