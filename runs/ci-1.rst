@@ -102,3 +102,6 @@ configuration name, passed every step in 926 s.
 Trial 9, at commit ``23349c8``, passed every step in 845 s while the release run (``runs/release-1.rst``)
 ran its first sign-off beside it on four jobs.
 Trial 10, at commit ``a2fa7a6`` with the records of release 1.0, passed every step in 797 s.
+Trial 11, at commit ``a3a2cc2`` with the signed-off ECO and its records, passed all 15 steps in 782 s
+while the release run of release 1.1 (``runs/release-2.rst``) built the frozen layout and started its
+first sign-off beside it.

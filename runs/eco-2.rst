@@ -134,8 +134,9 @@ every changed cell on its own place the placement estimate went from -127.6 ps (
 repair kept a round with a better TNS and a worse WNS, so the end was 16 ps worse than before.
 
 Attempts 2 and 3 made room for the critical changed cells before the spread by shifting unreplaced cells
-beside them. The spread gained up to 340 ps, but 841 and 1,383 frozen cells were shifted before any repair,
-which used up the moved budget, and attempt 2 lost 60 ps at global route against attempt 1. Both were
+beside them. The spread gained up to 175 ps over attempt 1, but 841 and 1,383 frozen cells were shifted
+before any repair, which used up the moved budget, and attempt 2 lost 74 ps at global route against
+attempt 1. Both were
 stopped and the code taken out.
 
 Attempt 4 added the SRAM clock taps to the edit and later clocks for failing capture registers after the

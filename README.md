@@ -78,7 +78,7 @@ estimates on the SRAM paths.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-2.rst` |
 | Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 119,167 logic cells placed | `runs/signoff-6.rst`, `runs/eco-2.rst` |
 | Power at the workload | not bounded | 142.1 mW at TT | 146.5 mW at TT | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| CI run time | about 30 minutes | 13 minutes (trial 10 at `a2fa7a6`) | not in CI | `runs/ci-1.rst` |
+| CI run time | about 30 minutes | 13 minutes (trial 11 at `a3a2cc2`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
