@@ -54,6 +54,8 @@ the clock tree on.
    sign-off run 3
    eco-2, ECO           sign-off      +15.7       0              +10.8       not read    0          49,155      10e8155
    sign-off run 4
+   release-2, frozen    sign-off      +43.4       0              +9.2        0           0          46,149      a3a2cc2
+   release-2, ECO       sign-off      +15.7       0              +10.8       not read    0          49,155      a3a2cc2
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -79,9 +81,10 @@ sign-off of the ECO. ``eco-2`` also gives the path causes of the miss of ECO sig
 attempts with the flow's own figures. The file ``signoff.csv`` now holds the figures of ECO sign-off run 4
 under the name ``sgt_eco``.
 
-The two release rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
+The two ``release-1`` rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
 ``410fa3d`` (``release-1``). They rebuilt both layouts and gave the figures of sign-off run 6 and ECO
-sign-off run 2.
+sign-off run 2. The two rows of ``release-2`` are those of release 1.1 at commit ``a3a2cc2``, which gave
+SIGNOFF PASS on both with the figures of sign-off run 6 and ECO sign-off run 4.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: model-1 (the hand-off views and the check of the timing models), grid-1 (static drop of grid and feed variants on the placed design),

@@ -16,9 +16,9 @@ macro row along the south edge and the logic columns between the macros can be r
 ## Status
 
 Both configurations are signed off. The frozen design gave SIGNOFF PASS in sign-off run 6 on the layout
-of route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`), and release 1.0
-reproduced it from a clean checkout. The late-kit ECO of commit `10e8155` gave SIGNOFF PASS in ECO
-sign-off run 4 (`runs/eco-2.rst`):
+of route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`). The late-kit
+ECO of commit `10e8155` gave SIGNOFF PASS in ECO sign-off run 4 (`runs/eco-2.rst`), and release 1.1
+reproduced both from a clean checkout:
 
     SIGNOFF PASS sgt_eco: 30 passed; not applicable: antenna, levels, faults, record
 
@@ -43,6 +43,18 @@ What is open or weak, with the best figure of each:
   estimates, and the block's timing models carry the same caveat.
 - `signoff run --release` has not been run on either configuration, because its bars require an empty
   pending list and `sram-clock-lead` stands in it.
+
+## Release 1.1
+
+Release 1.1 is commit `a3a2cc2`. From a clean checkout of it, with an empty build folder and home,
+`make signoff` rebuilt both layouts to GDS, ran the sign-off command on both and the project's own
+checks, and built the hand-off views, in 2 h 21 min (`runs/release-2.rst`). Its two verdicts were:
+
+    SIGNOFF PASS sgt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sgt_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+It reproduced the figures of sign-off run 6 and ECO sign-off run 4 and rebuilt the committed views byte
+for byte. `signoff run --release` was not run, because `sram-clock-lead` stands in the pending list.
 
 ## Release 1.0
 
