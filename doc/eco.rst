@@ -308,11 +308,12 @@ The edit removes the fill, the decap and the three-site taps of the fill, lists 
 master, place and orientation, and then works in the order below.
 
 1. SRAM clock taps. The leads are read on the frozen layout's wires, extracted with the late rules. An SRAM
-   whose clock lead lies outside 60 to 100 ps gets its tap buffer moved to another free-running tree net
-   or given another size or flavour, aiming at 90 ps. A try is kept only if it keeps hold at FF into the
-   SRAM, keeps the other SRAMs' leads in the window, drives the SRAM clock pin at no more than 280 ps of
-   slew. Up to three rounds are run, since a later tap can move an earlier lead. The tap's own input is
-   judged at the end of the route step (section 7.3).
+   whose clock lead lies outside 60 to 100 ps, or whose tap drives its clock pin at more than 280 ps of
+   slew, gets its tap buffer moved to another free-running tree net or given another size or flavour,
+   aiming at 90 ps. A try is kept only if it keeps hold at FF into the SRAM, keeps the other SRAMs' leads
+   in the window and drives the SRAM clock pin at no more than 280 ps of slew. Up to three rounds are run,
+   since a later tap can move an earlier lead. The tap's own input is judged at the end of the route step
+   (section 7.3).
 2. Template choice. The frozen design is timed with the placement estimate on the late wire values. A
    rebuilt cell with less than 100 ps of setup slack at SS takes the template whose output comes earliest,
    from its inputs' arrivals and 15 ps for each inverting stage between each input and the output. Every
