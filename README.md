@@ -63,6 +63,8 @@ ran the sign-off command on both and the project's own checks, and built the han
 2 h 39 min (`runs/release-1.rst`). It gave SIGNOFF PASS on the frozen design and SIGNOFF OPEN on the ECO
 of that time, whose setup at SS missed by 92.2 ps (ECO sign-off run 2, `runs/eco-1.rst`).
 
+## Targets
+
 The table gives each target of the specification against the measured result, for the frozen design
 (sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 4, layout of commit
 `10e8155`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
