@@ -175,16 +175,21 @@ cts: $(BUILD)/cts/cts.odb
 # ===============================================================
 # Routing
 # ===============================================================
-ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl flow/settings.tcl \
-                constraints/sgt_func.sdc tools/tools.mk
+# SRAM clock taps chosen again on the extracted wires of the route stage; 0 leaves the taps of the clock tree
+# stage, as in release 1.1.
+ROUTED_TAPS ?= 1
+
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl flow/sram_taps.tcl flow/corners.tcl flow/common.tcl \
+                flow/settings.tcl constraints/sgt_func.sdc tools/tools.mk
 
 $(BUILD)/route.sums: $(BUILD)/cts/cts.odb FORCE
-	$(call input_sums,$(ROUTE_INPUTS),$(LAYOUT_VERSION),$(BUILD)/route/route.odb)
+	$(call input_sums,$(ROUTE_INPUTS),$(LAYOUT_VERSION) routed_taps=$(ROUTED_TAPS),$(BUILD)/route/route.odb)
 
 $(BUILD)/route/route.odb: $(BUILD)/route.sums
 	@mkdir -p $(@D)
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_CTS_DB=$(BUILD)/cts/cts.odb \
-	    SGT_SDC=constraints/sgt_func.sdc $(call layout,flow/route.tcl) > $(@D)/log.txt 2>&1,$(@D))
+	    SGT_SDC=constraints/sgt_func.sdc SGT_ROUTED_TAPS=$(ROUTED_TAPS) $(call layout,flow/route.tcl) \
+	    > $(@D)/log.txt 2>&1,$(@D))
 
 route: $(BUILD)/route/route.odb
 
@@ -226,7 +231,7 @@ $(ECO)/plan.tcl: $(LATE)/resize.tsv flow/eco_plan.py
 	@mkdir -p $(@D)
 	python3 flow/eco_plan.py --banned $(LATE)/banned.tsv --resize $(LATE)/resize.tsv --tcl $@
 
-ECO_EDIT_INPUTS := $(ECO)/plan.tcl $(ECO_LATE) $(BUILD)/finish/final.odb flow/eco_edit.tcl flow/eco_sram_taps.tcl $(ECO_COMMON)
+ECO_EDIT_INPUTS := $(ECO)/plan.tcl $(ECO_LATE) $(BUILD)/finish/final.odb flow/eco_edit.tcl flow/sram_taps.tcl $(ECO_COMMON)
 
 $(ECO)/edit.sums: $(ECO)/plan.tcl $(BUILD)/final.def FORCE
 	$(call input_sums,$(ECO_EDIT_INPUTS),$(LAYOUT_VERSION),$(ECO)/edit/edit.odb)
@@ -234,19 +239,24 @@ $(ECO)/edit.sums: $(ECO)/plan.tcl $(BUILD)/final.def FORCE
 $(ECO)/edit/edit.odb: $(ECO)/edit.sums
 	@mkdir -p $(@D)
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_FROZEN_DB=$(BUILD)/finish/final.odb \
-	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl \
+	    SGT_SDC=constraints/sgt_func.sdc SGT_ECO_PLAN=$(ECO)/plan.tcl SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
 	    $(call layout,flow/eco_edit.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
-ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl flow/eco_skew.tcl flow/eco_sram_taps.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
+# Rule that holds frozen cells in place: unbanned holds every unbanned cell, frozen only those that keep their
+# master, as in release 1.1.
+ECO_KEEP ?= frozen
+
+ECO_ROUTE_INPUTS := $(ECO)/edit/edit.odb $(ECO_LATE) flow/eco_route.tcl flow/eco_keep_$(ECO_KEEP).tcl flow/eco_skew.tcl \
+                    flow/sram_taps.tcl $(ECO_COMMON) tools/eco.mk $(LAYOUT_ROUTED_REPAIR)
 
 $(ECO)/route.sums: $(ECO)/edit/edit.odb FORCE
-	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION),$(ECO)/route/route.odb)
+	$(call input_sums,$(ECO_ROUTE_INPUTS),$(LAYOUT_VERSION) keep=$(ECO_KEEP),$(ECO)/route/route.odb)
 
 $(ECO)/route/route.odb: $(ECO)/route.sums
 	@mkdir -p $(@D)
 	$(call timed,SGT_THREADS=$(THREADS) SGT_KIT_DIR=$(KIT) SGT_STAGE_DIR=$(@D) SGT_EDIT_DB=$(ECO)/edit/edit.odb \
 	    SGT_SDC=constraints/sgt_func.sdc SGT_LATE_RC=$(LATE)/layer_rc.tcl SGT_LATE_RULES=$(LATE)/rcx_late.rules \
-	    SGT_BANNED=$(LATE)/banned.tsv SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv SGT_KEEP_PLACES='$(LAYOUT_KEEP_PLACES)' \
+	    SGT_BANNED=$(LATE)/banned.tsv SGT_ECO_KEEP=$(ECO_KEEP) SGT_FROZEN_CELLS=$(ECO)/edit/frozen_cells.tsv SGT_KEEP_PLACES='$(LAYOUT_KEEP_PLACES)' \
 	    SGT_REPAIR_PRICE='$(LAYOUT_REPAIR_PRICE)' SGT_ROUTED_REPAIR=$(LAYOUT_ROUTED_REPAIR) \
 	    $(call layout,flow/eco_route.tcl) > $(@D)/log.txt 2>&1,$(@D))
 
@@ -348,18 +358,20 @@ ECO_CHECK_DIR    := build/eco-check
 check-eco:
 	@mkdir -p $(ECO_CHECK_DIR)
 	python3 scripts/check_eco.py --frozen $(BUILD)/final.def --eco $(ECO_CHECK_DEF) --banned $(ECO_CHECK_BANNED) \
-	    | tee $(ECO_CHECK_DIR)/check.txt; exit $${PIPESTATUS[0]}
+	    --pending signoff/pending | tee $(ECO_CHECK_DIR)/check.txt; exit $${PIPESTATUS[0]}
 
 # The check must fail on each spoiled copy of the ECO layout with the miss planted in it: a banned cell left
-# in, a macro moved by one site, a pin moved by one site, and every tenth logic cell moved by one site.
+# in, a macro moved by one site, a pin moved by one site, every tenth logic cell moved by one site, and every
+# tenth logic cell in another flavour and moved by one site, which only the unbanned reading counts. The pending
+# list is left out, so that no miss stands open.
 check-eco-fault:
 	rm -rf $(ECO_CHECK_DIR)/fault
 	mkdir -p $(ECO_CHECK_DIR)/fault
 	python3 tests/eco/spoil_def.py $(ECO_CHECK_DEF) $(ECO_CHECK_BANNED) $(ECO_CHECK_DIR)/fault
-	@for fault in banned macros pins moved_share; do \
+	@for fault in banned macros pins moved_share moved_share_unbanned; do \
 	    result=$(ECO_CHECK_DIR)/fault/$$fault.txt; \
 	    python3 scripts/check_eco.py --frozen $(BUILD)/final.def --eco $(ECO_CHECK_DIR)/fault/$$fault.def \
-	        --banned $(ECO_CHECK_BANNED) > $$result && { echo "$$fault: the check passed"; exit 1; }; \
+	        --banned $(ECO_CHECK_BANNED) --pending /dev/null > $$result && { echo "$$fault: the check passed"; exit 1; }; \
 	    grep "^MISS $$fault:" $$result || { echo "$$fault: no MISS $$fault line"; exit 1; }; \
 	done
 	rm -f $(ECO_CHECK_DIR)/fault/*.def

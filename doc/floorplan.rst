@@ -175,11 +175,15 @@ APB slave at the west end. Sign-off run 4 measured 296 ps of mean insertion at S
 The 18 SRAM clock pins are taken off the net while the tree is built, because the tree builder would
 otherwise give them a macro tree of their own. Each SRAM then gets one ``BUFx6f`` tap on a free-running
 net of the tree, chosen so that its clock pin leads the registers that drive its inputs by 75 ps, in the
-middle of the 60 to 100 ps window that the 50 ps hold window of the fakeram calls for. Repair and routing
-move these arrivals by up to 30 ps, so after routing the route stage measures each lead on the extracted
-wires again, and a tap outside the window takes the threshold flavour of its size (L, R or SL) with the
-lead nearest 75 ps. The flavours share one layout, so no wire changes. In route run 4 the leads lie
-between 65.0 and 88.5 ps. The route check of the landing checks fails on a lead outside the window.
+middle of the 60 to 100 ps window that the 50 ps hold window of the fakeram calls for. The tree stage
+prices each tap wire from the placement, and a long one comes out far faster once routed (a tap wire of
+144 um put one SRAM 180 ps ahead of its registers), so the route stage takes every tap outside the window
+again on the extracted wires. A tap may change its tree net, size and place, only its own nets are routed
+again, and the search runs twice because a moved tap can come out 30 ps off its estimate. A tap that
+leaves its SRAM's reads less setup slack than the design had is taken only where no other tap reaches the
+window. The route stage then gives each tap still outside the window the threshold flavour of its size
+(L, R or SL) with the lead nearest 75 ps, which changes no wire. In route run 7 the leads lie between
+60.5 and 95.5 ps. The route check of the landing checks fails on a lead outside the window.
 
 8 Checks
 ========

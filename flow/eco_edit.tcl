@@ -36,8 +36,12 @@ foreach inst [$block getInsts] {
 close $listing
 puts "fill cells removed $fill_removed"
 
+# The later repairs of the ECO moved the leads by a few ps either way, so the taps aim at 90 ps.
 global_route -start_incremental
-source [file dirname [info script]]/eco_sram_taps.tcl
+set tap_rules    $::env(SGT_LATE_RULES)
+set tap_layer_rc $::env(SGT_LATE_RC)
+set tap_aim      90.0
+source [file dirname [info script]]/sram_taps.tcl
 
 # ===============================================================
 # Frozen timing on the late wire values

@@ -37,26 +37,31 @@ if {[info exists ::env(SGT_REPAIR_PRICE)] && $::env(SGT_REPAIR_PRICE) ne ""} {
 }
 
 # ===============================================================
-# Cells that stay in place
+# Frozen cells
 # ===============================================================
-# A cell of the frozen layout that keeps its name and master is not replaced by the ECO. The repairs place
-# their buffers by shifting such cells aside. Before each legalization the shifted cells go back to their
-# frozen places, except the ones on the paths of least setup slack, which may stay where the repair put
-# them up to a share of the frozen cells below the limit of 5%. Every other frozen cell is locked, and the
-# new, resized and remapped cells are legalized around them.
+# Every logic cell of the frozen layout whose frozen master is not banned is unbanned, whatever master a
+# repair later gives it. The banned cells being replaced, the rebuilt cells and the new buffers are free to
+# move.
 set listing [open $::env(SGT_FROZEN_CELLS)]
 set frozen [dict create]
+set unbanned [dict create]
+set db [ord::get_db]
 # Names carry backslashes before their brackets, so the lines are split at tabs and never read as lists.
 foreach line [split [read $listing] \n] {
     set fields [split $line \t]
     if {[llength $fields] == 5} {
         lassign $fields name master x y orient
         dict set frozen $name [list $master $x $y $orient]
+        set type [[$db findMaster $master] getType]
+        if {$master ni $banned && $type in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            dict set unbanned $name [[$db findMaster $master] getWidth]
+        }
     }
 }
 close $listing
 set kept_moved [dict create]
 set mirrored [dict create]
+puts "unbanned frozen cells [dict size $unbanned] of [dict size $frozen] frozen cells"
 
 proc eco_cell_slack {inst} {
     set worst 1e9
@@ -71,143 +76,33 @@ proc eco_cell_slack {inst} {
     return $worst
 }
 
-# The setup repair may resize and shift only the frozen cells on paths with less than sgt_eco_free_slack of
-# setup slack at SS; every other unreplaced frozen cell is locked while it runs, so that it sizes and buffers
-# the replaced cells there instead.
-proc eco_repair_setup {} {
-    global block frozen keep_places sgt_eco_setup_margin sgt_eco_free_slack
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $name]
-            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]
-            && [eco_cell_slack $inst] > $sgt_eco_free_slack} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    puts "frozen cells locked for the setup repair [llength $locked]"
-    repair_timing -setup -setup_margin $sgt_eco_setup_margin {*}$keep_places
+# ===============================================================
+# Movement rule
+# ===============================================================
+# SGT_ECO_KEEP names the rule that keeps frozen cells in place: unbanned, under which every unbanned cell
+# stays on its frozen place unless the repairs may change it, or frozen, the rule of release 1.1, under
+# which only the cells that keep their frozen master are held to it.
+source [file dirname [info script]]/eco_keep_$::env(SGT_ECO_KEEP).tcl
+
+proc eco_unlock {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
 
-proc eco_legalize {} {
-    global block frozen kept_moved mirrored sgt_eco_moved_share sgt_eco_free_slack
-    set unreplaced 0
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $frozen $name]} {
-            continue
-        }
-        lassign [dict get $frozen $name] master x y orient
-        if {$master ne [[$inst getMaster] getName] || ![regexp {^CORE(_TIEHIGH|_TIELOW)?$} [[$inst getMaster] getType]]} {
-            continue
-        }
-        incr unreplaced
-        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-            lappend moved [list [eco_cell_slack $inst] $inst]
-        }
-    }
-
-    # Sites in use, by row: a shifted cell whose frozen place is still free goes back at no cost to any other
-    # cell. On a path of little slack the repair may have moved it on purpose, so it then competes for the
-    # budget like a cell whose place is taken.
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set free_back {}
-    set costly {}
-    foreach entry $moved {
-        set inst [lindex $entry 1]
-        if {[dict exists $mirrored [$inst getName]]} {
-            continue
-        }
-        lassign [dict get $frozen [$inst getName]] master x y orient
-        set x1 [expr {$x + [[$inst getMaster] getWidth]}]
-        set victims {}
-        if {[dict exists $rows $y]} {
-            foreach span [dict get $rows $y] {
-                if {[lindex $span 0] < $x1 && [lindex $span 1] > $x && [lindex $span 2] ne $inst} {
-                    lappend victims [lindex $span 2]
-                }
-            }
-        }
-        if {[llength $victims]} {
-            # A cell in the way is pushed aside by the legalizer, so the least slack of the cell and of the
-            # cells in its way decides which cells stay shifted.
-            set slack [lindex $entry 0]
-            foreach victim $victims {
-                set slack [expr {min($slack, [eco_cell_slack $victim])}]
-            }
-            lappend costly [list $slack $inst]
-        } elseif {[lindex $entry 0] < $sgt_eco_free_slack} {
-            lappend costly $entry
-        } else {
-            lappend free_back $inst
-            dict lappend rows $y [list $x $x1 $inst]
-        }
-    }
-
-    set budget [expr {int($sgt_eco_moved_share * $unreplaced)}]
-    set restored 0
-    foreach inst $free_back {
-        lassign [dict get $frozen [$inst getName]] master x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        dict unset kept_moved [$inst getName]
-    }
-    foreach entry [lsort -real -index 0 $costly] {
-        set inst [lindex $entry 1]
-        set name [$inst getName]
-        if {[dict exists $kept_moved $name] || [dict size $kept_moved] + [dict size $mirrored] < $budget} {
-            dict set kept_moved $name 1
-            continue
-        }
-        lassign [dict get $frozen $name] master x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        incr restored
-    }
-    puts "frozen cells moved [llength $moved]: [llength $free_back] back to free places, $restored back in the way,\
-        [dict size $kept_moved] left moved and [dict size $mirrored] mirrored of $unreplaced"
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $name] && ![dict exists $kept_moved $name]
-            && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    # Where the legalizer finds no room for a cell beside the locked ones, it runs again with all cells free,
-    # and the frozen cells that it then shifts are counted by the ECO check.
-    detailed_placement -disallow_one_site_gaps
-    set illegal [catch {check_placement -disallow_one_site_gaps}]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$illegal} {
-        puts "legalization with the frozen cells locked failed; legalized again with all cells free"
-        detailed_placement -disallow_one_site_gaps
-        check_placement -disallow_one_site_gaps
-    }
+proc eco_repair_hold {} {
+    global keep_places sgt_eco_hold_margin
+    set locked [eco_lock_unbanned]
+    repair_timing -hold -hold_margin $sgt_eco_hold_margin {*}$keep_places
+    eco_unlock $locked
 }
 
-# The repair passes over nets behind a constant, and scan_en is held by case analysis in both modes, so
-# its buffer tree is repaired for slew with scan_en free.
 proc eco_repair_electrical {} {
+    set locked [eco_lock_unbanned]
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports scan_en]
+    eco_unlock $locked
 }
 
 # Nets whose pins a repair or the legalizer changed carry no wire from then on.
@@ -253,7 +148,7 @@ proc eco_net_pins {} {
 # new wires, so a frozen cell is mirrored too; it keeps its footprint and counts as moved. The first route is
 # cleared this way too, because extraction refuses a layout with shorts.
 proc eco_clear_markers {report_file} {
-    global block frozen mirrored
+    global block mirrored
     set mirror {R0 MY MY R0 MX R180 R180 MX}
     for {set round 1} {$round <= 3} {incr round} {
         set listing [open $report_file]
@@ -306,7 +201,7 @@ proc eco_clear_markers {report_file} {
             if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
                 continue
             }
-            if {[dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]} {
+            if {[eco_held $name $inst]} {
                 dict set mirrored $name 1
             }
             $inst setLocationOrient [dict get $mirror [$inst getOrient]]
@@ -338,10 +233,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 sgt_report_corners
 for {set pass 1} {$pass <= $sgt_eco_passes} {incr pass} {
+    eco_choose_free
     eco_repair_electrical
     eco_repair_setup
     eco_repair_electrical
-    repair_timing -hold -hold_margin $sgt_eco_hold_margin {*}$keep_places
+    eco_repair_hold
     eco_legalize
     estimate_parasitics -global_routing
     puts [format "repair pass %d at global route: setup at SS %.1f ps" $pass [sgt_worst_slack slow max]]
@@ -386,9 +282,10 @@ for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
     }
     # Hold buffers can drive a long wire, so the slews are repaired once more after the hold repair.
     for {set pass 1} {$pass <= $sgt_eco_passes} {incr pass} {
+        eco_choose_free
         eco_repair_electrical
         eco_repair_setup
-        repair_timing -hold -hold_margin $sgt_eco_hold_margin {*}$keep_places
+        eco_repair_hold
         eco_repair_electrical
         eco_legalize
     }
@@ -407,9 +304,14 @@ for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
 }
 
 # Where the make include of the tools names one, the layout tool's own repair of a routed layout follows.
-# It routes and extracts again in rounds of its own and takes back the rounds that lose slack.
+# It routes and extracts again in rounds of its own and takes back the rounds that lose slack. Its own
+# legalization shifts frozen cells outside the budget of the rounds (270 in one trial), so the budget of
+# the rounds leaves room for them, and the unbanned rule locks its held cells while it runs.
 if {[info exists ::env(SGT_ROUTED_REPAIR)] && $::env(SGT_ROUTED_REPAIR) ne ""} {
+    eco_choose_free
+    set locked [eco_lock_held]
     source $::env(SGT_ROUTED_REPAIR)
+    eco_unlock $locked
     eco_extract route
     puts [format "routed repair: setup at SS %.1f ps" [sgt_worst_slack slow max]]
 }
@@ -454,27 +356,58 @@ foreach inst [$block getInsts] {
 }
 
 # ===============================================================
-# SRAM clock taps at the end of long tree wires
+# SRAM clock taps on the final wires
 # ===============================================================
 # A tap at the far end of a long tree wire can see more than the slew limit at its input once the late
-# wire values apply: sign-off read 323 ps at one such input where this timer read 286. A tap whose input
-# slew on the final wires is over 250 ps is taken again by the edit's tap search, on another tree net or
-# place, keeping its lead in the window, so that only the tap's own nets are routed again. Taken in the
-# edit instead, the same change turned the repair's course, and setup at the first extraction fell from
-# -16 to -876 ps.
+# wire values apply: sign-off read 323 ps at one such input where this timer read 286. A tap whose lead is
+# outside the window on the final wires, or whose input slew is over 250 ps, is taken again by the tap
+# search of the frozen route stage, in two passes, on another tree net, size or place, so that only the
+# tap's own nets are routed again, and no tap may leave its reads less setup slack at SS than the design
+# has. Taken in the edit instead, a change of a tap's input turned the repair's course, and setup at the
+# first extraction fell from -16 to -876 ps.
 set db             [ord::get_db]
+set tap_rules      $rules
+set tap_layer_rc   $::env(SGT_LATE_RC)
+set tap_aim        90.0
 set tap_input_slew 250.0
-set tap_slew_only  1
-set pins_before_taps [eco_net_pins]
-global_route -start_incremental
-source [file dirname [info script]]/eco_sram_taps.tcl
-eco_reroute_changed $pins_before_taps
-global_route -end_incremental
-detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
-eco_clear_markers $out/drc_taps.rpt
-global_connect
-eco_extract route
-puts [format "sram clock taps on the final wires: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+set tap_read_floor [sgt_worst_slack slow max]
+puts [format "sram clock taps: reads kept at %.1f ps of setup slack at SS or more where a try allows" \
+    $tap_read_floor]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set pins_before_taps [eco_net_pins]
+    global_route -start_incremental
+    source [file dirname [info script]]/sram_taps.tcl
+    eco_reroute_changed $pins_before_taps
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
+    eco_clear_markers $out/drc_taps.rpt
+    global_connect
+    eco_extract route
+    puts [format "sram clock taps on the final wires, pass %d: setup at SS %.1f ps" $pass [sgt_worst_slack slow max]]
+}
+
+# ===============================================================
+# Unbanned cells that the ECO touched
+# ===============================================================
+set counts [dict create present 0 resized 0 wider 0 moved 0 removed 0 touched 0]
+dict for {name width} $unbanned {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        dict incr counts removed
+        dict incr counts touched
+        continue
+    }
+    dict incr counts present
+    lassign [dict get $frozen $name] master x y orient
+    set resized [expr {[[$inst getMaster] getName] ne $master}]
+    set moved [expr {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient}]
+    dict incr counts resized $resized
+    dict incr counts wider [expr {[[$inst getMaster] getWidth] != $width}]
+    dict incr counts moved $moved
+    dict incr counts touched [expr {$resized || $moved}]
+}
+puts [format "unbanned frozen cells %d: %d present, %d on another master (%d of another width), %d moved,\
+    %d removed, %d touched in all" [dict size $unbanned] {*}[dict values $counts]]
 
 write_db  $out/route.odb
 write_def $out/route.def

@@ -78,50 +78,56 @@ detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
 # opened by mirroring that cell in its row, which moves its pins and keeps its footprint, and by routing
 # its nets and the marker's nets again.
 set block [ord::get_db_block]
-set mirror {R0 MY MY R0 MX R180 R180 MX}
-for {set round 1} {$round <= 2} {incr round} {
-    set listing [open $out/drc.rpt]
-    set report [read $listing]
-    close $listing
-    set nets {}
-    set insts {}
-    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $report] {
-        set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
-        if {$object eq "NULL"} {
-            set name [string map {\\ {}} $name]
-            set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
-        }
-        if {$kind eq "net"} {
-            lappend nets $object
-        } else {
-            lappend insts $object
-        }
-    }
-    if {$nets eq {} && $insts eq {}} {
-        break
-    }
 
-    global_route -start_incremental
-    foreach inst [lsort -unique $insts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
-            continue
-        }
-        $inst setLocationOrient [dict get $mirror [$inst getOrient]]
-        puts "router markers: [$inst getName] mirrored to [$inst getOrient]"
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                lappend nets [$iterm getNet]
+proc sgt_clear_markers {report_file} {
+    global block
+    set mirror {R0 MY MY R0 MX R180 R180 MX}
+    for {set round 1} {$round <= 2} {incr round} {
+        set listing [open $report_file]
+        set report [read $listing]
+        close $listing
+        set nets {}
+        set insts {}
+        foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $report] {
+            set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+            if {$object eq "NULL"} {
+                set name [string map {\\ {}} $name]
+                set object [expr {$kind eq "net" ? [$block findNet $name] : [sgt_find_inst $name]}]
+            }
+            if {$kind eq "net"} {
+                lappend nets $object
+            } else {
+                lappend insts $object
             }
         }
-    }
-    foreach net [lsort -unique $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$nets eq {} && $insts eq {}} {
+            return
         }
+
+        global_route -start_incremental
+        foreach inst [lsort -unique $insts] {
+            if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+                continue
+            }
+            $inst setLocationOrient [dict get $mirror [$inst getOrient]]
+            puts "router markers: [$inst getName] mirrored to [$inst getOrient]"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report_file -droute_end_iter 64 -verbose 1
     }
-    global_route -end_incremental
-    detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+sgt_clear_markers $out/drc.rpt
 
 # Buffers of the repairs join the supply nets here.
 global_connect
@@ -133,6 +139,38 @@ global_connect
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef  $out/route.spef
+
+# ===============================================================
+# SRAM clock taps taken again on extracted wires
+# ===============================================================
+# The clock tree stage prices each tap wire from the placement, and a long one came out far faster once
+# routed (245 um read 143 ps there and 57 ps extracted), which left 4 of the 18 leads outside 60 to 100 ps.
+# With SGT_ROUTED_TAPS at 1, the taps outside the window are chosen again on the extracted wires, by tree
+# net, size and place, and only their own nets are routed again. A moved tap's routed lead came out 30 ps
+# off its estimate, so a second pass takes the taps again on the new wires. An SRAM clocked later leaves
+# its reads less time, so a try that brings them under the setup slack that the design has at SS before is
+# taken only where no other try reaches the window, and then the one that leaves them the most.
+if {$::env(SGT_ROUTED_TAPS)} {
+    set db             [ord::get_db]
+    set tap_rules      $platform/rcx_patterns.rules
+    set tap_layer_rc   $platform/setRC.tcl
+    set tap_aim        80.0
+    set tap_read_floor [sgt_worst_slack slow max]
+    puts [format "sram clock taps: reads kept at %.1f ps of setup slack at SS or more where a try allows" \
+        $tap_read_floor]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        global_route -start_incremental
+        source [file dirname [info script]]/sram_taps.tcl
+        global_route -end_incremental
+        detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
+        sgt_clear_markers $out/drc_taps.rpt
+        global_connect
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $out/route.spef
+        read_spef  $out/route.spef
+        sgt_write_sram_leads $out/sram_clock_pass$pass.tsv
+    }
+}
 
 # ===============================================================
 # SRAM clock taps on extracted wires

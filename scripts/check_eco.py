@@ -15,6 +15,8 @@ from check_report import Report  # noqa: E402
 # Limit and counting basis
 # ===============================================================
 MOVED_SHARE = 0.05
+# The unbanned reading may stand open on the pending list under this key, and is then not counted as a miss.
+PENDING_KEY = "eco-moved-share"
 LEFT_OUT_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 BASIS = ("logic cells, registers, buffers, inverters, clock-tree cells and tie cells of the frozen layout; "
          "fill, decap, taps and macros are left out")
@@ -160,8 +162,9 @@ class Layout:
 # LEF classes
 # ===============================================================
 def read_classes(paths):
-    """Master name to its LEF class, such as CORE, CORE SPACER or BLOCK."""
+    """Master name to its LEF class, such as CORE, CORE SPACER or BLOCK, and to its width in microns."""
     classes = {}
+    widths = {}
     for path in paths:
         master = None
         with open(path) as lef:
@@ -173,9 +176,16 @@ def read_classes(paths):
                     master = words[1]
                 elif master and words[0] == "CLASS":
                     classes[master] = " ".join(words[1:]).rstrip(" ;")
+                elif master and words[0] == "SIZE":
+                    widths[master] = float(words[1])
                 elif master and words[0] == "END" and words[1:] == [master]:
                     master = None
-    return classes
+    return classes, widths
+
+
+def flavourless(master):
+    """Cell name without its threshold flavour, such as NAND2x1 for NAND2x1_ASAP7_75t_L."""
+    return master.rsplit("_", 1)[0]
 
 
 # ===============================================================
@@ -239,6 +249,17 @@ def um(layout, value):
 # ===============================================================
 # Checks
 # ===============================================================
+def read_pending(path):
+    """The project's own keys of the pending list, the first word of each row without a colon."""
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
+
+
 def read_banned(path):
     """Cell names from the first column; a table's header line, starting with 'cell', is skipped."""
     with open(path) as handle:
@@ -343,22 +364,26 @@ def check_outline(report, frozen, eco):
                   f"{' '.join(next(iter(lost or gained)))}")
 
 
-def check_moved(report, frozen, eco, classes, banned):
+def check_moved(report, frozen, eco, classes, widths, banned, pending):
     def in_basis(master):
         kind = classes[master]
         return kind.startswith("CORE") and kind not in LEFT_OUT_CLASSES
 
     basis = {name: c for name, c in frozen.components.items() if in_basis(c[0])}
     unreplaced = moved = resized = removed = repaired = repaired_moved = 0
+    repaired_wider = repaired_flavour = unbanned_removed = 0
     for name, (master, _, x, y, orient) in basis.items():
         after = eco.components.get(name)
         if after is None:
             removed += 1
+            unbanned_removed += master not in banned
         elif after[0] != master:
             resized += 1
             if master not in banned:
                 repaired += 1
                 repaired_moved += (after[2], after[3], after[4]) != (x, y, orient)
+                repaired_wider += widths[after[0]] != widths[master]
+                repaired_flavour += flavourless(after[0]) == flavourless(master)
         else:
             unreplaced += 1
             moved += (after[2], after[3], after[4]) != (x, y, orient)
@@ -375,12 +400,23 @@ def check_moved(report, frozen, eco, classes, banned):
                   f"{moved} of {unreplaced} unreplaced instances moved, {100 * share:.2f}% "
                   f"(at most {100 * MOVED_SHARE:.0f}%)")
 
-    # A permitted frozen cell that a repair resized counts as replaced above. Counted as unreplaced, and as
-    # moved where it also changed place, it gives the other reading of the share.
-    other = (moved + repaired_moved) / (unreplaced + repaired) if unreplaced + repaired else 1.0
-    print(f"INFO other_reading: {repaired} permitted frozen cells were resized by a repair, {repaired_moved} of them "
-          f"also changed place; counted as unreplaced, {moved + repaired_moved} of {unreplaced + repaired} moved, "
-          f"{100 * other:.2f}%")
+    # A frozen cell of a permitted master that a repair resized counts as replaced above. Counted as
+    # unreplaced, and as moved where it also changed place, it gives the other reading of the share, which
+    # must meet the same limit.
+    unbanned = unreplaced + repaired
+    unbanned_moved = moved + repaired_moved
+    other = unbanned_moved / unbanned if unbanned else 1.0
+    print(f"INFO unbanned: {repaired} frozen cells of permitted masters were resized by a repair "
+          f"({repaired_flavour} to another flavour of their size, {repaired_wider} to another width), "
+          f"{repaired_moved} of them also changed place; {unbanned_removed} were removed")
+    print(f"INFO unbanned: {unbanned_moved + repaired - repaired_moved + unbanned_removed} of "
+          f"{unbanned + unbanned_removed} unbanned frozen cells were touched (moved, resized or removed)")
+    text = (f"{unbanned_moved} of {unbanned} unbanned instances moved, counting the resized ones as unreplaced, "
+            f"{100 * other:.2f}% (at most {100 * MOVED_SHARE:.0f}%)")
+    if unbanned and other > MOVED_SHARE and PENDING_KEY in pending:
+        print(f"OPEN moved_share_unbanned: {text}, listed as {PENDING_KEY}")
+    else:
+        report.figure("moved_share_unbanned", unbanned and other <= MOVED_SHARE, text)
 
     for layout, label in ((frozen, "frozen"), (eco, "eco")):
         left_out = collections.Counter(classes[c[0]] for c in layout.components.values() if not in_basis(c[0]))
@@ -392,9 +428,10 @@ def main():
     parser.add_argument("--frozen", default="build/sgt/final.def")
     parser.add_argument("--eco", default="build/eco/final.def")
     parser.add_argument("--banned", default="build/late/banned.txt", help="banned cells, one name a line")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list of the level")
     args = parser.parse_args()
 
-    for path in (args.frozen, args.eco, args.banned):
+    for path in (args.frozen, args.eco, args.banned, args.pending):
         if not os.path.exists(path):
             print(f"MISS files: {path} is missing, so the ECO was not judged")
             print("ECO FAIL: the checks could not run")
@@ -407,7 +444,7 @@ def main():
         print("ECO FAIL: the checks could not run")
         return 1
 
-    classes = read_classes(sgt_design.CELL_LEFS + sgt_design.MACRO_LEFS)
+    classes, widths = read_classes(sgt_design.CELL_LEFS + sgt_design.MACRO_LEFS)
     unknown = sorted({c[0] for layout in (frozen, eco) for c in layout.components.values()} - set(classes))
     if unknown:
         print(f"MISS masters: no LEF of the kit or the macros defines {listing(unknown)}")
@@ -421,7 +458,7 @@ def main():
     check_macros(report, frozen, eco, classes)
     check_pins(report, frozen, eco)
     check_outline(report, frozen, eco)
-    check_moved(report, frozen, eco, classes, read_banned(args.banned))
+    check_moved(report, frozen, eco, classes, widths, read_banned(args.banned), read_pending(args.pending))
 
     print(f"{'ECO PASS' if report.misses == 0 else 'ECO FAIL'}: {report.misses} misses")
     return 1 if report.misses else 0

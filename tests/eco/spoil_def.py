@@ -12,6 +12,7 @@ import sgt_design  # noqa: E402
 
 PLACE = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 DRIVE = re.compile(r"^(.*?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$")
+FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
 LEFT_OUT = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 EVERY = 10
 
@@ -96,6 +97,21 @@ def main():
         spoiled[index] = shift(lines[index], site, 0)
     print(f"moved_share: {len(logic[::EVERY])} of {len(logic)} logic cells moved one site east")
     write(source, offset, spoiled, os.path.join(folder, "moved_share.def"))
+
+    # Every tenth logic cell in another flavour and one site east, which the first reading counts as replaced
+    spoiled = list(lines)
+    other = {"R": "L", "L": "R", "SL": "L"}
+    changed = 0
+    words_at = dict(components)
+    for index in logic[::EVERY]:
+        words = words_at[index]
+        match = FLAVOUR.match(words[2])
+        if match:
+            master = f"{match.group(1)}_ASAP7_75t_{other[match.group(2)]}"
+            spoiled[index] = shift(lines[index], site, 0).replace(f" {words[2]} ", f" {master} ", 1)
+            changed += 1
+    print(f"moved_share_unbanned: {changed} of {len(logic)} logic cells in another flavour and moved one site east")
+    write(source, offset, spoiled, os.path.join(folder, "moved_share_unbanned.def"))
 
 
 if __name__ == "__main__":
