@@ -303,6 +303,39 @@ for {set round 1} {$round <= $sgt_eco_rounds} {incr round} {
     }
 }
 
+# ===============================================================
+# SRAM clock taps on the routed wires
+# ===============================================================
+# A tap at the far end of a long tree wire can see more than the slew limit at its input once the late
+# wire values apply: sign-off read 323 ps at one such input where this timer read 286. A tap whose lead is
+# outside the window after the repair rounds, or whose input slew is over 250 ps, is taken again by the
+# tap search of the frozen route stage, in two passes, on another tree net, size or place, so that only
+# the tap's own nets are routed again, and no tap may leave its reads less setup slack at SS than the
+# design has, or than the repair's margin where the design has less. Taken in the edit instead, a change
+# of a tap's input turned the repair's course, and setup at the first extraction fell from -16 to -876 ps.
+# Taken after the routed repair, the taps' loads moved the clocks of moment pair 1's registers and lost
+# 16 ps of setup that no repair followed to win back, so the routed repair comes after them.
+set db             [ord::get_db]
+set tap_rules      $rules
+set tap_layer_rc   $::env(SGT_LATE_RC)
+set tap_aim        90.0
+set tap_input_slew 250.0
+set tap_read_floor [expr {max([sgt_worst_slack slow max], $sgt_eco_setup_margin)}]
+puts [format "sram clock taps: reads kept at %.1f ps of setup slack at SS or more where a try allows" \
+    $tap_read_floor]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set pins_before_taps [eco_net_pins]
+    global_route -start_incremental
+    source [file dirname [info script]]/sram_taps.tcl
+    eco_reroute_changed $pins_before_taps
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
+    eco_clear_markers $out/drc_taps.rpt
+    global_connect
+    eco_extract route
+    puts [format "sram clock taps on the routed wires, pass %d: setup at SS %.1f ps" $pass [sgt_worst_slack slow max]]
+}
+
 # Where the make include of the tools names one, the layout tool's own repair of a routed layout follows.
 # It routes and extracts again in rounds of its own and takes back the rounds that lose slack. Its own
 # legalization shifts frozen cells outside the budget of the rounds (270 in one trial), so the budget of
@@ -314,6 +347,44 @@ if {[info exists ::env(SGT_ROUTED_REPAIR)] && $::env(SGT_ROUTED_REPAIR) ne ""} {
     eco_unlock $locked
     eco_extract route
     puts [format "routed repair: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+
+    # That repair can leave a cell off the rows, where the tap search's legalization and the fill cannot
+    # work. Every cell that the placement check names is legalized with all others locked, and its nets
+    # are routed again.
+    if {[catch {check_placement -disallow_one_site_gaps -verbose -report_file_name $out/placement_repaired.json}]} {
+        # The report is JSON, whose escaped backslashes are folded by hand.
+        set listing [open $out/placement_repaired.json]
+        set report [read $listing]
+        close $listing
+        set strays {}
+        foreach {match name} [regexp -all -inline {"type": "inst", "name": "([^"]+)"} $report] {
+            lappend strays [sgt_find_inst [string map {\\\\ \\} $name]]
+        }
+        set strays [lsort -unique $strays]
+        puts "cells left illegal by the routed repair: [join [lmap inst $strays {$inst getName}] {, }]"
+        set before [eco_net_pins]
+        global_route -start_incremental
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $strays} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement -disallow_one_site_gaps
+        set illegal [catch {check_placement -disallow_one_site_gaps}]
+        eco_unlock $locked
+        if {$illegal} {
+            error "the cells left illegal by the routed repair found no legal place"
+        }
+        eco_reroute_changed $before
+        global_route -end_incremental
+        detailed_route -output_drc $out/drc_repaired.rpt -droute_end_iter 64 -verbose 1
+        eco_clear_markers $out/drc_repaired.rpt
+        global_connect
+        eco_extract route
+        puts [format "cells left illegal by the routed repair placed: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+    }
 }
 
 # ===============================================================
@@ -353,37 +424,6 @@ foreach inst [$block getInsts] {
     }
     replace_cell $tap [lindex $best 1]
     puts [format "sram clock tap %s: %s to %s, lead %.1f ps" [string map {\\ ""} $sram] $master [lindex $best 1] [lindex $best 0]]
-}
-
-# ===============================================================
-# SRAM clock taps on the final wires
-# ===============================================================
-# A tap at the far end of a long tree wire can see more than the slew limit at its input once the late
-# wire values apply: sign-off read 323 ps at one such input where this timer read 286. A tap whose lead is
-# outside the window on the final wires, or whose input slew is over 250 ps, is taken again by the tap
-# search of the frozen route stage, in two passes, on another tree net, size or place, so that only the
-# tap's own nets are routed again, and no tap may leave its reads less setup slack at SS than the design
-# has. Taken in the edit instead, a change of a tap's input turned the repair's course, and setup at the
-# first extraction fell from -16 to -876 ps.
-set db             [ord::get_db]
-set tap_rules      $rules
-set tap_layer_rc   $::env(SGT_LATE_RC)
-set tap_aim        90.0
-set tap_input_slew 250.0
-set tap_read_floor [sgt_worst_slack slow max]
-puts [format "sram clock taps: reads kept at %.1f ps of setup slack at SS or more where a try allows" \
-    $tap_read_floor]
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set pins_before_taps [eco_net_pins]
-    global_route -start_incremental
-    source [file dirname [info script]]/sram_taps.tcl
-    eco_reroute_changed $pins_before_taps
-    global_route -end_incremental
-    detailed_route -output_drc $out/drc_taps.rpt -droute_end_iter 64 -verbose 1
-    eco_clear_markers $out/drc_taps.rpt
-    global_connect
-    eco_extract route
-    puts [format "sram clock taps on the final wires, pass %d: setup at SS %.1f ps" $pass [sgt_worst_slack slow max]]
 }
 
 # ===============================================================

@@ -390,6 +390,7 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
         set net_entry [[$tap findITerm A] getNet]
         set master_entry [[$tap getMaster] getName]
         set place_entry [$tap getLocation]
+        set orient_entry [$tap getOrient]
         set keep {}
         foreach other $srams {
             set lead [tap_lead $other]
@@ -472,6 +473,8 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
                         break
                     }
                 }
+                # The legalizer gives a tap the orientation of the row it tried, so both go back.
+                $tap setOrient $orient_entry
                 $tap setLocation {*}$place_entry
                 tap_try $sram $tap $net_entry [list $master_entry]
             }
@@ -494,6 +497,7 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
         }
         if {$taken eq ""} {
             puts "sram clock tap $label: no try reaches the window and keeps hold and the other leads"
+            $tap setOrient $orient_entry
             $tap setLocation {*}$place_entry
             tap_try $sram $tap $net_entry [list $master_entry]
         } else {
