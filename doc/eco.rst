@@ -309,11 +309,13 @@ master, place and orientation, and then works in the order below.
 
 1. SRAM clock taps. The leads are read on the frozen layout's wires, extracted with the late rules. An SRAM
    whose clock lead lies outside 60 to 100 ps, or whose tap drives its clock pin at more than 280 ps of
-   slew, gets its tap buffer moved to another free-running tree net or given another size or flavour,
-   aiming at 90 ps. A try is kept only if it keeps hold at FF into the SRAM, keeps the other SRAMs' leads
-   in the window and drives the SRAM clock pin at no more than 280 ps of slew. Up to three rounds are run,
-   since a later tap can move an earlier lead. The tap's own input is judged at the end of the route step
-   (section 7.3).
+   slew, gets its tap buffer moved to another free-running tree net or place or given another size or
+   flavour, aiming at 90 ps (``flow/sram_taps.tcl``, the search of the frozen route stage). A try is kept
+   only if it keeps hold at FF into the SRAM and from its reads, keeps the other SRAMs' leads in the
+   window and drives the SRAM clock pin at no more than 280 ps of slew. Where no try does, the one that
+   moves other leads out by 15 ps at most is taken, and those are taken again. Up to four rounds are run,
+   since a later tap can move an earlier lead. The taps are taken again on the final wires at the end of
+   the route step (section 7.3).
 2. Template choice. The frozen design is timed with the placement estimate on the late wire values. A
    rebuilt cell with less than 100 ps of setup slack at SS takes the template whose output comes earliest,
    from its inputs' arrivals and 15 ps for each inverting stage between each input and the output. Every
@@ -348,7 +350,7 @@ follows.
 - Before each legalization a shifted frozen cell whose frozen place is free again goes back there, unless
   it lies on a path with less than 150 ps of slack, since the repair may have moved it on purpose. The
   others, and the cells whose frozen place is taken, stay shifted by order of the least slack of the cell
-  and of the cells in its way, up to 4.5% of the unreplaced cells, and the rest go back. Every unshifted
+  and of the cells in its way, up to 4.0% of the unreplaced cells, and the rest go back. Every unshifted
   frozen cell is then locked, so that only new, resized, rebuilt and shifted cells move.
 - After the first detailed route, a register that misses setup at SS, other than a port register, gets a
   clock buffer of its own where the paths that it launches and the hold at its inputs can spare the delay,
@@ -358,21 +360,28 @@ follows.
   frozen flip-flops, so a frozen cell is mirrored too, and counts as moved. A marker between wires alone
   that outlives a route of its nets is opened by mirroring the cells of those nets within 1 um of it.
 - After the first detailed route, repair rounds on the extracted wires run until the flow's setup slack
-  at SS reaches 20 ps or three rounds have run. Each round routes only the nets that it changed. The
-  layout tool's own repair of a routed layout then runs up to four rounds of its own on the late rules.
+  at SS reaches 20 ps or three rounds have run. Each round routes only the nets that it changed.
+- After the rounds, every tap whose lead lies outside the window, or that sees more than 250 ps of slew
+  at its input, is taken again by the tap search of section 7.2, in two passes, and only its own nets are
+  routed again. The window bank 2 tap, at the end of a 310 um tree wire, read 323 ps there in sign-off
+  against the limit of 320. A tap that leaves its SRAM's reads less setup slack at SS than the design has
+  (and than the repair's margin of 20 ps where the design has less) is taken only where no other tap
+  reaches the window, and then the one with the most read slack. Judged in the edit instead, a change of
+  a tap's input turned the course of the repair and lost 860 ps at the first extraction; judged after
+  the routed repair below, the new taps' loads moved the clocks of moment pair 1 and lost 16 ps.
+- The layout tool's own repair of a routed layout then runs up to four rounds of its own on the late
+  rules. Its legalization shifts frozen cells outside the budget of the rounds (270 in one trial, 0.6% of
+  the unreplaced cells), which is why that budget is 4.0%. Locking the held cells while it ran, or
+  putting them back after it, left setup at SS at -4.6 and -9.0 ps (``runs/eco-3.rst``). A cell that it
+  leaves off the rows is legalized with every other cell locked.
 - The repairs price slack higher against cell area than the layout tool's default and also close the
   endpoints within reach where the worst cannot meet (``tools/eco.mk``). At the default the repair on
   extracted wires stopped at -146 ps with 17,000 um2 of the core free.
-- An SRAM clock tap whose lead has left the window after the repairs takes the threshold flavour of its
-  own size with the lead nearest 90 ps.
-- Last, a tap that sees more than 250 ps of slew at its input on the final wires is taken again by the
-  tap search of section 7.2, on another tree net or place, with its lead kept in the window, and only its
-  own nets are routed again. The window bank 2 tap, at the end of a 310 um tree wire, read 323 ps there
-  in sign-off against the limit of 320. Judged in the edit instead, the same change turned the course of
-  the repair and lost 860 ps at the first extraction.
+- Last, an SRAM clock tap whose lead has left the window after the repairs takes the threshold flavour of
+  its own size with the lead nearest 90 ps, which changes no wire.
 
-The trials that led to these rules, and their results, are recorded in ``runs/eco-1.rst`` and
-``runs/eco-2.rst``.
+The trials that led to these rules, and their results, are recorded in ``runs/eco-1.rst``,
+``runs/eco-2.rst`` and ``runs/eco-3.rst``.
 
 8 Moved share
 =============
@@ -389,9 +398,19 @@ fixed, fill and decap are placed anew and the macros are held, so counting them 
 118,000 unmoved instances to about 50,000 unreplaced logic cells and cut the share to about a third.
 
 A frozen cell that a repair gives another size or threshold flavour takes another master, so it counts
-as replaced. The repairs of the delivered ECO did so to 12,463 unbanned frozen cells, and 6,394 of them
-also changed place. Counted as unreplaced instead, they raise the share to 14.81% (8,404 of 56,731), over
-the limit, so the share rests on this reading. The check prints both readings.
+as replaced. Read the other way, every frozen cell of a permitted master is unbanned whatever master it
+ends with, and counts as moved when it leaves its frozen place or orientation. The check prints both
+readings and fails on either over 5%, unless the pending list names the second as ``eco-moved-share``.
+It also counts the unbanned cells that the repairs touched at all (moved, resized or removed).
+
+Under the rule of this section's first reading the repairs resize about 12,000 unbanned cells, and move
+about 6,500 of them on purpose, so the second reading stands near 15%. A rule that holds every unbanned
+cell in place unless a budget names it (``make eco ECO_KEEP=unbanned``, ``flow/eco_keep_unbanned.tcl``)
+kept the moved share under 5% at global route in four trials, but none of them closed: restoring every
+shifted cell pushed the new cells 45 um away, locking all but the 4.5% of least slack left setup at SS
+230 ps short at global route, a threshold swap on every cell took SLVT to 26.6%, and resizing in place
+left the first detailed route with 48 violations in a region that global routing filled to 150%
+(``runs/eco-3.rst``).
 
 ``scripts/check_eco.py`` measures the share, and the sign-off's ``frozen`` figures are recorded beside it.
 The command's ``cells_moved`` counts every start cell that moved, the resized and rebuilt ones included,
@@ -400,12 +419,12 @@ so it is not the share of the specification.
 9 Result
 ========
 
-The ECO of commit ``10e8155`` on the frozen layout of route run 6 holds no banned instance. It resized
-41,821 banned instances and rebuilt 7,224 from 15,629 permitted gates, and it moved 2,010 of 44,267
-unreplaced logic cells (4.54%). It keeps the outline, the macros, the pins and their order, and the
-equivalence checker proves its netlist equal to the RTL with scan held off. Its whole sign-off run (ECO
-sign-off run 4, ``runs/eco-2.rst``) gave SIGNOFF PASS, with setup at SS +15.7 ps and hold at FF +10.8 ps in
-the functional mode, so the ECO is signed off. The slew and capacitance limits, the port skew (33.3 ps at
-SS), the static drop and the SLVT share (22.8% of the logic cells) are met. Two SRAM clock leads lie
-outside the plan's window (section 7.2), and the moved share meets the limit by the reading of section 8
-only.
+The ECO of commit ``036ad3b`` on the frozen layout of route run 7 holds no banned instance. It resized or
+rebuilt every banned instance of the frozen layout, and it moved 1,971 of 44,716 unreplaced logic cells
+(4.41%). It keeps the outline, the macros, the pins and their order, and the equivalence checker proves
+its netlist equal to the RTL with scan held off. Its whole sign-off run (ECO sign-off run 5,
+``runs/eco-3.rst``) gave SIGNOFF PASS, with setup at SS +12.9 ps and hold at FF +0.6 ps in the functional
+mode, so the ECO is signed off. The slew and capacitance limits, the port skew (31.9 ps at SS), the static
+drop and the SLVT share (21.2% of the logic cells) are met, and all 18 SRAM clock leads lie in the window
+(62.1 to 97.3 ps). The moved share meets the limit by the first reading of section 8 only: by the
+unbanned reading it is 15.34% (8,699 of 56,716), which stands open in ``signoff/pending``.

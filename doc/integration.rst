@@ -11,8 +11,8 @@ motion estimator on its north edge and the interpolator on its south edge, excha
 the DMA on its east edge and takes APB and scan on its west edge. The block has one supply and two
 clocks. Coordinates in this document are in um from the lower left corner of the die.
 
-Unless a measured figure names another run, it comes from ECO sign-off run 4, the whole sign-off run of
-the late-kit ECO database that the hand-off views are written from (layout of commit ``10e8155``), which
+Unless a measured figure names another run, it comes from ECO sign-off run 5, the whole sign-off run of
+the late-kit ECO database that the hand-off views are written from (layout of commit ``036ad3b``), which
 gave SIGNOFF PASS. Timing through the
 SRAMs, the power and the static drop rest on typical-only SRAM views and are estimates (section 9).
 
@@ -83,7 +83,7 @@ bounded to 900 ps.
 
 The ``clk`` tree starts at its north pin. The port budgets of section 5 count from the mean clock
 arrival at the registers behind the ports, given below for both clocks, and every such register lies
-within 33.3 ps of that mean at SS against the limit of 45.45 ps (5% of the period). The chip's tree must
+within 31.9 ps of that mean at SS against the limit of 45.45 ps (5% of the period). The chip's tree must
 balance its registers at the neighbors' ports against the ``clk`` pin with this insertion behind it.
 
 .. table:: Mean clock arrival at the port registers
@@ -91,8 +91,8 @@ balance its registers at the neighbors' ports against the ``clk`` pin with this 
    =====  ========  ========  ========
    Clock  SS (ps)   TT (ps)   FF (ps)
    =====  ========  ========  ========
-   clk    350.4     258.8     208.4
-   pclk   237.0     181.9     150.6
+   clk    342.9     252.8     203.2
+   pclk   236.7     181.7     150.5
    =====  ========  ========  ========
 
 3 Resets and start
@@ -229,7 +229,8 @@ sees 5 fF, in both modes. The minimum delays are 0 in both directions. The budge
 In the functional mode the scan inputs reach only scan pins, which ``scan_en`` = 0 leaves untimed, and
 every ``scan_out`` is held at 0. In the scan shift mode every port has 4.0 ns of its 10 ns period (40%)
 in both directions. ``scan_en`` is a constant of each mode and has no budget. All port budgets were
-met in ECO sign-off run 4, with 33.3 ps of port skew at SS.
+met in ECO sign-off run 5, with 31.9 ps of port skew at SS. The hold of ``lmi_data`` into the projector
+has 0.6 ps of slack at FF there, so the DMA side must give the full hold budget of the constraints.
 
 6 Pin order
 ===========
@@ -345,26 +346,24 @@ The SRAMs have typical-only timing and power views. The constraints derate them 
 are estimates.
 
 The hand-off views come from the database of the late-kit ECO, which is made on the frozen routed layout
-of route run 6. The kit's late release bans every cell of drive strength xp33 and xp5 in the R, L and SL
+of route run 7. The kit's late release bans every cell of drive strength xp33 and xp5 in the R, L and SL
 flavours, ``FILLERxp5`` included, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7,
 with resistance unchanged. The ECO gave each of the 49,045 banned instances a larger cell of the same
-function or rebuilt it from permitted gates, and moved 4.54% of the other logic cells. The sign-off
+function or rebuilt it from permitted gates, and moved 4.41% of the other logic cells. The sign-off
 configuration of the ECO holds it to the outline, ports, pins and pin order of the frozen layout, and the
 ECO check holds the SRAMs in place (Dogwhelk-SGT late kit release ECO, section 8).
 
-The ECO is signed off. Its setup at SS is met with 15.7 ps on the lanes' SRAM read paths, and hold at FF
-with 10.8 ps (ECO sign-off run 4).
+The ECO is signed off. Its setup at SS is met with 12.9 ps on the lanes' SRAM read paths, and hold at FF
+with 0.6 ps at the ``lmi_data`` inputs (ECO sign-off run 5). All 18 SRAM clock leads lie in the plan's
+window of 60 to 100 ps, in the frozen layout and in the ECO.
 
 The items below are open.
 
 - The moved share meets the limit of 5% only when a frozen cell that a repair resized counts as
-  replaced (4.54%). Counted as unreplaced, those cells take it to 14.81%.
-- SRAM clock leads lie outside the plan's 60 to 100 ps, 4 of 18 in the frozen layout (39.9 to
-  179.6 ps) and 2 of 18 in the ECO (174.5 and 101.5 ps), as ``signoff/pending`` lists. The sign-off's setup and
-  hold checks at the SRAM pins judge what the leads leave.
+  replaced (4.41%). Counted as unreplaced, those cells take it to 15.34%, as ``signoff/pending`` lists.
 - The sign-off's DRC ran on 156 of the 780 windows of the die, with the SRAMs as black boxes in DRC and
   LVS. The kit has no antenna rules, so antennas are not checked.
-- The sign-off's RTL comparison rests 1,818 of 68,602 compare points on random cycles rather than a
+- The sign-off's RTL comparison rests 1,824 of 68,638 compare points on random cycles rather than a
   proof.
 - Three mutants survive within the bars (18, 99 and 108). No port shows them, the sign-off refuses a
   bench that checks inside the design, and mutant run 2 gives the written argument for each.

@@ -105,3 +105,7 @@ Trial 10, at commit ``a2fa7a6`` with the records of release 1.0, passed every st
 Trial 11, at commit ``a3a2cc2`` with the signed-off ECO and its records, passed all 15 steps in 782 s
 while the release run of release 1.1 (``runs/release-2.rst``) built the frozen layout and started its
 first sign-off beside it.
+Trial 12, at commit ``b997a09`` with route run 7 and the ECO of ECO sign-off run 5, passed all 15 steps in
+1,018 s. The route stage now takes the SRAM taps again on the routed wires, and the step of the flow
+through detailed routing took 420 s (127 s in trial 6). Its route check gave the figures of route run 7
+from the clean checkout: all 18 leads in the window, setup +9.3 ps at SS and hold +2.4 ps at FF.

@@ -56,6 +56,11 @@ the clock tree on.
    sign-off run 4
    release-2, frozen    sign-off      +43.4       0              +9.2        0           0          46,149      a3a2cc2
    release-2, ECO       sign-off      +15.7       0              +10.8       not read    0          49,155      a3a2cc2
+   route-7              detailed      +9.3        0              +2.4        0           0          46,437      2af365e
+                        route
+   signoff-7            sign-off      +12.4       0              +2.9        0           0          46,149      2af365e
+   eco-3, ECO           sign-off      +12.9       0              +0.6        not read    0          49,197      036ad3b
+   sign-off run 5
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -64,7 +69,7 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 6 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 4.
+the figures of sign-off run 7 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 5.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
 its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
@@ -80,6 +85,13 @@ only the slew limit at one SRAM clock tap's input, and run 4 gave SIGNOFF PASS, 
 sign-off of the ECO. ``eco-2`` also gives the path causes of the miss of ECO sign-off run 2 and nine
 attempts with the flow's own figures. The file ``signoff.csv`` now holds the figures of ECO sign-off run 4
 under the name ``sgt_eco``.
+
+Route run 7 takes the SRAM clock taps again on the routed wires, which brought all 18 leads into the
+window, and sign-off run 7 gave SIGNOFF PASS on its layout. It is the sign-off of the frozen design from
+commit ``2af365e`` on, with less setup and hold slack than sign-off run 6 (``route-7``, ``signoff-7``).
+The ``eco-3`` row is the whole sign-off run of the ECO on that layout, which gave SIGNOFF PASS with all 18
+leads in the window. ``eco-3`` also gives four trials of holding every unbanned cell in place, the last on
+both frozen layouts.
 
 The two ``release-1`` rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
 ``410fa3d`` (``release-1``). They rebuilt both layouts and gave the figures of sign-off run 6 and ECO

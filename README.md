@@ -9,40 +9,46 @@ candidate lanes, 18 fakeram SRAMs and 94,620 synthesized cells, on ASAP7 at 1.10
 
 ![Routed sgt_top after the late-kit ECO](doc/figures/routed_eco.png)
 
-The ECO layout of `make eco` at commit `10e8155` on the frozen layout of route run 6, drawn from its DEF
+The ECO layout of `make eco` at commit `036ad3b` on the frozen layout of route run 7, drawn from its DEF
 with the cells and the M2 to M4 wiring; the M5 to M9 layers and the supply nets are left out so that the
 macro row along the south edge and the logic columns between the macros can be read.
 
 ## Status
 
-Both configurations are signed off. The frozen design gave SIGNOFF PASS in sign-off run 6 on the layout
-of route run 6 (RTL of commit `3db5408`, flow of commit `9361237`, `runs/signoff-6.rst`). The late-kit
-ECO of commit `10e8155` gave SIGNOFF PASS in ECO sign-off run 4 (`runs/eco-2.rst`), and release 1.1
-reproduced both from a clean checkout:
+Both configurations are signed off on their current layouts. The frozen design gave SIGNOFF PASS in
+sign-off run 7 on the layout of route run 7 (RTL of commit `3db5408`, flow of commit `2af365e`,
+`runs/signoff-7.rst`), whose route stage takes the SRAM clock taps again on the routed wires. The
+late-kit ECO of commit `036ad3b` on that layout gave SIGNOFF PASS in ECO sign-off run 5
+(`runs/eco-3.rst`):
 
+    SIGNOFF PASS sgt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS sgt_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The ECO replaces every one of the 49,045 banned instances of the frozen layout, keeps the outline,
-macros, pins and pin order, and closes setup at SS with +15.7 ps. The ECO check, the ECO's route check,
-its equivalence proof and the pin and model checks passed on the same database. The hand-off views are
-built from it.
+All 18 SRAM clock leads now lie in the plan's window of 60 to 100 ps in both layouts (60.5 to 95.5 ps
+frozen, 62.1 to 97.3 ps ECO). The ECO replaces every banned instance of the frozen layout, keeps the
+outline, macros, pins and pin order, and closes setup at SS with +12.9 ps. The ECO check (by its first
+reading), the ECO's route check, its equivalence proof and the pin and model checks passed on the same
+database, and the hand-off views are built from it. These layouts are not yet a release: `make signoff`
+has not been run on them from a clean checkout, so release 1.1 below is the last release.
 
 What is open or weak, with the best figure of each:
 
-- The moved share is 4.54% (2,010 of 44,267) by the ECO check's reading, in which a frozen cell that a
-  repair resized counts as replaced. Counted as unreplaced, the 12,464 such cells add 6,394 moved cells
-  and take the share to 14.81% (`doc/eco.rst`, section 8).
-- SRAM clock leads outside the plan's window of 60 to 100 ps: 4 of 18 in the frozen design (39.9 to
-  179.6 ps) and 2 of 18 in the ECO (174.5 and 101.5 ps), listed as `sram-clock-lead`. The command's
-  setup and hold checks at the SRAM pins pass in both.
-- The sign-off's DRC ran on 156 of the 780 windows of the die. Its RTL comparison rests 1,818 of
-  68,602 compare points on random cycles rather than a proof.
+- The moved share is 4.41% (1,971 of 44,716) by the ECO check's first reading, in which a frozen cell
+  that a repair resized counts as replaced. Counted as unreplaced, the 12,000 such cells add 6,728 moved
+  cells and take the share to 15.34% (8,699 of 56,716), over the limit; this stands in `signoff/pending`
+  as `eco-moved-share`. Four trials of holding every unbanned cell in place did not close
+  (`runs/eco-3.rst`, `doc/eco.rst`, section 8).
+- The SRAM taps cost slack: setup at SS is +12.4 ps in the frozen design (+43.4 ps in sign-off run 6),
+  because lane 1's reads lost the early clock of a 180 ps lead, and hold at FF is +2.9 ps frozen and
+  +0.6 ps in the ECO (+9.2 and +10.8 ps before). Both pass.
+- The sign-off's DRC ran on 156 of the 780 windows of the die. Its RTL comparison rests 1,824 of
+  68,638 compare points on random cycles rather than a proof.
 - Three mutants survive within the bars (18, 99 and 108): no port shows them, the sign-off refuses a
   bench that checks inside the design, and `runs/mutants-2.rst` gives the written argument for each.
 - The SRAMs have typical-only timing and power views, so their paths, the power and the IR drop are
   estimates, and the block's timing models carry the same caveat.
 - `signoff run --release` has not been run on either configuration, because its bars require an empty
-  pending list and `sram-clock-lead` stands in it.
+  pending list and `eco-moved-share` stands in it.
 
 ## Release 1.1
 
@@ -54,7 +60,7 @@ checks, and built the hand-off views, in 2 h 21 min (`runs/release-2.rst`). Its 
     SIGNOFF PASS sgt_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
 It reproduced the figures of sign-off run 6 and ECO sign-off run 4 and rebuilt the committed views byte
-for byte. `signoff run --release` was not run, because `sram-clock-lead` stands in the pending list.
+for byte. `signoff run --release` was not run, because `sram-clock-lead` then stood in the pending list.
 
 ## Release 1.0
 
@@ -66,33 +72,33 @@ of that time, whose setup at SS missed by 92.2 ps (ECO sign-off run 2, `runs/eco
 ## Targets
 
 The table gives each target of the specification against the measured result, for the frozen design
-(sign-off run 6, layout of commit `9361237`) and for the ECO (ECO sign-off run 4, layout of commit
-`10e8155`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
+(sign-off run 7, layout of commit `2af365e`) and for the ECO (ECO sign-off run 5, layout of commit
+`036ad3b`). Timing, power and IR drop rest on the typical-only SRAM views with 10% derates and are
 estimates on the SRAM paths.
 
-| Target | Specification | Frozen design: sign-off run 6, layout of `9361237` | ECO: ECO sign-off run 4, layout of `10e8155` | Source |
+| Target | Specification | Frozen design: sign-off run 7, layout of `2af365e` | ECO: ECO sign-off run 5, layout of `036ad3b` | Source |
 |---|---|---|---|---|
 | Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload` in both sign-off runs (RTL `3db5408`), `runs/throughput-1.rst` |
 | 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4, from the same run |
-| Core clock, setup | 1.10 GHz, no negative slack | func +43.4 ps SS, +198.8 TT, +246.5 FF; shift +649.8 SS; TNS 0 | func +15.7 ps SS, +171.2 TT, +239.2 FF; shift +651.6 SS; TNS 0 | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Hold at SS, TT and FF | no negative slack | +25.9, +16.1, +9.2 ps (func and shift) | +22.7, +17.6, +10.8 ps | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.8 ps at SS | met; port skew 33.3 ps at SS | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.276 ns | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 22.8% of 119,167 logic cells | floorplan check on each final DEF, `runs/route-6.rst`, `runs/eco-2.rst` |
-| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 67% after repair | kept; pins and order kept | ECO sign-off run 4 `frozen` and the ECO check, `runs/eco-2.rst` |
-| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 (41,821 resized, 7,224 rebuilt from 15,629 gates) | ECO check on the layout of `10e8155`, `runs/eco-2.rst` |
-| Moved instances | <= 5% of those not replaced | - | 4.54% (2,010 of 44,267); 14.81% if the 12,464 unbanned cells that were resized counted as unreplaced | ECO check on the layout of `10e8155`, `runs/eco-2.rst` |
-| Routing layers | signals M1 to M7, M8 and M9 power | met | met | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Router DRC | none | 0 | 0 | route checks and both sign-off runs, `runs/route-6.rst`, `runs/eco-2.rst` |
-| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.64% (VDD), 1.18% (VSS) | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Equivalence, final netlist and RTL | proved | proved | proved | both sign-off runs (`rtl`, `equiv`); `make equivalence` in CI trial 7 at `6cb1c68`, `make eco-equivalence` at `10e8155` |
-| SRAM clock lead | 60 to 100 ps | 14 of 18 | 16 of 18 | route checks of route run 6 and of the ECO, `runs/route-6.rst`, `runs/eco-2.rst` |
-| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 119,167 logic cells placed | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| Power at the workload | not bounded | 142.1 mW at TT | 146.5 mW at TT | `runs/signoff-6.rst`, `runs/eco-2.rst` |
-| CI run time | about 30 minutes | 13 minutes (trial 11 at `a3a2cc2`) | not in CI | `runs/ci-1.rst` |
+| Core clock, setup | 1.10 GHz, no negative slack | func +12.4 ps SS, +196.1 TT, +243.9 FF; shift +649.8 SS; TNS 0 | func +12.9 ps SS, +171.7 TT, +238.7 FF; shift +650.6 SS; TNS 0 | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Hold at SS, TT and FF | no negative slack | +19.8, +15.0, +2.9 ps (func and shift) | +12.3, +12.1, +0.6 ps | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.4 ps at SS | met; port skew 31.9 ps at SS | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Slew, capacitance | Liberty limits | 0 pins over; worst slew 0.290 ns against 0.32 | 0 pins over; worst slew 0.281 ns | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| SLVT share | <= 25% of cells | 11.9% of 106,621 logic cells | 21.2% of 120,250 logic cells | floorplan check on each final DEF, `runs/route-7.rst`, `runs/eco-3.rst` |
+| Outline, macros, pins | 6:1 at 62%; kept by the ECO | 6.0:1 at 62.7%, 68% after repair | kept; pins and order kept | ECO sign-off run 5 `frozen` and the ECO check, `runs/eco-3.rst` |
+| Banned cells | none in the ECO | 49,045 instances of 117 cells | 0 | ECO check on the layout of `036ad3b`, `runs/eco-3.rst` |
+| Moved instances | <= 5% of those not replaced | - | 4.41% (1,971 of 44,716) with resized frozen cells counted as replaced; 15.34% (8,699 of 56,716) with them counted as unreplaced, open | ECO check on the layout of `036ad3b`, `runs/eco-3.rst` |
+| Routing layers | signals M1 to M7, M8 and M9 power | met | met | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Router DRC | none | 0 | 0 | route checks and both sign-off runs, `runs/route-7.rst`, `runs/eco-3.rst` |
+| DRC, LVS | kit's deck, no new class | pass, pass | pass, pass | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Static IR drop | <= 3% per rail | 1.53% (VDD), 1.08% (VSS) | 1.71% (VDD), 1.15% (VSS) | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Equivalence, final netlist and RTL | proved | proved | proved | both sign-off runs (`rtl`, `equiv`); `make eco-equivalence` at `036ad3b` |
+| SRAM clock lead | 60 to 100 ps | 18 of 18 (60.5 to 95.5 ps) | 18 of 18 (62.1 to 97.3 ps) | route checks of route run 7 and of the ECO, `runs/route-7.rst`, `runs/eco-3.rst` |
+| Testbench, coverage | all runs pass, 90% | 12 of 12; 99.5% lines, 99.1% branches | 12 of 12; 99.5% lines, 99.1% branches | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Cells | about 78,000 (estimate) | 94,620 synthesized; 106,621 logic cells placed | same netlist; 120,250 logic cells placed | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| Power at the workload | not bounded | 142.1 mW at TT | 146.9 mW at TT | `runs/signoff-7.rst`, `runs/eco-3.rst` |
+| CI run time | about 30 minutes | 17 minutes (trial 12 at `b997a09`) | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 21% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
@@ -104,7 +110,7 @@ size is taken as the eight-lane design; the locked ceiling is 156,000.
 abstract, the timing models and the pin order file into `views/`, which the ECO's sign-off
 configuration holds to the rebuilt ones. `doc/handoff.rst` describes them and `doc/integration.rst`
 gives the notes for chip integration. The views below are built from the signed-off ECO database of
-commit `10e8155`.
+commit `036ad3b`.
 
 | View | File | Committed |
 |---|---|---|
@@ -118,7 +124,7 @@ commit `10e8155`.
 
 `make check-pins` holds the layout and the abstract to the pin order file, and `make check-model`
 compares the models at SS and FF with the full design on the same parasitics (largest difference
-1.85 ps against a margin of 4 ps on the ECO of `10e8155`, `runs/eco-2.rst`). Both passed there.
+3.23 ps against a margin of 4 ps on the ECO of `036ad3b`, `runs/eco-3.rst`). Both passed there.
 
 ## Repository
 
