@@ -143,16 +143,5 @@ proc eco_legalize {} {
             lappend locked $inst
         }
     }
-    # Where the legalizer finds no room for a cell beside the locked ones, it runs again with all cells free,
-    # and the frozen cells that it then shifts are counted by the ECO check.
-    detailed_placement -disallow_one_site_gaps
-    set illegal [catch {check_placement -disallow_one_site_gaps}]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$illegal} {
-        puts "legalization with the frozen cells locked failed; legalized again with all cells free"
-        detailed_placement -disallow_one_site_gaps
-        check_placement -disallow_one_site_gaps
-    }
+    eco_legalize_around $locked frozen
 }

@@ -197,16 +197,7 @@ proc eco_legalize {} {
         }
     }
 
-    # Where the legalizer finds no room for a cell beside the locked ones, it runs again with all cells free,
-    # and the unbanned cells that it then shifts are counted by the ECO check.
-    detailed_placement -disallow_one_site_gaps
-    set illegal [catch {check_placement -disallow_one_site_gaps}]
-    eco_unlock $locked
-    if {$illegal} {
-        puts "legalization with the unbanned cells locked failed; legalized again with all cells free"
-        detailed_placement -disallow_one_site_gaps
-        check_placement -disallow_one_site_gaps
-    }
+    eco_legalize_around $locked unbanned
 
     set kept_moved [dict create]
     foreach name [dict keys $unbanned] {

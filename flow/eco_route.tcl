@@ -90,6 +90,33 @@ proc eco_unlock {locked} {
     }
 }
 
+# Legalizes the cells that are not locked. Where the legalizer finds no room for a cell beside the locked
+# ones, it runs again with all cells free, and the held cells that it then shifts are counted by the ECO
+# check.
+proc eco_legalize_around {locked held} {
+    detailed_placement -disallow_one_site_gaps
+    set illegal [catch {check_placement -disallow_one_site_gaps}]
+    eco_unlock $locked
+    if {$illegal} {
+        puts "legalization with the $held cells locked failed; legalized again with all cells free"
+        detailed_placement -disallow_one_site_gaps
+        check_placement -disallow_one_site_gaps
+    }
+}
+
+# Locks every placed cell but the ones given.
+proc eco_lock_others {free} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
 proc eco_repair_hold {} {
     global keep_places sgt_eco_hold_margin
     set locked [eco_lock_unbanned]
@@ -364,13 +391,7 @@ if {[info exists ::env(SGT_ROUTED_REPAIR)] && $::env(SGT_ROUTED_REPAIR) ne ""} {
         puts "cells left illegal by the routed repair: [join [lmap inst $strays {$inst getName}] {, }]"
         set before [eco_net_pins]
         global_route -start_incremental
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $strays} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
+        set locked [eco_lock_others $strays]
         detailed_placement -disallow_one_site_gaps
         set illegal [catch {check_placement -disallow_one_site_gaps}]
         eco_unlock $locked
