@@ -109,3 +109,6 @@ Trial 12, at commit ``b997a09`` with route run 7 and the ECO of ECO sign-off run
 1,018 s. The route stage now takes the SRAM taps again on the routed wires, and the step of the flow
 through detailed routing took 420 s (127 s in trial 6). Its route check gave the figures of route run 7
 from the clean checkout: all 18 leads in the window, setup +9.3 ps at SS and hold +2.4 ps at FF.
+Trial 13, at commit ``deddcbd`` with the shared legalization of the ECO route stage, passed all 15 steps
+in 1,215 s.
+Trial 14, at the commit with the records of release 1.2, is given in ``runs/release-3.rst``.

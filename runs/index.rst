@@ -61,6 +61,8 @@ the clock tree on.
    signoff-7            sign-off      +12.4       0              +2.9        0           0          46,149      2af365e
    eco-3, ECO           sign-off      +12.9       0              +0.6        not read    0          49,197      036ad3b
    sign-off run 5
+   release-3, frozen    sign-off      +12.4       0              +2.9        0           0          46,149      deddcbd
+   release-3, ECO       sign-off      +12.9       0              +0.6        not read    0          49,197      deddcbd
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -96,7 +98,10 @@ both frozen layouts.
 The two ``release-1`` rows are the sign-off runs of ``make signoff`` from a clean checkout of commit
 ``410fa3d`` (``release-1``). They rebuilt both layouts and gave the figures of sign-off run 6 and ECO
 sign-off run 2. The two rows of ``release-2`` are those of release 1.1 at commit ``a3a2cc2``, which gave
-SIGNOFF PASS on both with the figures of sign-off run 6 and ECO sign-off run 4.
+SIGNOFF PASS on both with the figures of sign-off run 6 and ECO sign-off run 4. The two rows of ``release-3`` are those of
+release 1.2 at commit ``deddcbd``, which gave SIGNOFF PASS on both with the figures of sign-off run 7 and
+ECO sign-off run 5. ``release-3`` also gives the runs of ``signoff run --release`` on both configurations
+and DRC on further draws of windows.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: model-1 (the hand-off views and the check of the timing models), grid-1 (static drop of grid and feed variants on the placed design),
