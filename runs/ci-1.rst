@@ -111,4 +111,4 @@ through detailed routing took 420 s (127 s in trial 6). Its route check gave the
 from the clean checkout: all 18 leads in the window, setup +9.3 ps at SS and hold +2.4 ps at FF.
 Trial 13, at commit ``deddcbd`` with the shared legalization of the ECO route stage, passed all 15 steps
 in 1,215 s.
-Trial 14, at the commit with the records of release 1.2, is given in ``runs/release-3.rst``.
+Trial 14, at commit ``2df752f`` with the records of release 1.2, passed all 15 steps in 1,262 s.
