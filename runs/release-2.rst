@@ -53,8 +53,9 @@ the ECO:
 
    PASS moved_share: 2010 of 44267 unreplaced instances moved, 4.54% (at most 5%)
    OPEN sram_leads: 2 of 18 outside 60 to 100 ps: g_lane[1].u_lane.u_model_ram.u_macro 174.5 ps, u_window.u_bank2.u_macro 101.5 ps, listed as sram-clock-lead
-   eqcheck: synthesis  EQUIVALENT (exit 0) in 112 s
    MODEL PASS: 0 misses at a margin of 4.0 ps
+
+The equivalence checker proved the ECO's netlist equal to the synthesized netlist in 112 s.
 
 The ``lock`` check had nothing to compare in the clean checkout, because the folder beside it holds no
 lock. ``signoff run --only lock`` on both configurations in the working checkout of the same commit

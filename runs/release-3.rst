@@ -12,7 +12,7 @@ Release 1.2 and the release bars
 Release 1.2 is commit ``deddcbd``. It was cloned into an empty folder, with ``build/`` absent, and
 ``make signoff`` ran there with an empty environment except for the search path and an empty home
 folder, as the landing checks run. It started at 05:12 UTC on 24 December 2026 and ended at 07:49,
-after 9,426 s (2 h 37 min). The sampled DRC runs of section 4 ran beside it until 07:18, on four
+after 9,426 s (2 h 37 min). The sampled DRC runs of section 5 ran beside it until 07:18, on four
 cores. Each step and its time are given below, from the clock times of the files that it wrote.
 
 .. table:: Steps of ``make signoff``
@@ -57,15 +57,14 @@ all passed, with these main lines on the ECO:
    OPEN moved_share_unbanned: 8699 of 56716 unbanned instances moved, counting the resized ones as
         unreplaced, 15.34% (at most 5%), listed as eco-moved-share
    PASS sram_leads: 18 SRAM clock leads within 60 to 100 ps
-   eqcheck: synthesis  EQUIVALENT (exit 0) in 85 s
    MODEL PASS: 0 misses at a margin of 4.0 ps
 
-The ECO check passes with the unbanned reading over the limit only because ``signoff/pending`` lists it.
-The ECO therefore meets the movement limit by the check's reading alone.
+The equivalence checker proved the ECO's netlist equal to the synthesized netlist in 85 s. The ECO check
+passes with the unbanned reading over the limit only because ``signoff/pending`` lists it, so the ECO
+meets the movement limit by the check's reading alone.
 
 The ``lock`` check had nothing to compare in the clean checkout, because the folder beside it holds no
-lock. ``signoff run --only lock`` on both configurations in the working checkout of the same commit
-passed.
+lock. In the working checkout of the same commit it passed in both release runs of section 3.
 
 3 Release bars
 ==============
@@ -82,9 +81,9 @@ the other. The verdict lines were:
 The frozen run took 62 minutes and the ECO run 53. Against the ordinary runs of record, the release bars
 added one judged check, ``record``, which held the runs' 18 and 20 main figures to ``runs/signoff.csv``
 (all within 2%, as the layouts are the same). Sign-off run 7 and ECO sign-off run 5 wrote those figures with ``--record``, so
-their record check had nothing to compare. Every other check ran with the same items and notes as in
-the ordinary run: DRC on the same 156 of the 780 windows of the die, the RTL comparison on the same
-20,000 random cycles and the same draw of mutants. ``faults`` stayed not applicable, since neither
+their record check had nothing to compare. Every other check gave the same items, results and notes as
+in the ordinary run, with the default draw of DRC windows (156 of the 780 windows of the die), of the RTL
+comparison's 20,000 random cycles and of mutants. ``faults`` stayed not applicable, since neither
 configuration lists a planted fault, and the project's own fault cases run in ``make`` instead. The
 release bars found nothing to fix.
 

@@ -20,7 +20,8 @@ SIGNOFF PASS in sign-off run 7 on the layout of route run 7 (RTL of commit `3db5
 `2af365e`, `runs/signoff-7.rst`), whose route stage takes the SRAM clock taps again on the routed wires.
 The late-kit ECO of commit `036ad3b` on that layout gave SIGNOFF PASS in ECO sign-off run 5
 (`runs/eco-3.rst`). Release 1.2 rebuilt both layouts byte for byte from a clean checkout and gave the same
-verdicts, and `signoff run --release` passed on both (`runs/release-3.rst`).
+verdicts, and `signoff run --release` passed on both (`runs/release-3.rst`). The ECO meets the specification's
+movement limit only when a resized frozen cell counts as replaced, and that item is open (below).
 
 All 18 SRAM clock leads lie in the plan's window of 60 to 100 ps in both layouts (60.5 to 95.5 ps frozen,
 62.1 to 97.3 ps ECO). The ECO replaces every banned instance of the frozen layout, keeps the outline,
