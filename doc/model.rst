@@ -135,7 +135,7 @@ The cases are listed below with their size on disk and what each must show.
    workload    96 x 1080      2       3       8,609      throughput from full maps at the 8K height, four
                                                          objects and the background moving by whole grid
                                                          rows; the second field has its first pass only
-   stalls      37 x 29        2       4       120        odd width, directions 0 then 1, three moving objects
+   stalls      37 x 29        3       6       180        odd width, directions 0 then 1, three moving objects
                                                          in each field, two ``sof`` errors, clamped vectors
    objects     64 x 48        2       4       339        a 24-block new object under one label, entry
                                                          exhaustion at 8 allocations, refused and unreliable
@@ -150,7 +150,10 @@ The cases are listed below with their size on disk and what each must show.
                                                          one refit, sixteen merges, new-entry distance
    window      260 x 144      2       3       3,106      every window slot filled with random labels, map
                                                          rows of five words, projections up to 16 rows
-   small       5 x 3          1       2       1          quick run before and after resets
+   small       5 x 3          1       2       2          quick run before and after resets
+   refit       128 x 64       2       4       905        a 24 x 16 block segment away from the field's centre
+                                                         with exactly affine vectors, refitted to its
+                                                         least-squares model and scored alike in the next pass
    ==========  =============  ======  ======  =========  ===================================================
 
 The generator prints one line for each case. The lines of the committed cases are listed below
@@ -162,16 +165,17 @@ The generator prints one line for each case. The lines of the committed cases ar
    Case        Blocks  Kinds 0 to 5                     Counters (allocated, continued, refused, unlabeled,
                                                         unreliable, dropped, splits, merges, sof errors, live)
    ==========  ======  ===============================  ===========================================================
-   workload    311040  296767, 7247, 609, 17, 6400, 0   17, 609, 6400, 0, 0, 27, 0, 8, 0, 6
-   stalls      4292    3762, 118, 378, 30, 4, 0         30, 378, 4, 0, 108, 0, 0, 4, 2, 8
+   workload    311040  296461, 7550, 613, 16, 6400, 0   16, 613, 6400, 0, 0, 26, 0, 7, 0, 6
+   stalls      6438    5812, 151, 428, 42, 5, 0         42, 428, 5, 0, 162, 17, 0, 7, 3, 8
    objects     12288   11805, 0, 305, 20, 158, 0        20, 305, 150, 0, 104, 0, 0, 2, 0, 6
    labels      34816   17908, 0, 765, 255, 12, 15876    255, 765, 15888, 15876, 0, 0, 0, 0, 0, 255
    range       11520   11376, 0, 134, 10, 0, 0          10, 134, 0, 0, 0, 8, 0, 3, 0, 5
    splitmerge  2560    2372, 0, 181, 7, 0, 0            7, 181, 0, 0, 0, 0, 1, 4, 0, 3
-   mosaic      57888   24268, 119, 356, 144, 30997,     144, 356, 7029, 2004, 29057, 45, 64, 16, 0, 77
+   mosaic      57888   24470, 113, 356, 144, 30801,     144, 356, 6825, 2004, 29060, 49, 64, 16, 0, 88
                        2004
-   window      112320  49062, 2178, 23, 16, 60994, 47   16, 23, 57593, 47, 3455, 376, 1, 0, 0, 217
+   window      112320  49578, 2116, 23, 16, 60555, 32   16, 23, 57134, 32, 3461, 382, 1, 0, 0, 213
    small       30      15, 0, 9, 6, 0, 0                6, 9, 0, 0, 0, 0, 0, 2, 0, 1
+   refit       32768   32160, 0, 600, 8, 0, 0           8, 600, 0, 0, 0, 0, 0, 3, 0, 2
    ==========  ======  ===============================  ===========================================================
 
 Cases small and objects are shorter than the projector lead of 15 grid rows.

@@ -261,26 +261,30 @@ add nothing. The moments are exact integers (section 5 gives the widths).
 After each pass the sequencer refits every label from 1 to 255 and clears its moments. A label with
 n = 0 or n < ``MIN_COUNT`` gets the null model. Otherwise
 
-    mx = tdiv(Sx, n), my = tdiv(Sy, n), mvx = tdiv(Svx, n), mvy = tdiv(Svy, n)
+    Dxx = n*Sxx - Sx*Sx, Dyy = n*Syy - Sy*Sy, Dxy = n*Sxy - Sx*Sy
 
-    dxx = Sxx - Sx*mx, dyy = Syy - Sy*my, dxy = Sxy - Sx*my
+    Cxu = n*Sxvx - Sx*Svx, Cyu = n*Syvx - Sy*Svx, Cxv = n*Sxvy - Sx*Svy, Cyv = n*Syvy - Sy*Svy
 
-    cxu = Sxvx - Sx*mvx, cyu = Syvx - Sy*mvx, cxv = Sxvy - Sx*mvy, cyv = Syvy - Sy*mvy
+    det = Dxx*Dyy - Dxy*Dxy
 
-    det = dxx*dyy - dxy*dxy
+    a1 = sat16(tdiv((Cxu*Dyy - Cyu*Dxy) * 2^14, det)), a2 = sat16(tdiv((Cyu*Dxx - Cxu*Dxy) * 2^14, det))
 
-    a1 = sat16(tdiv((cxu*dyy - cyu*dxy) * 2^14, det)), a2 = sat16(tdiv((cyu*dxx - cxu*dxy) * 2^14, det))
+    a4 = sat16(tdiv((Cxv*Dyy - Cyv*Dxy) * 2^14, det)), a5 = sat16(tdiv((Cyv*Dxx - Cxv*Dxy) * 2^14, det))
 
-    a4 = sat16(tdiv((cxv*dyy - cyv*dxy) * 2^14, det)), a5 = sat16(tdiv((cyv*dxx - cxv*dxy) * 2^14, det))
+    a0 = sat16(tdiv(Svx*2^14 - a1*Sx - a2*Sy, n*2^14)), a3 = sat16(tdiv(Svy*2^14 - a4*Sx - a5*Sy, n*2^14))
 
-    a0 = sat16(mvx - ((a1*mx + a2*my) >> 14)), a3 = sat16(mvy - ((a4*mx + a5*my) >> 14))
+    mvx = tdiv(Svx, n), mvy = tdiv(Svy, n)
 
     res = min(255, tdiv(Sr, n))
 
     hist = min(255, (|a0 - h.a0| + |a3 - h.a3|) >> 2) when h = history[dir][label] is live, else 0
 
 and the model is live. When det <= 0 (all blocks of the segment on one line or one point), a1, a2, a4
-and a5 are 0 and a0 and a3 follow from the formulas above.
+and a5 are 0 and a0 and a3 follow from the formulas above. The mean vector (mvx, mvy) is used only by
+a split child (4.13).
+
+The centred sums are formed exactly, as n times their value, because a truncated mean leaves an error
+of up to |Sx| or |Sy| in each, which for a small segment far from the field centre outweighs its spread.
 
 The registers of the refit, the merge and the split run on a gated copy of ``clk``. The gate is open
 while the sequencer builds the free list before a pass with pass bit 0, and from the end of every pass
@@ -438,25 +442,27 @@ The refit, merge and split after a pass take the cycles below, whatever the fiel
 
 .. table:: Cycles between passes
 
-   ====================================================================  ==============
+   ====================================================================  ====================================
    Step                                                                  Cycles
-   ====================================================================  ==============
+   ====================================================================  ====================================
    refit of a label that is not live after it                            7
-   refit of a live label whose blocks lie on one line                    about 130
-   refit of a live label with slopes                                     216
-   split test of a label with n >= ``SPLIT_COUNT`` after pass bit 0      8 to 10 more
+   refit of a live label whose blocks lie on one line                    217
+   refit of a live label with slopes                                     314
+   split test of a label with n >= ``SPLIT_COUNT`` after pass bit 0      8 more, until eight are candidates
    merge test of a live label j that merges into none                    j + 15
-   merge test of any other label                                         6
-   free-list scan                                                        262
+   merge test of a live label that merges into label i                   i + 15
+   merge test of a label that is not live                                6
+   free-list scan                                                        261, or 262 when label 255 is free
    split children                                                        8
-   pipeline drain and hand-over                                          about 25
-   ====================================================================  ==============
+   refit start, pipeline drain and hand-over                             10
+   ====================================================================  ====================================
 
-In run ``test=workload`` the refits take 5,181 cycles after pass 0 and 4,413 after pass 1, from the last
+In run ``test=workload`` the refits take 5,935 cycles after pass 0 and 5,262 after pass 1, from the last
 block of the pass to the start of the next. An 8K field may have every label live. With all 255 labels
-live and fitted with slopes, the refit after a pass with pass bit 0 takes 255 x (216 + 8) + (17 + 18 +
-... + 270) + 262 + 8 + 25 = 93,864 cycles, and the one after a pass with pass bit 1 takes 255 x 216 +
-262 + 25 = 55,367 cycles. Every refit must end within 150,000 cycles.
+live and fitted with slopes, each split-tested without becoming a candidate and none merged, the refit
+after a pass with pass bit 0 takes 255 x (314 + 8) + (17 + 18 + ... + 270) + 261 + 8 + 10 = 118,838
+cycles, and the one after a pass with pass bit 1 takes 255 x 314 + 261 + 10 = 80,341 cycles. Every
+refit must end within 150,000 cycles.
 
 6.4 Frame at 120 Hz
 -------------------
@@ -471,16 +477,16 @@ all 255 labels live.
    ===================================================  ===============  ===============
    blocks of four passes                                8,294,400        8,294,400
    pass starts, two with pass bit 0 and two with 1      32,572           32,572
-   two refits after a pass with pass bit 0              10,362           187,728
-   two refits after a pass with pass bit 1              8,826            110,734
-   total                                                8,346,160        8,625,434
-   load of the 9,166,667 cycles of a frame              91.0%            94.1%
-   spare cycles for frame gaps                          820,507          541,233
+   two refits after a pass with pass bit 0              11,870           237,676
+   two refits after a pass with pass bit 1              10,524           160,682
+   total                                                8,349,366        8,725,330
+   load of the 9,166,667 cycles of a frame              91.1%            95.2%
+   spare cycles for frame gaps                          817,301          441,337
    ===================================================  ===============  ===============
 
 The requirements plan a load of 90% at one block a cycle. The blocks alone take 90.5%, and with the
-pass starts and refits the load is 91.0% with the labels of the run and 94.1% with all labels live. A
-frame then still closes with at least 541,233 cycles (5.9%) to spare.
+pass starts and refits the load is 91.1% with the labels of the run and 95.2% with all labels live. A
+frame then still closes with at least 441,337 cycles (4.8%) to spare.
 
 7 Clock, power and timing plan
 ==============================

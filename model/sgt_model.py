@@ -609,19 +609,14 @@ class Tracker:
         if n == 0 or n < config.min_count:
             return NULL_MODEL, None
 
-        mx = tdiv(sx, n)
-        my = tdiv(sy, n)
-        mvx = tdiv(svx, n)
-        mvy = tdiv(svy, n)
+        dxx = n * sxx - sx * sx
+        dyy = n * syy - sy * sy
+        dxy = n * sxy - sx * sy
 
-        dxx = sxx - sx * mx
-        dyy = syy - sy * my
-        dxy = sxy - sx * my
-
-        cxu = sxvx - sx * mvx
-        cyu = syvx - sy * mvx
-        cxv = sxvy - sx * mvy
-        cyv = syvy - sy * mvy
+        cxu = n * sxvx - sx * svx
+        cyu = n * syvx - sy * svx
+        cxv = n * sxvy - sx * svy
+        cyv = n * syvy - sy * svy
 
         det = dxx * dyy - dxy * dxy
         if det > 0:
@@ -632,8 +627,10 @@ class Tracker:
         else:
             a1 = a2 = a4 = a5 = 0
 
-        a0 = sat16(mvx - ((a1 * mx + a2 * my) >> 14))
-        a3 = sat16(mvy - ((a4 * mx + a5 * my) >> 14))
+        a0 = sat16(tdiv(svx * 2 ** 14 - a1 * sx - a2 * sy, n * 2 ** 14))
+        a3 = sat16(tdiv(svy * 2 ** 14 - a4 * sx - a5 * sy, n * 2 ** 14))
+        mvx = tdiv(svx, n)
+        mvy = tdiv(svy, n)
         res = min(255, tdiv(sr, n))
         if history.live:
             hist = min(255, (abs(a0 - history.a[0]) + abs(a3 - history.a[3])) >> 2)

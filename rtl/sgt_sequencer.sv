@@ -59,14 +59,16 @@ module sgt_sequencer
   // ===============================================================
   // Widths
   // ===============================================================
-  // The slope numerators stay below 2^83 and det below 2^81 for any field of 1920 x 1080.
-  localparam int ACC_BITS     = 88;
-  localparam int OPERAND_BITS = 44;
+  // The centred sums are n times the usual ones and stay within 64 bits, det below 2^122 and the slope
+  // numerators below 2^124, for any field of 1920 x 1080.
+  localparam int ACC_BITS     = 128;
+  localparam int FIELD_BITS   = 44;
+  localparam int OPERAND_BITS = 64;
   localparam int DIGIT_BITS   = 9;
-  localparam int FACTOR_BITS  = 48;
+  localparam int FACTOR_BITS  = 64;
   localparam int PRODUCT_BITS = OPERAND_BITS + DIGIT_BITS;
-  localparam int DET_BITS     = 84;
-  localparam int REMAIN_BITS  = 85;
+  localparam int DET_BITS     = 123;
+  localparam int REMAIN_BITS  = 124;
   localparam int MEAN_BITS    = 13;
 
   // ===============================================================
@@ -128,42 +130,47 @@ module sgt_sequencer
   typedef enum logic [3:0] {
     A_SR,
     A_N,
+    A_SUM,
     A_SX,
     A_SY,
+    A_SVX,
+    A_SVY,
     A_DXX,
     A_DXY,
     A_CXU,
     A_CYU,
     A_CXV,
-    A_CYV,
-    A_A1,
-    A_A2,
-    A_A4,
-    A_A5
+    A_CYV
   } multiplicand_t;
 
   typedef enum logic [3:0] {
     B_SR,
     B_SR_SQUARE,
-    B_MX,
-    B_MY,
-    B_MVX,
-    B_MVY,
+    B_N,
+    B_SX,
+    B_SY,
+    B_SVX,
+    B_SVY,
     B_DXX,
     B_DYY,
-    B_DXY
+    B_DXY,
+    B_A1,
+    B_A2,
+    B_A4,
+    B_A5,
+    B_SCALE
   } factor_t;
 
   typedef enum logic [3:0] {
-    Q_MX,
-    Q_MY,
     Q_MVX,
     Q_MVY,
     Q_RES,
     Q_A1,
     Q_A2,
     Q_A4,
-    Q_A5
+    Q_A5,
+    Q_A0,
+    Q_A3
   } quotient_t;
 
   typedef struct packed {
@@ -171,13 +178,13 @@ module sgt_sequencer
     field_t        field;
     multiplicand_t multiplicand;
     factor_t       factor;
-    logic [2:0]    digits;
+    logic [3:0]    digits;
     logic          first;
     logic          negate;
     quotient_t     quotient;
   } micro_t;
 
-  typedef enum logic [5:0] {
+  typedef enum logic [6:0] {
     R_SQUARE,
     R_MOVE_SQUARE,
     R_FETCH_N,
@@ -187,35 +194,49 @@ module sgt_sequencer
     R_MAC_RR,
     R_TEST_SPLIT,
     R_FETCH_X,
-    R_DIVIDE_X,
+    R_MOVE_X,
     R_FETCH_Y,
-    R_DIVIDE_Y,
-    R_FETCH_XX,
-    R_MAC_XX,
-    R_MOVE_XX,
+    R_MOVE_Y,
     R_FETCH_VX,
     R_DIVIDE_VX,
-    R_FETCH_YY,
-    R_MAC_YY,
-    R_MOVE_YY,
-    R_FETCH_XY,
-    R_MAC_XY,
-    R_MOVE_XY,
+    R_FETCH_XX,
+    R_SUM_XX,
+    R_MAC_XX_N,
+    R_MAC_XX_S,
+    R_MOVE_XX,
     R_FETCH_VY,
     R_DIVIDE_VY,
-    R_FETCH_XVX,
-    R_MAC_XVX,
-    R_MOVE_XVX,
-    R_FETCH_YVX,
-    R_MAC_YVX,
-    R_MOVE_YVX,
+    R_FETCH_YY,
+    R_SUM_YY,
+    R_MAC_YY_N,
+    R_MAC_YY_S,
+    R_MOVE_YY,
     R_FETCH_R,
     R_DIVIDE_R,
+    R_FETCH_XY,
+    R_SUM_XY,
+    R_MAC_XY_N,
+    R_MAC_XY_S,
+    R_MOVE_XY,
+    R_FETCH_XVX,
+    R_SUM_XVX,
+    R_MAC_XVX_N,
+    R_MAC_XVX_S,
+    R_MOVE_XVX,
+    R_FETCH_YVX,
+    R_SUM_YVX,
+    R_MAC_YVX_N,
+    R_MAC_YVX_S,
+    R_MOVE_YVX,
     R_FETCH_XVY,
-    R_MAC_XVY,
+    R_SUM_XVY,
+    R_MAC_XVY_N,
+    R_MAC_XVY_S,
     R_MOVE_XVY,
     R_FETCH_YVY,
-    R_MAC_YVY,
+    R_SUM_YVY,
+    R_MAC_YVY_N,
+    R_MAC_YVY_S,
     R_MOVE_YVY,
     R_MAC_DET_P,
     R_MAC_DET_N,
@@ -233,12 +254,15 @@ module sgt_sequencer
     R_MAC_A5_N,
     R_DIVIDE_A5,
     R_SYNC,
+    R_MAC_A0_V,
     R_MAC_A0_X,
     R_MAC_A0_Y,
-    R_OFFSET_A0,
+    R_DIVIDE_A0,
+    R_MAC_A3_V,
     R_MAC_A3_X,
     R_MAC_A3_Y,
-    R_OFFSET_A3,
+    R_DIVIDE_A3,
+    R_SYNC_OFFSET,
     R_HIST_DIFF,
     R_HIST_SUM,
     R_WRITE
@@ -250,7 +274,7 @@ module sgt_sequencer
     fetch.field = field;
   endfunction
 
-  function automatic micro_t mac(multiplicand_t multiplicand, factor_t factor, logic [2:0] digits,
+  function automatic micro_t mac(multiplicand_t multiplicand, factor_t factor, logic [3:0] digits,
                                  logic first, logic negate);
     mac              = '0;
     mac.op           = OP_MAC;
@@ -274,68 +298,89 @@ module sgt_sequencer
 
   // Program
   // A fetch and a multiply-accumulate reach the accumulator after the same four edges, so they may
-  // follow each other freely. Divisions run beside them and are waited for only where used.
+  // follow each other freely. Divisions run beside them and are waited for only where used. Each
+  // centred sum is formed exactly, as n times a sum less the product of two first sums, because a
+  // truncated mean leaves an error that grows with the distance from the field's centre.
   step_t  step;
   micro_t micro;
 
   always_comb begin
     case (step)
-      R_SQUARE      : micro = mac(A_SR, B_SR, 3'd2, 1'b1, 1'b0);
+      R_SQUARE      : micro = mac(A_SR, B_SR, 4'd2, 1'b1, 1'b0);
       R_MOVE_SQUARE : micro = plain(OP_MOVE);
       R_FETCH_N     : micro = fetch(F_N);
       R_MOVE_N      : micro = plain(OP_MOVE);
       R_FETCH_RR    : micro = fetch(F_SRR);
-      R_MAC_RR      : micro = mac(A_N, B_SR_SQUARE, 3'd3, 1'b0, 1'b1);
+      R_MAC_RR      : micro = mac(A_N, B_SR_SQUARE, 4'd3, 1'b0, 1'b1);
       R_FETCH_X     : micro = fetch(F_SX);
-      R_DIVIDE_X    : micro = divide(Q_MX);
+      R_MOVE_X      : micro = plain(OP_MOVE);
       R_FETCH_Y     : micro = fetch(F_SY);
-      R_DIVIDE_Y    : micro = divide(Q_MY);
-      R_FETCH_XX    : micro = fetch(F_SXX);
-      R_MAC_XX      : micro = mac(A_SX, B_MX, 3'd2, 1'b0, 1'b1);
-      R_MOVE_XX     : micro = plain(OP_MOVE);
+      R_MOVE_Y      : micro = plain(OP_MOVE);
       R_FETCH_VX    : micro = fetch(F_SVX);
       R_DIVIDE_VX   : micro = divide(Q_MVX);
-      R_FETCH_YY    : micro = fetch(F_SYY);
-      R_MAC_YY      : micro = mac(A_SY, B_MY, 3'd2, 1'b0, 1'b1);
-      R_MOVE_YY     : micro = plain(OP_MOVE);
-      R_FETCH_XY    : micro = fetch(F_SXY);
-      R_MAC_XY      : micro = mac(A_SX, B_MY, 3'd2, 1'b0, 1'b1);
-      R_MOVE_XY     : micro = plain(OP_MOVE);
+      R_FETCH_XX    : micro = fetch(F_SXX);
+      R_SUM_XX      : micro = plain(OP_MOVE);
+      R_MAC_XX_N    : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_XX_S    : micro = mac(A_SX, B_SX, 4'd4, 1'b0, 1'b1);
+      R_MOVE_XX     : micro = plain(OP_MOVE);
       R_FETCH_VY    : micro = fetch(F_SVY);
       R_DIVIDE_VY   : micro = divide(Q_MVY);
-      R_FETCH_XVX   : micro = fetch(F_SXVX);
-      R_MAC_XVX     : micro = mac(A_SX, B_MVX, 3'd2, 1'b0, 1'b1);
-      R_MOVE_XVX    : micro = plain(OP_MOVE);
-      R_FETCH_YVX   : micro = fetch(F_SYVX);
-      R_MAC_YVX     : micro = mac(A_SY, B_MVX, 3'd2, 1'b0, 1'b1);
-      R_MOVE_YVX    : micro = plain(OP_MOVE);
+      R_FETCH_YY    : micro = fetch(F_SYY);
+      R_SUM_YY      : micro = plain(OP_MOVE);
+      R_MAC_YY_N    : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_YY_S    : micro = mac(A_SY, B_SY, 4'd4, 1'b0, 1'b1);
+      R_MOVE_YY     : micro = plain(OP_MOVE);
       R_FETCH_R     : micro = fetch(F_SR);
       R_DIVIDE_R    : micro = divide(Q_RES);
+      R_FETCH_XY    : micro = fetch(F_SXY);
+      R_SUM_XY      : micro = plain(OP_MOVE);
+      R_MAC_XY_N    : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_XY_S    : micro = mac(A_SX, B_SY, 4'd4, 1'b0, 1'b1);
+      R_MOVE_XY     : micro = plain(OP_MOVE);
+      R_FETCH_XVX   : micro = fetch(F_SXVX);
+      R_SUM_XVX     : micro = plain(OP_MOVE);
+      R_MAC_XVX_N   : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_XVX_S   : micro = mac(A_SX, B_SVX, 4'd5, 1'b0, 1'b1);
+      R_MOVE_XVX    : micro = plain(OP_MOVE);
+      R_FETCH_YVX   : micro = fetch(F_SYVX);
+      R_SUM_YVX     : micro = plain(OP_MOVE);
+      R_MAC_YVX_N   : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_YVX_S   : micro = mac(A_SY, B_SVX, 4'd5, 1'b0, 1'b1);
+      R_MOVE_YVX    : micro = plain(OP_MOVE);
       R_FETCH_XVY   : micro = fetch(F_SXVY);
-      R_MAC_XVY     : micro = mac(A_SX, B_MVY, 3'd2, 1'b0, 1'b1);
+      R_SUM_XVY     : micro = plain(OP_MOVE);
+      R_MAC_XVY_N   : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_XVY_S   : micro = mac(A_SX, B_SVY, 4'd5, 1'b0, 1'b1);
       R_MOVE_XVY    : micro = plain(OP_MOVE);
       R_FETCH_YVY   : micro = fetch(F_SYVY);
-      R_MAC_YVY     : micro = mac(A_SY, B_MVY, 3'd2, 1'b0, 1'b1);
+      R_SUM_YVY     : micro = plain(OP_MOVE);
+      R_MAC_YVY_N   : micro = mac(A_SUM, B_N, 4'd3, 1'b1, 1'b0);
+      R_MAC_YVY_S   : micro = mac(A_SY, B_SVY, 4'd5, 1'b0, 1'b1);
       R_MOVE_YVY    : micro = plain(OP_MOVE);
-      R_MAC_DET_P   : micro = mac(A_DXX, B_DYY, 3'd6, 1'b1, 1'b0);
-      R_MAC_DET_N   : micro = mac(A_DXY, B_DXY, 3'd6, 1'b0, 1'b1);
-      R_MAC_A1_P    : micro = mac(A_CXU, B_DYY, 3'd6, 1'b1, 1'b0);
-      R_MAC_A1_N    : micro = mac(A_CYU, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_MAC_DET_P   : micro = mac(A_DXX, B_DYY, 4'd8, 1'b1, 1'b0);
+      R_MAC_DET_N   : micro = mac(A_DXY, B_DXY, 4'd8, 1'b0, 1'b1);
+      R_MAC_A1_P    : micro = mac(A_CXU, B_DYY, 4'd8, 1'b1, 1'b0);
+      R_MAC_A1_N    : micro = mac(A_CYU, B_DXY, 4'd8, 1'b0, 1'b1);
       R_DIVIDE_A1   : micro = divide(Q_A1);
-      R_MAC_A2_P    : micro = mac(A_CYU, B_DXX, 3'd6, 1'b1, 1'b0);
-      R_MAC_A2_N    : micro = mac(A_CXU, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_MAC_A2_P    : micro = mac(A_CYU, B_DXX, 4'd8, 1'b1, 1'b0);
+      R_MAC_A2_N    : micro = mac(A_CXU, B_DXY, 4'd8, 1'b0, 1'b1);
       R_DIVIDE_A2   : micro = divide(Q_A2);
-      R_MAC_A4_P    : micro = mac(A_CXV, B_DYY, 3'd6, 1'b1, 1'b0);
-      R_MAC_A4_N    : micro = mac(A_CYV, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_MAC_A4_P    : micro = mac(A_CXV, B_DYY, 4'd8, 1'b1, 1'b0);
+      R_MAC_A4_N    : micro = mac(A_CYV, B_DXY, 4'd8, 1'b0, 1'b1);
       R_DIVIDE_A4   : micro = divide(Q_A4);
-      R_MAC_A5_P    : micro = mac(A_CYV, B_DXX, 3'd6, 1'b1, 1'b0);
-      R_MAC_A5_N    : micro = mac(A_CXV, B_DXY, 3'd6, 1'b0, 1'b1);
+      R_MAC_A5_P    : micro = mac(A_CYV, B_DXX, 4'd8, 1'b1, 1'b0);
+      R_MAC_A5_N    : micro = mac(A_CXV, B_DXY, 4'd8, 1'b0, 1'b1);
       R_DIVIDE_A5   : micro = divide(Q_A5);
       R_SYNC        : micro = plain(OP_SYNC);
-      R_MAC_A0_X    : micro = mac(A_A1, B_MX, 3'd2, 1'b1, 1'b0);
-      R_MAC_A0_Y    : micro = mac(A_A2, B_MY, 3'd2, 1'b0, 1'b0);
-      R_MAC_A3_X    : micro = mac(A_A4, B_MX, 3'd2, 1'b1, 1'b0);
-      R_MAC_A3_Y    : micro = mac(A_A5, B_MY, 3'd2, 1'b0, 1'b0);
+      R_MAC_A0_V    : micro = mac(A_SVX, B_SCALE, 4'd2, 1'b1, 1'b0);
+      R_MAC_A0_X    : micro = mac(A_SX, B_A1, 4'd2, 1'b0, 1'b1);
+      R_MAC_A0_Y    : micro = mac(A_SY, B_A2, 4'd2, 1'b0, 1'b1);
+      R_DIVIDE_A0   : micro = divide(Q_A0);
+      R_MAC_A3_V    : micro = mac(A_SVY, B_SCALE, 4'd2, 1'b1, 1'b0);
+      R_MAC_A3_X    : micro = mac(A_SX, B_A4, 4'd2, 1'b0, 1'b1);
+      R_MAC_A3_Y    : micro = mac(A_SY, B_A5, 4'd2, 1'b0, 1'b1);
+      R_DIVIDE_A3   : micro = divide(Q_A3);
+      R_SYNC_OFFSET : micro = plain(OP_SYNC);
       default       : micro = plain(OP_SPECIAL);
     endcase
   end
@@ -383,7 +428,7 @@ module sgt_sequencer
     endcase
   end
 
-  assign advance      = refit_active && execute && ((micro.op != OP_MAC) || (beat == micro.digits - 3'd1));
+  assign advance      = refit_active && execute && ((micro.op != OP_MAC) || ({1'b0, beat} == micro.digits - 4'd1));
   assign issue_fetch  = refit_active && (micro.op == OP_FETCH);
   assign issue_mac    = refit_active && (micro.op == OP_MAC);
   assign start_divide = refit_active && (micro.op == OP_DIVIDE) && execute;
@@ -404,7 +449,7 @@ module sgt_sequencer
       R_TEST_SPLIT : step_next = fit_live ? R_FETCH_X : R_WRITE;
       R_MOVE_DET   : step_next = det_positive ? R_MAC_A1_P : R_SYNC;
       R_WRITE      : step_next = R_FETCH_N;
-      default      : step_next = step_t'(step + 6'd1);
+      default      : step_next = step_t'(step + 7'd1);
     endcase
   end
 
@@ -466,27 +511,27 @@ module sgt_sequencer
   // Moment fetch
   // ===============================================================
   field_t                         fetch_field [1:2];
-  logic signed [OPERAND_BITS-1:0] fetch_pair0;
-  logic signed [OPERAND_BITS-1:0] fetch_pair1;
+  logic signed [FIELD_BITS-1:0]   fetch_pair0;
+  logic signed [FIELD_BITS-1:0]   fetch_pair1;
 
-  function automatic logic signed [OPERAND_BITS-1:0] moment_field(logic [511:0] word, field_t field);
+  function automatic logic signed [FIELD_BITS-1:0] moment_field(logic [511:0] word, field_t field);
     moment_t sums;
     sums = moment_t'(word[$bits(moment_t)-1:0]);
     case (field)
-      F_N     : moment_field = OPERAND_BITS'({1'b0, sums.n});
-      F_SX    : moment_field = OPERAND_BITS'(sums.sx);
-      F_SY    : moment_field = OPERAND_BITS'(sums.sy);
-      F_SXX   : moment_field = OPERAND_BITS'({1'b0, sums.sxx});
-      F_SXY   : moment_field = OPERAND_BITS'(sums.sxy);
-      F_SYY   : moment_field = OPERAND_BITS'({1'b0, sums.syy});
-      F_SVX   : moment_field = OPERAND_BITS'(sums.svx);
-      F_SVY   : moment_field = OPERAND_BITS'(sums.svy);
-      F_SXVX  : moment_field = OPERAND_BITS'(sums.sxvx);
-      F_SYVX  : moment_field = OPERAND_BITS'(sums.syvx);
-      F_SXVY  : moment_field = OPERAND_BITS'(sums.sxvy);
-      F_SYVY  : moment_field = OPERAND_BITS'(sums.syvy);
-      F_SR    : moment_field = OPERAND_BITS'({1'b0, sums.sr});
-      default : moment_field = OPERAND_BITS'({1'b0, sums.srr});
+      F_N     : moment_field = FIELD_BITS'({1'b0, sums.n});
+      F_SX    : moment_field = FIELD_BITS'(sums.sx);
+      F_SY    : moment_field = FIELD_BITS'(sums.sy);
+      F_SXX   : moment_field = FIELD_BITS'({1'b0, sums.sxx});
+      F_SXY   : moment_field = FIELD_BITS'(sums.sxy);
+      F_SYY   : moment_field = FIELD_BITS'({1'b0, sums.syy});
+      F_SVX   : moment_field = FIELD_BITS'(sums.svx);
+      F_SVY   : moment_field = FIELD_BITS'(sums.svy);
+      F_SXVX  : moment_field = FIELD_BITS'(sums.sxvx);
+      F_SYVX  : moment_field = FIELD_BITS'(sums.syvx);
+      F_SXVY  : moment_field = FIELD_BITS'(sums.sxvy);
+      F_SYVY  : moment_field = FIELD_BITS'(sums.syvy);
+      F_SR    : moment_field = FIELD_BITS'({1'b0, sums.sr});
+      default : moment_field = FIELD_BITS'({1'b0, sums.srr});
     endcase
   endfunction
 
@@ -516,8 +561,9 @@ module sgt_sequencer
   // ===============================================================
   logic signed [31:0]             sx;
   logic signed [31:0]             sy;
-  logic signed [MEAN_BITS-1:0]    mx;
-  logic signed [MEAN_BITS-1:0]    my;
+  logic signed [32:0]             svx;
+  logic signed [32:0]             svy;
+  logic signed [FIELD_BITS:0]     moment_sum;
   logic signed [MEAN_BITS-1:0]    mvx;
   logic signed [MEAN_BITS-1:0]    mvy;
   logic signed [OPERAND_BITS-1:0] dxx;
@@ -557,18 +603,17 @@ module sgt_sequencer
     case (micro.multiplicand)
       A_SR    : multiplicand_source = OPERAND_BITS'({1'b0, pass_cfg.split_residual});
       A_N     : multiplicand_source = OPERAND_BITS'({1'b0, n});
+      A_SUM   : multiplicand_source = OPERAND_BITS'(moment_sum);
       A_SX    : multiplicand_source = OPERAND_BITS'(sx);
       A_SY    : multiplicand_source = OPERAND_BITS'(sy);
+      A_SVX   : multiplicand_source = OPERAND_BITS'(svx);
+      A_SVY   : multiplicand_source = OPERAND_BITS'(svy);
       A_DXX   : multiplicand_source = dxx;
       A_DXY   : multiplicand_source = dxy;
       A_CXU   : multiplicand_source = cxu;
       A_CYU   : multiplicand_source = cyu;
       A_CXV   : multiplicand_source = cxv;
-      A_CYV   : multiplicand_source = cyv;
-      A_A1    : multiplicand_source = OPERAND_BITS'(a1);
-      A_A2    : multiplicand_source = OPERAND_BITS'(a2);
-      A_A4    : multiplicand_source = OPERAND_BITS'(a4);
-      default : multiplicand_source = OPERAND_BITS'(a5);
+      default : multiplicand_source = cyv;
     endcase
   end
 
@@ -576,13 +621,19 @@ module sgt_sequencer
     case (micro.factor)
       B_SR        : factor_source = FACTOR_BITS'({1'b0, pass_cfg.split_residual});
       B_SR_SQUARE : factor_source = FACTOR_BITS'({1'b0, sr_square});
-      B_MX        : factor_source = FACTOR_BITS'(mx);
-      B_MY        : factor_source = FACTOR_BITS'(my);
-      B_MVX       : factor_source = FACTOR_BITS'(mvx);
-      B_MVY       : factor_source = FACTOR_BITS'(mvy);
+      B_N         : factor_source = FACTOR_BITS'({1'b0, n});
+      B_SX        : factor_source = FACTOR_BITS'(sx);
+      B_SY        : factor_source = FACTOR_BITS'(sy);
+      B_SVX       : factor_source = FACTOR_BITS'(svx);
+      B_SVY       : factor_source = FACTOR_BITS'(svy);
       B_DXX       : factor_source = FACTOR_BITS'(dxx);
       B_DYY       : factor_source = FACTOR_BITS'(dyy);
-      default     : factor_source = FACTOR_BITS'(dxy);
+      B_DXY       : factor_source = FACTOR_BITS'(dxy);
+      B_A1        : factor_source = FACTOR_BITS'(a1);
+      B_A2        : factor_source = FACTOR_BITS'(a2);
+      B_A4        : factor_source = FACTOR_BITS'(a4);
+      B_A5        : factor_source = FACTOR_BITS'(a5);
+      default     : factor_source = FACTOR_BITS'(16384);
     endcase
   end
 
@@ -593,12 +644,14 @@ module sgt_sequencer
       3'd2    : digit_bits = factor_source[23:16];
       3'd3    : digit_bits = factor_source[31:24];
       3'd4    : digit_bits = factor_source[39:32];
-      default : digit_bits = factor_source[47:40];
+      3'd5    : digit_bits = factor_source[47:40];
+      3'd6    : digit_bits = factor_source[55:48];
+      default : digit_bits = factor_source[63:56];
     endcase
   end
 
-  assign digit_source = (beat == micro.digits - 3'd1) ? DIGIT_BITS'(signed'(digit_bits))
-                                                       : DIGIT_BITS'({1'b0, digit_bits});
+  assign digit_source = ({1'b0, beat} == micro.digits - 4'd1) ? DIGIT_BITS'(signed'(digit_bits))
+                                                               : DIGIT_BITS'({1'b0, digit_bits});
 
   logic signed [OPERAND_BITS-1:0] multiplicand;
   logic signed [DIGIT_BITS-1:0]   digit;
@@ -628,13 +681,13 @@ module sgt_sequencer
   logic [HALF_BITS-1:0]         high_sum;
   logic [HALF_BITS-1:0]         high_sum_carry;
   logic signed [ACC_BITS-1:0]   mac_sum;
-  logic signed [OPERAND_BITS:0] fetch_sum;
+  logic signed [FIELD_BITS:0]   fetch_sum;
 
   assign low_sum        = {1'b0, accumulator[HALF_BITS-1:0]} + {1'b0, addend[HALF_BITS-1:0]};
   assign high_sum       = accumulator[ACC_BITS-1:HALF_BITS] + addend[ACC_BITS-1:HALF_BITS];
   assign high_sum_carry = accumulator[ACC_BITS-1:HALF_BITS] + addend[ACC_BITS-1:HALF_BITS] + 1'b1;
   assign mac_sum        = {low_sum[HALF_BITS] ? high_sum_carry : high_sum, low_sum[HALF_BITS-1:0]};
-  assign fetch_sum      = (OPERAND_BITS+1)'(fetch_pair0) + (OPERAND_BITS+1)'(fetch_pair1);
+  assign fetch_sum      = (FIELD_BITS+1)'(fetch_pair0) + (FIELD_BITS+1)'(fetch_pair1);
 
   always_ff @(posedge datapath_clk) begin
     if (fetch_valid[3]) begin
@@ -648,15 +701,21 @@ module sgt_sequencer
   // Divider
   // ===============================================================
   // Restoring division of |accumulator|, one quotient bit a cycle, after a first cycle that checks
-  // for a quotient too wide for the result. Means take 12 bits. Slopes are scaled by 2^14, take 15
-  // bits and saturate to 16.
+  // for a quotient too wide for the result. Means take 12 bits. Slopes are scaled by 2^14 and divided
+  // by det, offsets are divided by n after 14 bits are dropped, and both take 15 bits and saturate to 16.
+  typedef enum logic [1:0] {
+    D_MEAN,
+    D_SLOPE,
+    D_OFFSET
+  } divide_mode_t;
+
   localparam logic [4:0] MEAN_STEPS  = 5'd12;
   localparam logic [4:0] SLOPE_STEPS = 5'd15;
 
   logic [ACC_BITS-1:0]    magnitude;
-  logic                   slope_source;
+  divide_mode_t           mode_source;
   logic [4:0]             divider_count;
-  logic                   divider_slope;
+  divide_mode_t           divider_mode;
   quotient_t              divider_target;
   logic [REMAIN_BITS-1:0] remainder;
   logic [14:0]            dividend_low;
@@ -670,12 +729,19 @@ module sgt_sequencer
   logic                   divider_check;
   logic                   divider_finish;
 
-  assign magnitude         = accumulator[ACC_BITS-1] ? ACC_BITS'(-accumulator) : ACC_BITS'(accumulator);
-  assign slope_source      = (micro.quotient == Q_A1) || (micro.quotient == Q_A2)
-                             || (micro.quotient == Q_A4) || (micro.quotient == Q_A5);
-  assign divisor           = divider_slope ? DET_BITS'(det) : DET_BITS'(n);
+  assign magnitude = accumulator[ACC_BITS-1] ? ACC_BITS'(-accumulator) : ACC_BITS'(accumulator);
+
+  always_comb begin
+    case (micro.quotient)
+      Q_A1, Q_A2, Q_A4, Q_A5 : mode_source = D_SLOPE;
+      Q_A0, Q_A3             : mode_source = D_OFFSET;
+      default                : mode_source = D_MEAN;
+    endcase
+  end
+
+  assign divisor           = (divider_mode == D_SLOPE) ? DET_BITS'(det) : DET_BITS'(n);
   assign divider_check     = (divider_count == 5'd0);
-  assign divider_steps     = divider_slope ? SLOPE_STEPS : MEAN_STEPS;
+  assign divider_steps     = (divider_mode == D_MEAN) ? MEAN_STEPS : SLOPE_STEPS;
   assign divider_finish    = (divider_count == divider_steps + 5'd1);
   assign remainder_shifted = divider_check ? remainder : {remainder[REMAIN_BITS-2:0], dividend_low[14]};
   assign difference        = {1'b0, remainder_shifted} - (REMAIN_BITS + 1)'(divisor);
@@ -684,7 +750,7 @@ module sgt_sequencer
     if (start_divide) begin
       divider_busy   <= 1'b1;
       divider_count  <= 5'd0;
-      divider_slope  <= slope_source;
+      divider_mode   <= mode_source;
       divider_target <= micro.quotient;
     end else if (divider_busy) begin
       divider_count <= divider_count + 5'd1;
@@ -699,8 +765,20 @@ module sgt_sequencer
 
   always_ff @(posedge datapath_clk) begin
     if (start_divide) begin
-      remainder         <= slope_source ? REMAIN_BITS'(magnitude >> 1) : REMAIN_BITS'(magnitude >> 12);
-      dividend_low      <= slope_source ? {magnitude[0], 14'd0} : {magnitude[11:0], 3'd0};
+      case (mode_source)
+        D_SLOPE: begin
+          remainder    <= REMAIN_BITS'(magnitude >> 1);
+          dividend_low <= {magnitude[0], 14'd0};
+        end
+        D_OFFSET: begin
+          remainder    <= REMAIN_BITS'(magnitude >> 29);
+          dividend_low <= magnitude[28:14];
+        end
+        default: begin
+          remainder    <= REMAIN_BITS'(magnitude >> 12);
+          dividend_low <= {magnitude[11:0], 3'd0};
+        end
+      endcase
       quotient          <= '0;
       quotient_negative <= accumulator[ACC_BITS-1];
     end else if (divider_busy && divider_check) begin
@@ -722,13 +800,10 @@ module sgt_sequencer
   // ===============================================================
   // Refit steps
   // ===============================================================
-  // The offsets stay within 13 bits of magnitude (|a1*mx + a2*my| < 2^26), so their sat16 never acts.
-  logic signed [17:0]          offset_term;
   logic signed [17:0]          hist_sum;
   logic signed [16:0]          hist_dx;
   logic signed [16:0]          hist_dy;
 
-  assign offset_term = 18'(accumulator >>> 14);
   assign hist_dx     = 17'(a0) - 17'(history_a0);
   assign hist_dy     = 17'(a3) - 17'(history_a3);
   assign hist_sum    = 18'(hist_x) + 18'(hist_y);
@@ -739,8 +814,17 @@ module sgt_sequencer
         R_MOVE_SQUARE : sr_square <= accumulator[15:0];
         R_MOVE_N      : n         <= accumulator[20:0];
         R_CHECK       : fit_live  <= fit_check;
-        R_DIVIDE_X    : sx        <= accumulator[31:0];
-        R_DIVIDE_Y    : sy        <= accumulator[31:0];
+        R_MOVE_X      : sx        <= accumulator[31:0];
+        R_MOVE_Y      : sy        <= accumulator[31:0];
+        R_DIVIDE_VX   : svx       <= accumulator[32:0];
+        R_DIVIDE_VY   : svy       <= accumulator[32:0];
+        R_SUM_XX,
+        R_SUM_YY,
+        R_SUM_XY,
+        R_SUM_XVX,
+        R_SUM_YVX,
+        R_SUM_XVY,
+        R_SUM_YVY     : moment_sum <= accumulator[FIELD_BITS:0];
         R_MOVE_XX     : dxx       <= accumulator[OPERAND_BITS-1:0];
         R_MOVE_YY     : dyy       <= accumulator[OPERAND_BITS-1:0];
         R_MOVE_XY     : dxy       <= accumulator[OPERAND_BITS-1:0];
@@ -749,8 +833,6 @@ module sgt_sequencer
         R_MOVE_XVY    : cxv       <= accumulator[OPERAND_BITS-1:0];
         R_MOVE_YVY    : cyv       <= accumulator[OPERAND_BITS-1:0];
         R_MOVE_DET    : det       <= accumulator[DET_BITS-1:0];
-        R_OFFSET_A0   : a0        <= PARAM_BITS'(18'(mvx) - offset_term);
-        R_OFFSET_A3   : a3        <= PARAM_BITS'(18'(mvy) - offset_term);
         default       : ;
       endcase
       // The count is compared as it is loaded, so the branch that follows tests two flags.
@@ -780,15 +862,15 @@ module sgt_sequencer
     end
     if (divider_busy && divider_finish) begin
       case (divider_target)
-        Q_MX    : mx  <= MEAN_BITS'(quotient_signed);
-        Q_MY    : my  <= MEAN_BITS'(quotient_signed);
         Q_MVX   : mvx <= MEAN_BITS'(quotient_signed);
         Q_MVY   : mvy <= MEAN_BITS'(quotient_signed);
         Q_RES   : res <= (quotient > 15'd255) ? 8'd255 : quotient[7:0];
         Q_A1    : a1  <= slope_result;
         Q_A2    : a2  <= slope_result;
         Q_A4    : a4  <= slope_result;
-        default : a5  <= slope_result;
+        Q_A5    : a5  <= slope_result;
+        Q_A0    : a0  <= slope_result;
+        default : a3  <= slope_result;
       endcase
     end
     if (history_valid[3]) begin

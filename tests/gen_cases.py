@@ -36,6 +36,7 @@ class Rect:
     vy:     int
     noise:  int = 0
     step:   tuple = None
+    slopes: tuple = (0, 0, 0, 0)
 
     def origin(self, field_index):
         dx, dy = self.step if self.step is not None else (self.vx // 16, self.vy // 16)
@@ -74,9 +75,14 @@ def paint(width, height, background, rects, field_index, rng):
 
     for rect in rects:
         x0, y0 = rect.origin(field_index)
+        a1, a2, a4, a5 = rect.slopes
         for by in range(max(0, y0), min(height, y0 + rect.height)):
             for bx in range(max(0, x0), min(width, x0 + rect.width)):
-                vectors[by][bx] = [rect.vx, rect.vy, rect.noise]
+                x = bx - (width >> 1)
+                y = by - (height >> 1)
+                vx = rect.vx + ((a1 * x + a2 * y) >> 14)
+                vy = rect.vy + ((a4 * x + a5 * y) >> 14)
+                vectors[by][bx] = [vx, vy, rect.noise]
 
     words = []
     for row in vectors:
@@ -255,6 +261,21 @@ def case_small(rng):
     return regs, [FieldScene(0, paint(width, height, Background(vx=24, vy=-8), rects, 0, rng))]
 
 
+def case_refit(rng):
+    # The segment of the second field lies away from the field centre and has whole slopes, so its
+    # least-squares model is exact. Block rows 16 to 18 allocate a label each, and the decided row carries
+    # the label of row 19 down to row 31. Its refit scores every block of the segment alike in pass 1.
+    width, height = 128, 64
+    regs = registers(width, height, accept=24, penalty=4, new_distance=48)
+    segment = Rect(x=40, y=16, width=24, height=16, vx=200, vy=-120, step=(0, 0),
+                   slopes=(16384, -16384, 16384, 16384))
+    fields = [
+        FieldScene(0, paint(width, height, Background(), [], 0, rng)),
+        FieldScene(0, paint(width, height, Background(), [segment], 1, rng)),
+    ]
+    return regs, fields
+
+
 CASES = {
     "workload":   case_workload,
     "stalls":     case_stalls,
@@ -263,6 +284,7 @@ CASES = {
     "range":      case_range,
     "splitmerge": case_splitmerge,
     "small":      case_small,
+    "refit":      case_refit,
 }
 
 

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import argparse
+import random
 import sys
 import traceback
 from pathlib import Path
@@ -385,6 +386,40 @@ def check_mosaic(case, results):
     assert seen >= 2, f"{seen} allocations seen in the map 15 and 16 blocks later"
 
 
+def check_refit(case, results):
+    config = case.config
+    assert (config.width, config.height, case.passes) == (128, 64, 4), "refit is two fields of 128 x 64 blocks"
+    tracker = record_lanes(case)
+    segment = [(bx, by) for by in range(16, 32) for bx in range(40, 64)]
+
+    # Parameters of the exactly affine segment, from the vectors alone
+    vectors = {}
+    for bx, by in segment:
+        block = decode_motion_word(case.mf[2 * case.blocks + by * config.width + bx])
+        vectors[(bx - 64, by - 32)] = (block.vx, block.vy)
+    x0, y0 = -24, -16
+    vx, vy = vectors[(x0, y0)]
+    slopes = (vectors[(x0 + 1, y0)][0] - vx, vectors[(x0, y0 + 1)][0] - vx,
+              vectors[(x0 + 1, y0)][1] - vy, vectors[(x0, y0 + 1)][1] - vy)
+    for (x, y), vector in vectors.items():
+        assert vector == (vx + slopes[0] * (x - x0) + slopes[1] * (y - y0),
+                          vy + slopes[2] * (x - x0) + slopes[3] * (y - y0)), f"segment not affine at {x}, {y}"
+    assert slopes == (1, -1, 1, 1), f"segment slopes {slopes}"
+    exact = (vx - slopes[0] * x0 - slopes[1] * y0, slopes[0] << 14, slopes[1] << 14,
+             vy - slopes[2] * x0 - slopes[3] * y0, slopes[2] << 14, slopes[3] << 14)
+
+    # One label over the segment in pass 1 of the second field, fitted exactly and scoring every block alike
+    labeled = case.labeled(3)
+    labels = {labeled[by * config.width + bx][0] for bx, by in segment}
+    assert len(labels) == 1, f"segment carries labels {sorted(labels)} in the last pass"
+    label = labels.pop()
+    model = tracker.refits[2][label]
+    assert model.live and model.a == exact, f"label {label} refitted to {model.a}, least squares {exact}"
+    # The first column pays the penalty for leaving the background label.
+    costs = {labeled[by * config.width + bx][1] for bx, by in segment if bx > 40}
+    assert len(costs) == 1, f"segment blocks scored at costs {sorted(costs)}"
+
+
 def check_window(case, results):
     config = case.config
     assert config.grid_height > 32 and config.map_words >= 5, "window needs 33 grid rows and five map words"
@@ -409,6 +444,7 @@ PURPOSE = {
     "small":      check_small,
     "mosaic":     check_mosaic,
     "window":     check_window,
+    "refit":      check_refit,
 }
 
 
@@ -464,6 +500,49 @@ def test_refit_on_a_line_keeps_translation():
     model, _ = Tracker.fit(Config.from_registers({}), moments.sums, translation_model(20, 0))
     assert model.a[1:3] == (0, 0) and model.a[4:] == (0, 0)
     assert model.a[0] == 42 and model.a[3] == 8 and model.hist == (22 + 8) >> 2
+
+
+def affine_segment(bx0, by0, side, a, width=1920, height=1080):
+    moments = Moments()
+    for by in range(by0, by0 + side):
+        for bx in range(bx0, bx0 + side):
+            x = bx - (width >> 1)
+            y = by - (height >> 1)
+            moments.add(x, y, a[0] + ((a[1] * x + a[2] * y) >> 14), a[3] + ((a[4] * x + a[5] * y) >> 14), 0)
+    return moments
+
+
+def test_refit_away_from_centre():
+    moments = affine_segment(900, 500, 8, (70, 1 << 14, 0, 45, 0, 1 << 14))
+    assert moments.sums[:8] == [64, -3616, -2336, 204640, 131984, 85600, 864, 544]
+    model, means = Tracker.fit(Config.from_registers({}), moments.sums, Model())
+    assert model.a == (70, 1 << 14, 0, 45, 0, 1 << 14), f"refit gave {model.a}"
+    assert means == (13, 8)
+
+
+def test_refit_of_random_affine_segments():
+    # With whole quarter-pixel slopes each slope numerator is the slope times det and each offset dividend a
+    # multiple of n*2^14, so no division truncates and the parameters must come back unchanged.
+    rng = random.Random(23)
+    config = Config.from_registers({})
+    wrong = []
+    for _ in range(200):
+        side = rng.randint(8, 32)
+        bx0 = rng.randrange(1920 - side + 1)
+        by0 = rng.randrange(1080 - side + 1)
+        x = (bx0 - 960, bx0 - 960 + side - 1)
+        y = (by0 - 540, by0 - 540 + side - 1)
+        slopes = [rng.randint(-2, 1) for _ in range(4)]
+        offsets = []
+        for kx, ky in (slopes[:2], slopes[2:]):
+            low = min(kx * x[0], kx * x[1]) + min(ky * y[0], ky * y[1])
+            high = max(kx * x[0], kx * x[1]) + max(ky * y[0], ky * y[1])
+            offsets.append(rng.randint(-2048 - low, 2047 - high))
+        a = (offsets[0], slopes[0] << 14, slopes[1] << 14, offsets[1], slopes[2] << 14, slopes[3] << 14)
+        model, _ = Tracker.fit(config, affine_segment(bx0, by0, side, a).sums, Model())
+        if model.a != a:
+            wrong.append((bx0, by0, side, a, model.a))
+    assert not wrong, f"{len(wrong)} of 200 segments refitted wrongly, first {wrong[0]}"
 
 
 def run_single_pass(tracker, width, height, vectors, lmi_cells, pass_bit=0, **fields):

@@ -37,9 +37,9 @@ def fit(config, sums, history):
     n, sx, sy, sxx, sxy, syy, svx, svy, sxvx, syvx, sxvy, syvy, sr, _ = sums
     if n == 0 or n < config["min_count"]:
         return dict(NULL), None
-    mx, my, mvx, mvy = tdiv(sx, n), tdiv(sy, n), tdiv(svx, n), tdiv(svy, n)
-    dxx, dyy, dxy = sxx - sx * mx, syy - sy * my, sxy - sx * my
-    cxu, cyu, cxv, cyv = sxvx - sx * mvx, syvx - sy * mvx, sxvy - sx * mvy, syvy - sy * mvy
+    dxx, dyy, dxy = n * sxx - sx * sx, n * syy - sy * sy, n * sxy - sx * sy
+    cxu, cyu = n * sxvx - sx * svx, n * syvx - sy * svx
+    cxv, cyv = n * sxvy - sx * svy, n * syvy - sy * svy
     det = dxx * dyy - dxy * dxy
     if det > 0:
         a1 = sat16(tdiv((cxu * dyy - cyu * dxy) * 2 ** 14, det))
@@ -48,8 +48,9 @@ def fit(config, sums, history):
         a5 = sat16(tdiv((cyv * dxx - cxv * dxy) * 2 ** 14, det))
     else:
         a1 = a2 = a4 = a5 = 0
-    a0 = sat16(mvx - ((a1 * mx + a2 * my) >> 14))
-    a3 = sat16(mvy - ((a4 * mx + a5 * my) >> 14))
+    a0 = sat16(tdiv(svx * 2 ** 14 - a1 * sx - a2 * sy, n * 2 ** 14))
+    a3 = sat16(tdiv(svy * 2 ** 14 - a4 * sx - a5 * sy, n * 2 ** 14))
+    mvx, mvy = tdiv(svx, n), tdiv(svy, n)
     res = min(255, tdiv(sr, n))
     hist = 0
     if history["live"]:
@@ -166,6 +167,29 @@ def blocks_of(kind):
     return out
 
 
+# A square segment of 8 to 32 blocks at a random place whose vectors follow whole quarter-pixel slopes
+# exactly, so its least-squares model is exact. Returns the blocks and that model's parameters.
+def affine_segment(side=None, corner=None, a=None):
+    side = side or rng.randrange(8, 33)
+    if corner is None:
+        corner = (rng.randrange(X_RANGE[0], X_RANGE[1] - side + 2), rng.randrange(Y_RANGE[0], Y_RANGE[1] - side + 2))
+    x0, y0 = corner
+    if a is None:
+        slopes = [rng.randrange(-2, 2) for _ in range(4)]
+        offsets = []
+        for kx, ky in (slopes[:2], slopes[2:]):
+            corners = [kx * x + ky * y for x in (x0, x0 + side - 1) for y in (y0, y0 + side - 1)]
+            offsets.append(rng.randrange(V_RANGE[0] - min(corners), V_RANGE[1] - max(corners) + 1))
+        a = [offsets[0], slopes[0] << 14, slopes[1] << 14, offsets[1], slopes[2] << 14, slopes[3] << 14]
+    out = []
+    for y in range(y0, y0 + side):
+        for x in range(x0, x0 + side):
+            vx = a[0] + ((a[1] * x + a[2] * y) >> 14)
+            vy = a[3] + ((a[4] * x + a[5] * y) >> 14)
+            out.append((x & 1, x, y, vx, vy, rng.randrange(16), 1))
+    return out, a
+
+
 def pair_sums(blocks):
     pairs = [[0] * len(FIELDS), [0] * len(FIELDS)]
     for pair, x, y, vx, vy, r, count in blocks:
@@ -187,13 +211,30 @@ def config(min_count=4, split_count=64, split_residual=255, merge_distance=0):
                 merge_distance=merge_distance)
 
 
-def scenario(pass_bit, direction, settings, kinds, history=None, duplicates=0, empty=()):
+def scenario(pass_bit, direction, settings, kinds, history=None, duplicates=0, empty=(), fixed=None):
     blocks = {label: blocks_of("empty" if label in empty else rng.choice(kinds)) for label in range(1, 256)}
     for _ in range(duplicates):
         first, second = rng.sample(range(1, 256), 2)
         blocks[second] = list(blocks[first])
+    blocks.update(fixed or {})
     pairs = {label: pair_sums(blocks.get(label, [])) for label in range(256)}
     return dict(pass_bit=pass_bit, dir=direction, config=settings, pairs=pairs, history=history)
+
+
+# Labels 1 to 255 as exactly affine segments, label 1 the 8 x 8 blocks at x -60 to -53 and y -40 to -33
+# of a 1920 x 1080 field with vx = 70 + x and vy = 45 + y. The parameters that each must come back with
+# are kept apart from the bench's own copy of the refit. Label 255 takes the four corners of the field
+# 518,400 times each, which gives the widest products.
+def affine_scenario():
+    segments = {1: affine_segment(8, (-60, -40), [70, 1 << 14, 0, 45, 0, 1 << 14])}
+    segments.update((label, affine_segment()) for label in range(2, 255))
+    corners = [100, 1 << 14, 1 << 14, 50, -(1 << 15), 0]
+    segments[255] = ([(x & 1, x, y, corners[0] + x + y, corners[3] - 2 * x, 255, 518400)
+                      for x in X_RANGE for y in Y_RANGE], corners)
+    fixed = {label: blocks for label, (blocks, _) in segments.items()}
+    case = scenario(1, 0, config(min_count=1), ["empty"], fixed=fixed)
+    case["affine"] = {label: a for label, (_, a) in segments.items()}
+    return case
 
 
 # ===============================================================
@@ -211,11 +252,15 @@ SCENARIOS = [
              history_backward),
     scenario(1, 1, config(min_count=0), ["extreme"]),
     scenario(1, 0, config(min_count=0), ["empty", "few", "column", "point", "steep"]),
-    # Every label live with det > 0 and no merge: the longest refit
+    # Every label live with det > 0 and no merge
     scenario(0, 0, config(min_count=1, split_count=1, split_residual=0), ["spread"], history_forward),
     # Only the last label is free, so the last read of the scan yields the only child
     scenario(0, 0, config(min_count=1, split_count=1, split_residual=0), ["spread"], empty=(255,)),
+    affine_scenario(),
+    # Every label live with det > 0, split-tested and no candidate, and no merge: the longest refit
+    scenario(0, 1, config(min_count=1, split_count=1, split_residual=255), ["spread"]),
 ]
+ISSUE_MODEL = [70, 16384, 0, 45, 0, 16384]
 
 histories = {0: [dict(NULL)] * 256, 1: [dict(NULL)] * 256}
 lanes = [dict(NULL)] * 256
@@ -297,6 +342,22 @@ for line, want in zip(body, expected):
         check(cycles <= REFIT_LIMIT, f"refit took {cycles} cycles")
     else:
         check(line == want, f"got '{line[:90]}', expected '{want[:90]}'")
+
+# Affine segments against their own parameters, not against the bench's refit
+number = None
+for line in body:
+    if line.startswith("scenario "):
+        number = int(line.split()[1])
+    elif line.startswith("lane ") and "affine" in SCENARIOS[number]:
+        label, word = int(line.split()[1]), int(line.split()[2], 16)
+        if label == 0:
+            continue
+        a = [(word >> (16 * k)) & 0xFFFF for k in range(6)]
+        a = [value - 0x10000 if value & 0x8000 else value for value in a]
+        check(a == SCENARIOS[number]["affine"][label] and (word >> 112) & 1,
+              f"scenario {number} label {label}: refit {a}, affine segment {SCENARIOS[number]['affine'][label]}")
+        if label == 1:
+            check(a == ISSUE_MODEL, f"8 x 8 segment at x -60, y -40 refitted to {a}, expected {ISSUE_MODEL}")
 
 history_while_busy, unknown_outputs = map(int, got[-1].split()[1:])
 check(history_while_busy == 0, f"{history_while_busy} history accesses while the projector was busy")

@@ -96,7 +96,7 @@ estimates on the SRAM paths.
 | Target | Specification | Frozen design: sign-off run 7, layout of `2af365e` | ECO: ECO sign-off run 5, layout of `036ad3b` | Source |
 |---|---|---|---|---|
 | Throughput, eight lanes | >= 990 blocks per 1000 cycles | 992.6 (two full-map passes of 96 x 1080 blocks); 996.1 derived for an 8K field | same RTL | bench `test=workload` in both sign-off runs (RTL `3db5408`), `runs/throughput-1.rst` |
-| 8K at 120 Hz | 90% load | 91.0% with the run's refits, 94.1% with 255 live labels | same RTL | specification, section 6.4, from the same run |
+| 8K at 120 Hz | 90% load | 91.1% with the run's refits, 95.2% with 255 live labels | same RTL | specification, section 6.4, from the same run |
 | Core clock, setup | 1.10 GHz, no negative slack | func +12.4 ps SS, +196.1 TT, +243.9 FF; shift +649.8 SS; TNS 0 | func +12.9 ps SS, +171.7 TT, +238.7 FF; shift +650.6 SS; TNS 0 | `runs/signoff-7.rst`, `runs/eco-3.rst` |
 | Hold at SS, TT and FF | no negative slack | +19.8, +15.0, +2.9 ps (func and shift) | +12.3, +12.1, +0.6 ps | `runs/signoff-7.rst`, `runs/eco-3.rst` |
 | Port budgets and port skew | 330, 450 ps and 4.0 ns; 45 ps | met; port skew 23.4 ps at SS | met; port skew 31.9 ps at SS | `runs/signoff-7.rst`, `runs/eco-3.rst` |
