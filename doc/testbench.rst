@@ -118,8 +118,9 @@ word and then the eleven counters.
    test=window            window      random labels in every window slot, map rows of five    design 4.4, 4.6, 5
                                       words, 36 grid rows so that the slots wrap, projection
                                       by up to 16 grid rows
-   test=core_reset        stalls,     core reset alone in mid-traffic (section 4 below),      interface 4, 6
-                          small       then case small from its start
+   test=core_reset        stalls,     core reset alone in mid-traffic (section 4 below),      interface 4, 6;
+                          refit,      then case refit from its start, then the ``START``      specification 4.11
+                          small       runs of section 4
    test=apb_reset         stalls      APB reset alone in mid-traffic during an access         interface 4, 6
    test=registers         small       register map, reset values, refused writes, second      interface 4
                                       ``START`` while open
@@ -141,6 +142,12 @@ The counters are read once ``PASSES`` has reached the case's number of passes an
 has been seen low at least 16 pclk cycles later. A run then waits 64 clk cycles, so that a word beyond
 the expected ones fails it.
 
+After every ``START`` the run reads ``STATUS`` until it shows running, for at most 32 reads, because
+the first reads can come before ``START`` has crossed into the core and back. From then on until the
+next core reset, every read of ``STATUS`` must show running and not the core in reset. This covers the
+reads made while a run waits for ``lf`` words, the reads before the counters, and the reads after the
+APB reset and after a second ``START``.
+
 4 Reset runs
 ============
 
@@ -156,11 +163,11 @@ pclk runs and the APB master goes on with reads of ``STATUS``. The run then chec
    1     every ``lf`` and ``lmo`` word taken before the reset equals the case's word of that index
    2     ``STATUS`` shows the core in reset, and not running
    3     reads of ``PASSES``, ``ALLOCATED`` and ``LIVE`` end with ``apb_pslverr`` = 1 and data 0
-   4     the registers of case small are written and ``START`` is written, and ``STATUS`` then
+   4     the registers of case refit are written and ``START`` is written, and ``STATUS`` then
          shows ``start pending`` with the core still in reset
    5     ``rst_n`` rises 0.23 periods after a clk edge, and in that same cycle the sources offer
-         the first ``mf`` and ``lmi`` words of case small
-   6     those words wait and then complete, and case small matches exactly, counters included
+         the first ``mf`` and ``lmi`` words of case refit
+   6     those words wait and then complete, and case refit matches exactly, counters included
    7     ``STATUS`` shows neither ``start pending`` nor the core in reset at the end
    ====  =====================================================================================
 
@@ -169,9 +176,47 @@ is started and ``presetn`` falls 1.7 ns into its access phase. The master drops 
 fourth falling pclk edge after that and raises ``presetn`` 2.9 ns after the tenth. A read of ``LABEL`` is
 started 0.4 ns later, so that its setup phase falls in the first pclk cycle after the reset. It must
 end with its reset value after at least one wait state. ``ID`` and the six configuration registers must
-then read their reset values, ``STATUS`` must show the core running or refitting, and the case must
+then read their reset values, ``STATUS`` must show the core running and not in reset, and the case must
 match exactly, counters included. A read that ended before the reset acted is reported and is not a
 failure.
+
+The core reset run goes on with the ``START`` runs, which begin with the streams open and idle and use
+case small. They can also be run alone as ``test=start_reset``, which first plays case small from both
+resets. A ``START`` write is placed by its setup edge, counted in clk periods from the fall of
+``rst_n``, and it ends one pclk period later. The steps are listed below.
+
+.. table:: Steps of the START runs
+
+   ====  =====================================================================================
+   Step  Check
+   ====  =====================================================================================
+   1     for each setup edge of 6, 9, 12, 13, 14, 16, 20 and 26 periods, a core reset without
+         ``START`` first places a ``STATUS`` read on the edge at which that write would end, to
+         show whether ``STATUS`` still shows running there, and ``START`` reopens the streams
+         after the sweep
+   2     the ``START`` write of that setup edge ends without error, and ``STATUS`` shows the
+         core in reset within four reads, with ``start pending``
+   3     ``rst_n`` rises 100 cycles after the write ends, ``mf_ready`` rises within 1,500 cycles
+         with no other ``START``, ``STATUS`` shows running and, four pclk cycles later, no
+         ``start pending``
+   4     case small plays through and matches, counters included
+   5     with ``rst_n`` low, ``START`` is written and ``STATUS`` shows ``start pending`` with the
+         core in reset; ``presetn`` is then low for six pclk cycles, after which ``STATUS`` shows
+         the core in reset and no ``start pending``
+   6     after ``rst_n`` rises, ``mf_ready`` stays low for 1,600 cycles, and ``STATUS`` shows the
+         streams closed, the core out of reset and no ``start pending``; the registers of case
+         small and ``START`` are then written, and ``mf_ready`` rises within 200 cycles
+   7     after a sweep, ``START`` is written, and ``rst_n`` falls 0.5 periods after the edge at
+         which ``mf_ready`` rises, for 20 cycles; ``mf_ready`` stays low for 1,600 cycles after
+         ``rst_n`` rises, and ``STATUS`` shows the streams closed, the core out of reset and no
+         ``start pending``; this step is repeated with the fall 0.95 periods after that edge
+   8     a new ``START`` opens the streams, and case small plays from block (0, 0) and matches,
+         counters included
+   ====  =====================================================================================
+
+The run prints as ``NOTE`` lines the cycles from the rise of ``rst_n`` to the rise of ``mf_ready`` with a
+``START`` pending, and the cycles from the end of every ``START`` transfer written after a sweep to the
+rise of ``mf_ready``.
 
 5 Assertions
 ============
@@ -207,10 +252,12 @@ has acted. An edge count starts at the first edge after a reset pin changes.
 A transfer can complete on the edge at which a ready output falls (Dogwhelk-SGT specification, section 2),
 so the third edge after ``rst_n`` falls may still take an ``mf`` word and no later edge can. A ``START``
 counts as written from the setup phase of its transfer, the earliest edge at which the slave may act on
-it. Because the ready outputs are low in these windows, no transfer completes on ``mf``, ``lmi``, ``lf`` or
-``lmo`` while its domain is in reset. A ready output combined with a reset pin would change between edges,
-where a neighbor that is not in reset can sample it half way; with ``mf_ready`` gated by ``rst_n`` in a
-copy of the RTL, the run ``core_reset`` fails on the edge check.
+it. A fall of ``rst_n``, and in the ``START`` runs a fall of ``presetn``, clears it, so that the ready
+outputs must then stay low until the next ``START``. Because the ready outputs are low in these
+windows, no transfer completes on ``mf``, ``lmi``, ``lf`` or ``lmo`` while its domain is in reset. A
+ready output combined with a reset pin would change between edges, where a neighbor that is not in
+reset can sample it half way; with ``mf_ready`` gated by ``rst_n`` in a copy of the RTL, the run
+``core_reset`` fails on the edge check.
 
 Two watchdogs end every run. One allows three cycles for each ``mf`` and ``lf`` word, two for each map word,
 160,000 for each refit and 100,000 more. The other fails a run in which no stream moves for 200,000
@@ -246,5 +293,6 @@ The bench reads the plusargs below.
 =============
 
 The bench does not read ``CONTROL``, whose read value the interface specification leaves open, and it
-does not check the ``pass`` and ``dir`` bits of ``STATUS``. It does not vary the configuration within a
-case, and it does not run the scan shift mode.
+does not check the ``pass`` and ``dir`` bits of ``STATUS``. The ``START`` runs place no write that ends
+before the core reset has acted, and no APB reset after the core has taken a ``START``. The bench does
+not vary the configuration within a case, and it does not run the scan shift mode.

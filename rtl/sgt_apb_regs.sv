@@ -10,6 +10,7 @@ module sgt_apb_regs
   input  logic        prst,
   input  logic        clk,
   input  logic        rst,
+  input  logic        prst_core,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -68,6 +69,8 @@ module sgt_apb_regs
   // These follow the core's state and need no reset of their own.
   logic core_ack;
   logic core_ack_seen;
+  logic start_taken;
+  logic start_taken_seen;
   logic core_reset_seen;
   logic running_seen;
   logic sweeping_seen;
@@ -76,6 +79,7 @@ module sgt_apb_regs
   logic dir_seen;
 
   sgt_sync u_sync_ack       (.clk(pclk), .rst(1'b0), .d(core_ack),      .q(core_ack_seen));
+  sgt_sync u_sync_taken     (.clk(pclk), .rst(1'b0), .d(start_taken),   .q(start_taken_seen));
   sgt_sync u_sync_reset     (.clk(pclk), .rst(1'b0), .d(core_in_reset), .q(core_reset_seen));
   sgt_sync u_sync_running   (.clk(pclk), .rst(1'b0), .d(streams_open),  .q(running_seen));
   sgt_sync u_sync_sweeping  (.clk(pclk), .rst(1'b0), .d(sweeping),      .q(sweeping_seen));
@@ -110,7 +114,9 @@ module sgt_apb_regs
   // Register file in pclk
   // ===============================================================
   config_t     regs;
+  logic        start_request;
   logic        start_pending;
+  logic        start_held;
   logic        cfg_strobe;
   logic        commit;
   logic [31:0] status;
@@ -118,7 +124,7 @@ module sgt_apb_regs
 
   assign commit = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
 
-  assign status = {25'd0, start_pending, dir_seen, pass_seen, core_reset_seen, refitting_seen, sweeping_seen,
+  assign status = {25'd0, start_held, dir_seen, pass_seen, core_reset_seen, refitting_seen, sweeping_seen,
                    running_seen};
 
   always_comb begin
@@ -168,17 +174,22 @@ module sgt_apb_regs
     end
   end
 
-  // START stays pending until the core reports its streams open, which it does only after the sweep.
+  // START request and strobe
+  // A START toggles the request, and it stays pending until the core's own toggle, which only the core
+  // changes when it takes a START, comes back equal. A START written while one is pending is the same START.
+  // STATUS shows a pending START only while the streams are closed, where it waits for the sweep; with the
+  // streams open the core takes it and nothing changes.
+  assign start_pending = start_request ^ start_taken_seen;
+  assign start_held    = start_pending & ~running_seen;
+
   always_ff @(posedge pclk) begin
     if (prst) begin
-      start_pending <= 1'b0;
+      start_request <= 1'b0;
       cfg_strobe    <= 1'b0;
     end else begin
       cfg_strobe <= commit & is_config;
-      if (running_seen) begin
-        start_pending <= 1'b0;
-      end else if (commit & (word == WORD_CONTROL) & apb_pwdata[0]) begin
-        start_pending <= 1'b1;
+      if (commit & (word == WORD_CONTROL) & apb_pwdata[0] & ~start_pending) begin
+        start_request <= ~start_request;
       end
     end
   end
@@ -284,11 +295,12 @@ module sgt_apb_regs
   logic req_core;
 
   sgt_sync u_sync_strobe (.clk(clk), .rst(rst), .d(cfg_strobe),    .q(strobe_core));
-  sgt_sync u_sync_start  (.clk(clk), .rst(rst), .d(start_pending), .q(start_core));
+  sgt_sync u_sync_start  (.clk(clk), .rst(1'b0), .d(start_request), .q(start_core));
   sgt_sync u_sync_req    (.clk(clk), .rst(rst), .d(core_req),      .q(req_core));
 
-  // A strobe lasts one pclk cycle, which the core clock always samples. The copy also runs through the
-  // core reset, so the core leaves reset with the registers as they are then.
+  // A strobe lasts one pclk cycle, so clk must run at least twice as fast as pclk to sample it. The
+  // registers hold until the next write ends, after the copy. The copy also runs through the core reset,
+  // so the core leaves reset with the registers as they are then.
   always_ff @(posedge clk) begin
     if (rst) begin
       strobe_last <= 1'b0;
@@ -303,10 +315,36 @@ module sgt_apb_regs
     end
   end
 
+  // START taken by the core
+  // The core takes a START only out of reset and after its sweep, and the core reset leaves the toggle
+  // alone: a START taken before a core reset is not taken again, and one that meets the reset waits for
+  // the sweep. Only the APB reset, seen in clk, clears it, as it clears the request. The request may still
+  // read 1 after a short APB reset has ended here, so no START is taken until it has been seen at 0.
+  logic start_new;
+  logic start_take;
+  logic request_stale;
+
+  assign start_new  = start_core ^ start_taken;
+  assign start_take = start_new & ~request_stale & ~prst_core & ~rst & sweep_done;
+
+  always_ff @(posedge clk) begin
+    if (prst_core) begin
+      start_taken   <= 1'b0;
+      request_stale <= 1'b1;
+    end else begin
+      if (start_take) begin
+        start_taken <= start_core;
+      end
+      if (!start_core) begin
+        request_stale <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       streams_open <= 1'b0;
-    end else if (start_core & sweep_done) begin
+    end else if (start_take) begin
       streams_open <= 1'b1;
     end
   end

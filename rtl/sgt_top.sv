@@ -56,6 +56,8 @@ module sgt_top
   logic rst;
   logic prst_port;
   logic prst;
+  logic prst_core_port;
+  logic prst_core;
 
   sgt_reset_sync u_reset_core (
     .clk       (clk),
@@ -69,6 +71,14 @@ module sgt_top
     .rst_n_pin (presetn),
     .rst_port  (prst_port),
     .rst       (prst)
+  );
+
+  // The APB reset as the core sees it, which clears only the START acknowledge
+  sgt_reset_sync u_reset_apb_core (
+    .clk       (clk),
+    .rst_n_pin (presetn),
+    .rst_port  (prst_core_port),
+    .rst       (prst_core)
   );
 
   // ===============================================================
@@ -141,6 +151,7 @@ module sgt_top
     .prst          (prst),
     .clk           (clk),
     .rst           (rst),
+    .prst_core     (prst_core),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),

@@ -86,20 +86,20 @@ reason = "asynchronous reset pins, each sampled by its domain's reset synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.cfg_strobe", "u_apb_regs.start_pending", "u_apb_regs.core_req"]
-reason = "APB requests into clk: each is a level held for several pclk cycles and passes a two-flop sgt_sync in clk"
+from   = ["u_apb_regs.cfg_strobe", "u_apb_regs.start_request", "u_apb_regs.core_req"]
+reason = "APB requests into clk, each through a two-flop sgt_sync in clk: cfg_strobe is high for one pclk cycle, which a clk of at least twice the pclk frequency (interface specification, section 2) samples at two edges; start_request is a toggle held until the core's start_taken comes back equal; core_req is held until the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.core_ack", "u_apb_regs.streams_open", "u_field_in.pass_dir", "u_field_in.pass_pass",
+from   = ["u_apb_regs.core_ack", "u_apb_regs.start_taken", "u_apb_regs.streams_open", "u_field_in.pass_dir", "u_field_in.pass_pass",
           "u_sequencer.refitting", "u_sequencer.sweeping", "u_reset_core.rst"]
-reason = "core status and the counter acknowledge into pclk: levels of the core, each through a two-flop sgt_sync in pclk"
+reason = "core status, the START acknowledge and the counter acknowledge into pclk: levels of the core, each through a two-flop sgt_sync in pclk"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.regs"]
 to     = ["u_apb_regs.cfg"]
-reason = "the configuration words are held in pclk and copied into cfg only on the rising edge of the synchronized cfg_strobe"
+reason = "the configuration words are held in pclk until the next write ends, and copied into cfg on the rising edge of the synchronized cfg_strobe, at most three clk cycles after the write, which is before the next write can end while clk runs at least twice as fast as pclk"
 
 [[crossing]]
 scheme = "qualified"

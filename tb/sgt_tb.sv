@@ -410,6 +410,7 @@ module sgt_tb;
   int unsigned     progress      = 0;
   bit              streams_busy  = 1'b0;
   bit              start_written = 1'b0;
+  bit              running_due   = 1'b0;
   int unsigned     apb_waits     = 0;
 
   string           case_name     = "";
@@ -958,7 +959,7 @@ module sgt_tb;
     while (value < case_counts[5] && !finished);
     repeat (16) @(negedge pclk);
     do
-      apb_read(ADDR_STATUS, value);
+      read_status(value);
     while (value[STATUS_REFITTING] !== 1'b0 && !finished);
     for (int i = 0; i < COUNTERS; i++) begin
       apb_read(ADDR_PASSES + 12'(4 * i), value);
@@ -986,6 +987,7 @@ module sgt_tb;
     pass_blocks  = field_width * field_height;
     start_streams(rate, long_share, holds);
     apb_write(ADDR_CONTROL, 32'h1);
+    wait_running();
     wait_streams_done();
     check_counters();
   endtask
@@ -994,7 +996,7 @@ module sgt_tb;
     logic [31:0] value;
     while (u_lf.received_words < words && !finished) begin
       apb_read(ADDR_STATUS, value);
-      if (value[STATUS_IN_RESET] !== 1'b0)
+      if (value[STATUS_IN_RESET] !== 1'b0 || value[STATUS_RUNNING] !== 1'b1)
         fail($sformatf("STATUS %h while the streams are open", value));
     end
   endtask
@@ -1010,6 +1012,25 @@ module sgt_tb;
       fail($sformatf("STATUS never showed %s (last %h)", what, value));
   endtask
 
+  // START needs two crossings before STATUS can show it, so the first reads after it may still
+  // show the streams closed. Once running is seen, every later read must show it until the next
+  // core reset.
+  task automatic wait_running();
+    logic [31:0] value;
+    poll_status(STATUS_RUNNING, 1'b1, "running", value);
+    if (value[STATUS_RUNNING] === 1'b1)
+      running_due = 1'b1;
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    apb_read(ADDR_STATUS, value);
+    if (running_due && (value[STATUS_RUNNING] !== 1'b1 || value[STATUS_IN_RESET] !== 1'b0))
+      fail($sformatf("STATUS %h while the streams are open", value));
+  endtask
+
+  always @(negedge rst_n)
+    running_due = 1'b0;
+
   task automatic test_core_reset();
     logic [31:0]     value;
     longint unsigned rise_cycle;
@@ -1021,6 +1042,7 @@ module sgt_tb;
     apply_regs();
     start_streams(MODERATE_RATE, MODERATE_LONG);
     apb_write(ADDR_CONTROL, 32'h1);
+    wait_running();
     wait_lf_words(3 * u_lf.count / 8);
     if (u_mf.sent_words >= u_mf.count)
       fail("the core reset came after the motion field had ended");
@@ -1043,7 +1065,7 @@ module sgt_tb;
       fail($sformatf("STATUS %h during the core reset", value));
 
     // Next case configured and started during the reset
-    load_case("small");
+    load_case("refit");
     apply_regs();
     apb_write(ADDR_CONTROL, 32'h1);
     poll_status(STATUS_PENDING, 1'b1, "start pending", value);
@@ -1056,10 +1078,11 @@ module sgt_tb;
     rst_n      = 1'b1;
     rise_cycle = u_mf.cycle;
     start_streams(MODERATE_RATE, MODERATE_LONG);
+    wait_running();
 
     wait_streams_done();
     check_counters();
-    apb_read(ADDR_STATUS, value);
+    read_status(value);
     if (value[STATUS_PENDING] !== 1'b0 || value[STATUS_IN_RESET] !== 1'b0)
       fail($sformatf("STATUS %h after the case", value));
     $display("NOTE first mf transfer %0d cycles after rst_n rose", u_mf.first_cycle - rise_cycle);
@@ -1076,6 +1099,7 @@ module sgt_tb;
     apply_regs();
     start_streams(MODERATE_RATE, MODERATE_LONG);
     apb_write(ADDR_CONTROL, 32'h1);
+    wait_running();
     wait_lf_words(u_lf.count / 3);
 
     // Core register read cut by the APB reset
@@ -1116,7 +1140,7 @@ module sgt_tb;
     for (int i = 0; i < CONFIGS; i++)
       apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i]);
     apb_read(ADDR_STATUS, value);
-    if (value[STATUS_IN_RESET] !== 1'b0 || (value[STATUS_RUNNING] | value[STATUS_REFITTING]) !== 1'b1)
+    if (value[STATUS_IN_RESET] !== 1'b0 || value[STATUS_RUNNING] !== 1'b1)
       fail($sformatf("STATUS %h after the APB reset", value));
 
     wait_streams_done();
@@ -1212,14 +1236,291 @@ module sgt_tb;
     apply_regs();
     start_streams(0, 0);
     apb_write(ADDR_CONTROL, 32'h1);
-    poll_status(STATUS_RUNNING, 1'b1, "running", value);
+    wait_running();
     wait_lf_words(u_lf.count / 3);
     apb_write(ADDR_CONTROL, 32'h1);
     apb_read(ADDR_STATUS, value);
-    if ((value[STATUS_RUNNING] | value[STATUS_REFITTING]) !== 1'b1 || value[STATUS_PENDING] !== 1'b0)
+    if (value[STATUS_RUNNING] !== 1'b1 || value[STATUS_IN_RESET] !== 1'b0 ||
+        value[STATUS_PENDING] !== 1'b0)
       fail($sformatf("STATUS %h after START written while open", value));
     wait_streams_done();
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------
+  // START around resets
+  // ---------------------------------------------------------------
+
+  // Setup edges of the START writes of the first case, in clk periods after rst_n falls. With the
+  // access phase one pclk later, the writes end 17 to 37 periods after the fall, around the time
+  // at which STATUS stops showing running.
+  localparam int unsigned START_SETUPS [8] = '{6, 9, 12, 13, 14, 16, 20, 26};
+  localparam int unsigned TAKEN_FALLS       = 2;
+  localparam int unsigned RESET_AFTER_START = 100;
+  localparam int unsigned SHORT_RESET       = 20;
+  localparam int unsigned OPEN_LIMIT        = 1500;
+  localparam int unsigned CLOSED_CYCLES     = 1600;
+  localparam int unsigned SWEEP_WAIT        = 600;
+  localparam int unsigned START_LIMIT       = 200;
+
+  longint unsigned start_end_cycle = 0;
+  longint unsigned mf_rise_cycle   = 0;
+  logic            mf_ready_last   = 1'b0;
+
+  // Core clock edges at the end of every START transfer and at every rise of mf_ready
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready === 1'b1 && apb_pslverr === 1'b0 && apb_pwrite &&
+        apb_paddr[11:2] == ADDR_CONTROL[11:2] && apb_pwdata[0])
+      start_end_cycle = cycle;
+  end
+
+  always @(negedge clk) begin
+    if (mf_ready === 1'b1 && mf_ready_last !== 1'b1)
+      mf_rise_cycle = cycle;
+    mf_ready_last = mf_ready;
+  end
+
+  // Cycles from from_cycle to the rise of mf_ready, or the cycles waited when it stays low
+  task automatic wait_mf_ready(input longint unsigned from_cycle, input int unsigned limit,
+                               output longint unsigned cycles);
+    while (mf_ready !== 1'b1 && cycle - from_cycle < limit)
+      @(negedge clk);
+    if (mf_ready === 1'b1 && mf_rise_cycle >= from_cycle)
+      cycles = mf_rise_cycle - from_cycle;
+    else
+      cycles = cycle - from_cycle;
+  endtask
+
+  task automatic pulse_core_reset(input int unsigned length);
+    @(posedge clk);
+    #(period_ns * 0.31);
+    rst_n         = 1'b0;
+    start_written = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.23);
+    rst_n = 1'b1;
+  endtask
+
+  // The streams must stay closed after a core reset until START is written
+  task automatic expect_closed(input longint unsigned rise_cycle, input string after);
+    logic [31:0] value;
+    while (cycle - rise_cycle < CLOSED_CYCLES) begin
+      @(negedge clk);
+      if (mf_ready === 1'b1) begin
+        fail($sformatf("mf_ready rose %0d cycles after rst_n rose %s, with no START since", cycle - rise_cycle,
+                       after));
+        break;
+      end
+    end
+    apb_read(ADDR_STATUS, value);
+    if (value[STATUS_PENDING] !== 1'b0 || value[STATUS_IN_RESET] !== 1'b0 ||
+        value[STATUS_RUNNING] !== 1'b0)
+      fail($sformatf("STATUS %h after the sweep %s, expected the streams closed and no start pending", value,
+                     after));
+  endtask
+
+  task automatic start_and_measure(input string when);
+    longint unsigned cycles;
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_mf_ready(start_end_cycle, START_LIMIT, cycles);
+    if (mf_ready !== 1'b1)
+      fail($sformatf("mf_ready still low %0d cycles after START %s", cycles, when));
+    else
+      $display("NOTE mf_ready rose %0d cycles after the end of START %s", cycles, when);
+  endtask
+
+  task automatic play_small();
+    load_case("small");
+    apply_regs();
+    start_streams(MODERATE_RATE, MODERATE_LONG);
+    wait_streams_done();
+    check_counters();
+  endtask
+
+  // rst_n falls so that the next pclk rising edge after the return comes edge_ns later. The
+  // caller starts a transfer at once, which puts its setup phase on that edge.
+  task automatic fall_before_edge(input real edge_ns, output longint unsigned fall_cycle);
+    int unsigned pclk_cycles;
+    pclk_cycles = int'($ceil((edge_ns - PCLK_HALF_NS) / (2.0 * PCLK_HALF_NS)));
+    @(negedge pclk);
+    #(PCLK_HALF_NS + 2.0 * PCLK_HALF_NS * pclk_cycles - edge_ns);
+    rst_n         = 1'b0;
+    start_written = 1'b0;
+    fall_cycle    = cycle;
+    repeat (pclk_cycles) @(negedge pclk);
+  endtask
+
+  // A STATUS read set up on the edge that would end the START write of the same placement shows
+  // whether STATUS still showed running when that write ended. The reset then ends without START,
+  // and START reopens the streams once the sweep is over.
+  task automatic probe_running(input int unsigned setup_cycles, output bit running);
+    logic [31:0]     value;
+    logic            slverr;
+    longint unsigned fall_cycle;
+    fall_before_edge(setup_cycles * period_ns + 2.0 * PCLK_HALF_NS, fall_cycle);
+    apb_transfer(1'b0, ADDR_STATUS, 32'h0, value, slverr, 1'b1);
+    running = (value[STATUS_RUNNING] === 1'b1);
+    repeat (SHORT_RESET) @(posedge clk);
+    #(period_ns * 0.23);
+    rst_n = 1'b1;
+    repeat (SWEEP_WAIT) @(negedge clk);
+    start_and_measure("after the sweep");
+    wait_running();
+  endtask
+
+  // START written while the core is in reset, its setup edge setup_cycles clk periods after rst_n
+  // falls. The streams are open and idle before the reset.
+  task automatic start_in_reset(input int unsigned setup_cycles, input bit running_at_end);
+    logic [31:0]     value;
+    logic            slverr;
+    int unsigned     reads;
+    longint unsigned fall_cycle;
+    longint unsigned rise_cycle;
+    longint unsigned cycles;
+
+    fall_before_edge(setup_cycles * period_ns, fall_cycle);
+    apb_transfer(1'b1, ADDR_CONTROL, 32'h1, value, slverr, 1'b1);
+    if (slverr !== 1'b0)
+      fail($sformatf("START during the core reset ended with pslverr %b", slverr));
+
+    // The reset shown within a few reads, and start pending with it
+    reads = 0;
+    do begin
+      apb_read(ADDR_STATUS, value);
+      reads = reads + 1;
+    end while (value[STATUS_IN_RESET] !== 1'b1 && reads < 4);
+    if (value[STATUS_PENDING] !== 1'b1 || value[STATUS_IN_RESET] !== 1'b1)
+      fail($sformatf("STATUS %h in the core reset after START set up %0d cycles after rst_n fell", value,
+                     setup_cycles));
+
+    // Reset held about 100 cycles beyond the write
+    while (cycle < start_end_cycle + RESET_AFTER_START)
+      @(posedge clk);
+    #(period_ns * 0.23);
+    rst_n      = 1'b1;
+    rise_cycle = cycle;
+
+    wait_mf_ready(rise_cycle, OPEN_LIMIT, cycles);
+    $display("NOTE START set up %0d and ended %0d cycles after rst_n fell, running %0b at its end, mf_ready %0s",
+             setup_cycles, start_end_cycle - fall_cycle, running_at_end,
+             (mf_ready === 1'b1) ? $sformatf("rose %0d cycles after rst_n rose", cycles) : "still low");
+    if (mf_ready !== 1'b1) begin
+      fail($sformatf("mf_ready still low %0d cycles after rst_n rose, START set up %0d cycles into the reset",
+                     cycles, setup_cycles));
+      start_and_measure("to reopen the streams");
+    end
+    wait_running();
+    repeat (4) @(negedge pclk);
+    read_status(value);
+    if (value[STATUS_PENDING] !== 1'b0)
+      fail($sformatf("STATUS %h: START still pending with the streams open", value));
+  endtask
+
+  // START taken by the core just before a core reset must not be taken again after it. rst_n
+  // falls fall_delay periods after the falling edge at which mf_ready is first seen high.
+  task automatic start_before_reset(input real fall_delay);
+    longint unsigned rise_cycle;
+    int unsigned     waited;
+    bit              opened;
+    if (mf_ready === 1'b1) begin
+      pulse_core_reset(SHORT_RESET);
+      repeat (OPEN_LIMIT) @(negedge clk);
+    end
+
+    fork
+      apb_write(ADDR_CONTROL, 32'h1);
+      begin
+        waited = 0;
+        while (mf_ready !== 1'b1 && waited < START_LIMIT) begin
+          @(negedge clk);
+          waited = waited + 1;
+        end
+        opened = (mf_ready === 1'b1);
+        #(period_ns * fall_delay);
+        rst_n         = 1'b0;
+        start_written = 1'b0;
+        repeat (SHORT_RESET) @(posedge clk);
+        #(period_ns * 0.23);
+        rst_n      = 1'b1;
+        rise_cycle = cycle;
+      end
+    join
+    if (!opened)
+      fail("mf_ready did not rise after START");
+    else
+      $display("NOTE mf_ready rose %0d cycles after the end of START, rst_n fell %0.2f periods later",
+               mf_rise_cycle - start_end_cycle, 0.5 + fall_delay);
+    expect_closed(rise_cycle, "after a core reset that followed a taken START");
+  endtask
+
+  // A START still pending when the APB reset comes is withdrawn
+  task automatic start_across_apb_reset();
+    logic [31:0]     value;
+    longint unsigned rise_cycle;
+
+    @(posedge clk);
+    #(period_ns * 0.31);
+    rst_n         = 1'b0;
+    start_written = 1'b0;
+    repeat (16) @(posedge clk);
+    apb_write(ADDR_CONTROL, 32'h1);
+    poll_status(STATUS_PENDING, 1'b1, "start pending", value);
+    if (value[STATUS_IN_RESET] !== 1'b1)
+      fail($sformatf("STATUS %h: start pending seen without the core in reset", value));
+
+    @(negedge pclk);
+    #(1.7);
+    presetn       = 1'b0;
+    start_written = 1'b0;
+    repeat (6) @(negedge pclk);
+    #(2.9);
+    presetn = 1'b1;
+    repeat (8) @(negedge pclk);
+    apb_read(ADDR_STATUS, value);
+    if (value[STATUS_PENDING] !== 1'b0 || value[STATUS_IN_RESET] !== 1'b1)
+      fail($sformatf("STATUS %h after the APB reset, expected the core in reset and no start pending",
+                     value));
+
+    @(posedge clk);
+    #(period_ns * 0.23);
+    rst_n      = 1'b1;
+    rise_cycle = cycle;
+    expect_closed(rise_cycle, "after an APB reset withdrew START");
+  endtask
+
+  task automatic test_start_reset();
+    int unsigned late_count;
+    bit          running_at_end;
+
+    // Streams open and idle, when not left so by the run before
+    if (rst_n !== 1'b1)
+      run_case("small", MODERATE_RATE, MODERATE_LONG);
+
+    // START written in the core reset is held until the sweep ends
+    late_count = 0;
+    foreach (START_SETUPS[i]) begin
+      probe_running(START_SETUPS[i], running_at_end);
+      if (running_at_end)
+        late_count = late_count + 1;
+      start_in_reset(START_SETUPS[i], running_at_end);
+    end
+    $display("NOTE %0d of %0d START writes ended while STATUS still showed running", late_count,
+             $size(START_SETUPS));
+    play_small();
+
+    // APB reset meeting a held START
+    start_across_apb_reset();
+    load_case("small");
+    apply_regs();
+    start_and_measure("after the APB reset");
+    wait_running();
+
+    // START taken just before a core reset
+    for (int i = 0; i < TAKEN_FALLS; i++)
+      start_before_reset(0.45 * i);
+    start_and_measure("after the sweep");
+    wait_running();
+    play_small();
   endtask
 
   // ---------------------------------------------------------------
@@ -1250,7 +1551,12 @@ module sgt_tb;
       "mosaic":     run_case("mosaic", MODERATE_RATE, MODERATE_LONG);
       "window":     run_case("window", MODERATE_RATE, MODERATE_LONG);
       "small":      run_case("small", MODERATE_RATE, MODERATE_LONG);
-      "core_reset": test_core_reset();
+      "refit":      run_case("refit", MODERATE_RATE, MODERATE_LONG);
+      "core_reset": begin
+        test_core_reset();
+        test_start_reset();
+      end
+      "start_reset": test_start_reset();
       "apb_reset":  test_apb_reset();
       "registers":  test_registers();
       default:      fail($sformatf("unknown test '%s'", test_name));
