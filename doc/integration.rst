@@ -78,8 +78,9 @@ The clocks are listed below with their pins.
    =====  ====================  ===========  ==================  =================================
 
 The block was timed with 21 ps of setup and 8 ps of hold uncertainty on both clocks and needs no phase
-relation between them. Every crossing passes a two-flop synchronizer or is qualified by one, and is
-bounded to 900 ps.
+relation between them. ``clk`` must run at least twice as fast as ``pclk`` while a configuration register
+is written, and otherwise either clock may stop (Dogwhelk-SGT interface specification, section 2). Every
+crossing passes a two-flop synchronizer or is qualified by one, and is bounded to 900 ps.
 
 The ``clk`` tree starts at its north pin. The port budgets of section 5 count from the mean clock
 arrival at the registers behind the ports, given below for both clocks, and every such register lies
@@ -98,11 +99,11 @@ balance its registers at the neighbors' ports against the ``clk`` pin with this 
 3 Resets and start
 ==================
 
-Each domain has its own reset pin, active low: ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. Both are
-asserted asynchronously and pass a synchronizer that samples the pin in both directions, so every
-register is reset synchronously and the clock of a domain must run while its reset is low. The
-specification gives no minimum pulse width. Each reset pin reaches only its synchronizer and is
-bounded to 900 ps from the pin.
+Each domain has its own reset pin, active low: ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. Both
+are asserted asynchronously and pass a synchronizer that samples the pin in both directions, so every
+register is reset synchronously and the clock of a domain must run while its reset is low. ``rst_n`` and
+``presetn`` must each stay low across at least three rising edges of their own clock. Each reset pin
+reaches only its synchronizer and is bounded to 900 ps from the pin.
 
 A reset of one domain alone leaves the other running. Its outcome at the ports is given below
 (Dogwhelk-SGT interface specification, section 6).
@@ -126,9 +127,9 @@ A reset of one domain alone leaves the other running. Its outcome at the ports i
 
 After every core reset the sequencer writes every address of all 18 SRAMs with null models, zero moments
 and an empty window, and the ready outputs stay low until that sweep has ended and ``START`` has been
-taken. A configuration write copies the whole register set into the core, so after an APB reset alone
-all six configuration registers must be written again before the next field. The registers used to
-start the block are listed below.
+taken. A configuration write copies the whole register set into the core, so after an APB reset alone all
+six configuration registers must be written again before the next pass, and so must a ``START`` that the
+core had not taken. The registers used to start the block are listed below.
 
 .. table:: Registers of the start sequence
 
@@ -148,14 +149,15 @@ After a core reset, software takes these steps in order.
    core also copies the whole configuration when its reset ends.
 4. Write 1 to ``START``. A write while the core is in reset or sweeping is held and shown as ``start
    pending``, and a write while the streams are open changes nothing.
-5. Release ``rst_n``. The sweep ends within 520 cycles, then ``mf_ready`` and ``lmi_ready`` rise and
-   ``STATUS`` shows ``running``.
+5. Release ``rst_n``. The sweep ends within 520 cycles, then ``mf_ready`` rises, and ``lmi_ready``
+   follows within a few cycles of block (0, 0). ``STATUS`` shows ``running``.
 
 The next ``mf`` word is block (0, 0) of a new field, and the next ``lmi`` word is the first word of its
 map. A transfer offered in the first cycle after ``rst_n`` rises waits until ``START`` opens the streams
 and then completes. An APB access that starts in the first cycle after ``presetn`` rises is held with wait
-states and completes normally. ``STATUS`` is never refused, and a read of a core register while the core
-is in reset ends with ``apb_pslverr`` = 1 and read data 0.
+states and completes normally. ``STATUS`` is never refused, and a read of a core register while ``STATUS``
+bit 3 is set, which lasts up to 5 ``pclk`` cycles after ``rst_n`` rises, ends with ``apb_pslverr`` = 1 and
+read data 0.
 
 4 Stream protocols
 ==================
@@ -179,19 +181,24 @@ Every stream is registered behind its pins, except ``lf_ready`` and ``lmo_ready`
 enable of their output register and the queue pointer directly. The worst setup path of sign-off run 3
 started at ``lf_ready``.
 
-The tracker takes at most one block a cycle. ``mf_ready`` is low while the output queues hold no credit,
-while the projector builds its lead for the next grid row, between passes while the models are refitted,
-and on cycles whose parity differs from that of the next block's column. The first block of a pass is
-accepted and then held until the models are loaded and the projector has read 16 source grid rows of the
-map. In the specification's case of the 8K width this held the estimator for 7,834 and 8,452 cycles at
-the start of a pass with a full map, and no bound is set for a pass with pass bit 0 (Dogwhelk-SGT
-specification, sections 4.4 and 6.1).
+The tracker takes at most one block a cycle. ``mf_ready`` is low while two words wait behind the pins. A
+word waits while the output queues hold no credit, while the projector builds its lead for the next grid
+row, between passes until the next pass starts, and on cycles whose parity differs from that of the next
+block's column. Up to two words of the next pass are therefore taken while the sequencer refits, and they
+are held until the pass starts, then until the models are loaded and the projector has read 16 source
+grid rows of the map. In the specification's case of the 8K width this held the estimator for 7,834 and
+8,452 cycles at the start of a pass with a full map, and no bound is set for a pass with pass bit 0
+(Dogwhelk-SGT specification, sections 4.4 and 6.1).
 
-The order between transfers on different streams is otherwise free, with two rules for the DMA. The first
-block of a pass waits for 16 grid rows of ``lmi``, so the DMA must deliver that many rows without waiting
-for any ``lmo`` word of the pass. For a pass with pass bit 1, ``lmi`` carries the map that ``lmo`` wrote
-in the first pass of the same field, and the whole map of a pass must arrive for the pass to end.
-``lf_ready`` and ``lmo_ready`` may be low for any time, and the field then stops without loss.
+The order between transfers on different streams is otherwise free, with one rule for the estimator and
+three for the DMA (Dogwhelk-SGT interface specification, section 5). ``lmi_ready`` rises only once block
+(0, 0) has started a pass, so the estimator sends without waiting for ``lmi`` transfers. The first block
+of a pass waits for 16 grid rows of ``lmi``, so the DMA must deliver that many rows without waiting for
+any ``lmo`` word of the pass. For a pass with pass bit 1, ``lmi`` carries the map that ``lmo`` wrote in the
+first pass of the same field, and the whole map of a pass must arrive for the pass to end. The window
+holds 32 grid rows, and the projector takes more of the map only as decided rows leave on ``lmo``, so
+the DMA takes ``lmo`` words without waiting for further ``lmi`` transfers of the pass. ``lf_ready`` and
+``lmo_ready`` may be low for any time within these rules, and the field then stops without loss.
 
 The block does not resynchronize on the ``sof`` bit, which only counts in ``SOF_ERRORS``. A neighbor
 that is reset alone in mid-field therefore leaves the tracker in mid-field, and the interface

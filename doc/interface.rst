@@ -59,6 +59,9 @@ directly behind their pins.
    scan_out         out    16             scan chain outputs, 0 while scan_en is 0
    ===============  =====  =====  ======  ===========================================================
 
+``clk`` and ``pclk`` need no phase relation. ``clk`` runs at least twice as fast as ``pclk`` while a
+configuration register is written, and otherwise either clock may stop.
+
 3 Stream words
 ==============
 
@@ -67,7 +70,7 @@ directly behind their pins.
 
 One word carries the vector of one block. Words arrive in raster order, row by row, ``WIDTH`` words a
 row and ``HEIGHT`` rows a field, with the field size of section 4. The block position is counted by the
-tracker, and the first word after a field is complete, or after ``START``, is block (0, 0).
+tracker. The word after the last block of a pass, and the first word after a core reset, is block (0, 0).
 
 .. table:: Motion field word ``mf_data``
 
@@ -83,7 +86,7 @@ tracker, and the first word after a field is complete, or after ``START``, is bl
    63:43    tag         passed unchanged to the labeled field word
    =======  ==========  =============================================================================
 
-``pass`` and ``dir`` are taken from block (0, 0) and hold for the whole field. When ``sof`` is 1 on
+``pass`` and ``dir`` are taken from block (0, 0) and hold for the whole pass. When ``sof`` is 1 on
 another block, or 0 on block (0, 0), the counter ``SOF_ERRORS`` counts the event and nothing else
 changes.
 
@@ -134,109 +137,152 @@ of zeros when no earlier map exists. Labels in cells beyond ``GW`` are ignored.
 ``lmo`` carries the decided map of the current pass, ``GH`` x ``NW`` words. Cell (gx, gy) holds the label
 of block (4gx, min(4gy+3, HEIGHT-1)). Cells beyond ``GW`` are 0.
 
-The order between transfers on different streams is free, within the limits of section 5.
-
 4 Registers
 ===========
 
 The APB slave decodes ``apb_paddr[11:2]``; ``apb_paddr[1:0]`` are ignored. Every transfer takes at
-least the two APB cycles, and reads of core registers add wait states for the crossing into the
-``clk`` domain. An access to an address not listed, a write to a read-only register and a write of an
-unsupported value end with ``apb_pslverr`` = 1, read data 0 and no change. A read of a core register
-while the core is in reset ends with ``apb_pslverr`` = 1 and read data 0.
+least the two APB cycles. Reads of core registers add wait states for the crossing into the ``clk``
+domain, and the access after one can wait for that crossing to settle. An access ends after at most 5
+wait states at the nominal clocks, and at most 7 while ``clk`` runs at least twice as fast as ``pclk``,
+unless a reset acts during it or during the access before it. An access to an address not listed, a
+write to a read-only register and a write of an unsupported value end with ``apb_pslverr`` = 1, read
+data 0 and no change. A read of a core register while ``STATUS`` bit 3 is set, which lasts up to 5
+``pclk`` cycles after ``rst_n`` rises, ends with ``apb_pslverr`` = 1 and read data 0.
 
 The registers are listed below. Bits not named read 0 and are ignored on writes.
 
 .. table:: Register map
 
-   =======  ===============  ====  =========================================================  ==========
-   Offset   Name             Kind  Fields                                                     Reset
-   =======  ===============  ====  =========================================================  ==========
-   0x000    ID               RO    [31:16] 0x5347, [15:8] revision 0x01, [7:0] LANES          0x53470108
-   0x004    CONTROL          WO    [0] START: write 1 to open the streams                     0
-   0x008    STATUS           RO    [0] running, [1] sweeping, [2] refitting, [3] core in      0x00000008
-                                   reset, [4] pass, [5] dir, [6] start pending
-   0x00C    FIELD_SIZE       RW    [10:0] WIDTH, 1 to 1920; [26:16] HEIGHT, 1 to 1080         0x04380780
-   0x010    LABEL            RW    [7:0] ACCEPT, [15:8] PENALTY, [27:16] NEW_DISTANCE         0x00100840
-   0x014    CONFIDENCE       RW    [7:0] MATCH_LIMIT                                          0x000000FF
-   0x018    REFIT            RW    [15:0] MIN_COUNT                                           0x00000004
-   0x01C    SPLIT            RW    [7:0] SPLIT_RESIDUAL, [31:16] SPLIT_COUNT                  0x004000FF
-   0x020    MERGE            RW    [15:0] MERGE_DISTANCE                                      0x00000000
-   0x040    PASSES           RO    passes completed                                           0
-   0x044    ALLOCATED        RO    blocks of kind 3                                           0
-   0x048    CONTINUED        RO    blocks of kind 2                                           0
-   0x04C    REFUSED          RO    reliable blocks that wanted a new label and got none       0
-   0x050    UNLABELED        RO    blocks of kind 5                                           0
-   0x054    UNRELIABLE       RO    blocks whose match cost reaches MATCH_LIMIT                0
-   0x058    DROPPED          RO    projections dropped (outside the field or range)          0
-   0x05C    SPLITS           RO    segments split                                             0
-   0x060    MERGES           RO    segments merged                                            0
-   0x064    SOF_ERRORS       RO    blocks whose sof bit disagrees with their position         0
-   0x068    LIVE             RO    [8:0] live labels after the last refit                     0
-   =======  ===============  ====  =========================================================  ==========
+   =======  ===============  ===========  =========================================================  ==========
+   Offset   Name             Kind         Fields                                                     Reset
+   =======  ===============  ===========  =========================================================  ==========
+   0x000    ID               RO           [31:16] 0x5347, [15:8] revision 0x01, [7:0] LANES          0x53470108
+   0x004    CONTROL          WO, reads 0  [0] START: write 1 to open the streams                     0
+   0x008    STATUS           RO           [6:0] state of the core and of ``START`` (table below)     0x00000008
+   0x00C    FIELD_SIZE       RW           [10:0] WIDTH, 1 to 1920; [26:16] HEIGHT, 1 to 1080         0x04380780
+   0x010    LABEL            RW           [7:0] ACCEPT, [15:8] PENALTY, [27:16] NEW_DISTANCE         0x00100840
+   0x014    CONFIDENCE       RW           [7:0] MATCH_LIMIT                                          0x000000FF
+   0x018    REFIT            RW           [15:0] MIN_COUNT                                           0x00000004
+   0x01C    SPLIT            RW           [7:0] SPLIT_RESIDUAL, [31:16] SPLIT_COUNT                  0x004000FF
+   0x020    MERGE            RW           [15:0] MERGE_DISTANCE                                      0x00000000
+   0x040    PASSES           RO           passes completed                                           0
+   0x044    ALLOCATED        RO           blocks of kind 3                                           0
+   0x048    CONTINUED        RO           blocks of kind 2                                           0
+   0x04C    REFUSED          RO           reliable blocks that wanted a new label and got none       0
+   0x050    UNLABELED        RO           blocks of kind 5                                           0
+   0x054    UNRELIABLE       RO           blocks whose match cost reaches MATCH_LIMIT                0
+   0x058    DROPPED          RO           projections dropped (outside the field or range)           0
+   0x05C    SPLITS           RO           segments split                                             0
+   0x060    MERGES           RO           segments merged                                            0
+   0x064    SOF_ERRORS       RO           blocks whose sof bit disagrees with their position         0
+   0x068    LIVE             RO           [8:0] live labels after the last refit                     0
+   =======  ===============  ===========  =========================================================  ==========
+
+The bits of ``STATUS`` are listed below.
+
+.. table:: STATUS bits
+
+   ===  ===============  ==========================================================================
+   Bit  Name             Meaning
+   ===  ===============  ==========================================================================
+   0    running          the streams are open
+   1    sweeping         the reset sweep is running
+   2    refitting        refit, merge, split, free list and history copy running
+   3    core in reset    the core is in reset
+   4    pass             ``pass`` of the current pass, or of the last pass while none runs, and 0
+                         after a core reset
+   5    dir              ``dir`` of the current pass, or of the last pass while none runs, and 0
+                         after a core reset
+   6    start pending    a ``START`` waits, with the streams closed, to be taken by the core
+   ===  ===============  ==========================================================================
 
 The registers from 0x000 to 0x020 are held in the ``pclk`` domain. ``STATUS`` is read from synchronized
 copies of the core's state and is never refused. The counters from 0x040 to 0x068 are core
-registers. They count modulo 2^32 from the end of a core reset and are not cleared by an APB reset. A
-read returns the value of the counter at one cycle between the start of the access and its end, so a
-count that changes during the read may be seen before or after the change.
+registers. They count modulo 2^32 from the end of a core reset and are not cleared by an APB reset.
+``PASSES`` counts when the last block of a pass is decided. ``MERGES``, ``SPLITS`` and ``LIVE`` change
+during the steps after the pass and are final when ``STATUS`` bit 2 falls. A read returns the value of
+the counter at one cycle between the start of the access and its end, so a count that changes during
+the read may be seen before or after the change.
 
 A write of ``WIDTH`` or ``HEIGHT`` outside its range is refused as an unsupported value. A write to a
-configuration register takes effect in the core within 12 ``clk`` cycles after the APB transfer ends.
-Software changes the configuration only while the streams are closed or between fields (after the
-last ``lf`` transfer of a field and before the first ``mf`` transfer of the next), so that one field is
-processed with one configuration. The core also takes a copy of the whole configuration when its reset
-ends.
+configuration register takes effect in the core within 12 ``clk`` cycles after the APB transfer ends,
+and the core also takes a copy of the whole configuration when its reset ends. A pass uses the
+configuration that the core holds when the pass starts, after the steps following the pass before
+(``STATUS`` bit 2 low) and once its block (0, 0) has been taken. A write that takes effect before then
+applies to that pass, a later one to the next.
 
-``START`` opens the three input streams. It is needed once after every core reset. A ``START`` written
-while the core is in reset or sweeping is held, shown as ``start pending``, and takes effect when the
-sweep ends. A ``START`` written while the streams are open changes nothing.
+``START`` opens the three input streams. The core takes a ``START`` only while it is out of reset and
+its sweep has ended. While ``STATUS`` shows the streams closed, a ``START`` is shown as ``start pending``
+from the end of its write until the second ``pclk`` edge after the core takes it. A ``START`` written
+while one is pending is the same ``START``. One written while the streams are open is taken, changes
+nothing and is not shown. Once the sweep has ended, a ``START`` opens closed streams and ``mf_ready``
+rises within 5 ``clk`` cycles after its transfer ends. A ``START`` is needed after every core reset,
+with the outcomes of section 6.
 
 5 Operation and flow control
 ============================
 
-The tracker takes one block per cycle at most. ``mf_ready`` is low while the tracker holds no credit in
-the output queues for another block, while the projector has not built its lead for the next grid row
-(specification, section 4.4), between passes while the sequencer refits the models, and on cycles
-whose parity differs from the parity of the next block's column (specification, section 4.9). The
-first block of a field is accepted and then held until the models of the pass are loaded and the
-projector has built its lead.
+The tracker takes one block per cycle at most. ``mf_ready`` is low while the streams are closed or
+two words wait behind the pins. A word waits while the tracker holds no credit in the output
+queues for another block, while the projector has not built its lead for the next grid row
+(specification, section 4.4), between passes until the next pass starts, and on cycles whose parity
+differs from the parity of the next block's column (specification, section 4.9). Up to two words of the
+next pass are therefore taken while the sequencer refits, and they are held until the pass starts.
 
-``lmi_ready`` is high while the projector can take a word. The whole map of a pass must be delivered
-for the pass to end, since the last grid rows of the projection gate the last block rows.
+A block is admitted when it leaves the two words behind the pins for the pipeline, at the earliest on
+the ``clk`` edge after its ``mf`` transfer. The pipeline has a fixed depth, so while no earlier ``lf``
+word waits, the ``lf`` word of a block is valid from the 18th ``clk`` edge after its admission.
 
-``lf_ready`` and ``lmo_ready`` may be low for any time. A low ``lf_ready`` stops the field after the
-queued words are used up. ``lmo`` words are queued so that a low ``lmo_ready`` also stops the field
-without loss. The order between transfers on different streams is free.
+``lmi_ready`` rises within 4 ``clk`` cycles after a pass starts and is then high while the projector can
+take a word. The whole map of a pass must be delivered for the pass to end, since the last grid rows
+of the projection gate the last block rows.
+
+``lf_ready`` may be low for any time, and ``lmo_ready`` for any time that does not wait on ``lmi``. A
+low ``lf_ready`` stops the field after the queued words are used up. ``lmo`` words are queued so that a
+low ``lmo_ready`` also stops the field without loss. The order between transfers on different streams
+is otherwise free, except that the estimator sends block (0, 0) of a pass without waiting for ``lmi``
+transfers, and the DMA delivers the first 16 grid rows of the map of a pass, or all of a shorter map,
+without waiting for ``lmo`` words.
 
 6 Resets
 ========
 
 Each domain has its own reset, and a reset of one domain alone leaves the other running. Both resets
 are asserted asynchronously at the pins and are synchronized before they act, so every output changes
-only on an edge of its own clock.
+only on an edge of its own clock. ``rst_n`` and ``presetn`` must each stay low across at least three
+rising edges of their own clock.
 
 .. table:: Outcome of a reset of one domain alone
 
    =================  ================================================================  ==============================================================
    Port or register   ``rst_n`` low alone                                               ``presetn`` low alone
    =================  ================================================================  ==============================================================
-   mf_ready,          low from the third ``clk`` edge after ``rst_n`` falls until the    unchanged
-   lmi_ready          sweep has ended and ``START`` has been taken
-   lf_valid,          low from the fourth ``clk`` edge after ``rst_n`` falls; queued     unchanged
+   mf_ready,          low from the third ``clk`` edge after ``rst_n`` falls until the   unchanged
+   lmi_ready          core takes a ``START`` after the sweep. With a ``START`` held,
+                      ``mf_ready`` rises within 530 ``clk`` cycles after ``rst_n``
+                      rises, and ``lmi_ready`` once a pass has started (section 5)
+   lf_valid,          low from the fourth ``clk`` edge after ``rst_n`` falls; queued    unchanged
    lmo_valid          and in-flight words are discarded
-   apb_pready         unchanged; reads of core registers end with ``apb_pslverr``        low from the third ``pclk`` edge after ``presetn`` falls until
+   apb_pready         unchanged; reads of core registers end with ``apb_pslverr``       low from the third ``pclk`` edge after ``presetn`` falls until
                                                                                         the third edge after it rises; a transfer in progress is dropped
-   ID to MERGE        unchanged                                                           back to their reset values; the core keeps its last copy of
+   ID to MERGE        unchanged                                                         back to their reset values; the core keeps its last copy of
                                                                                         the configuration
-   STATUS             bit 3 set while the core is in reset; bits 1 and 0 follow          reset; rebuilt within 4 ``pclk`` cycles
-   counters           0                                                                  unchanged
-   models, maps,      swept to null models, zero moments and an empty window within      unchanged
+   STATUS             bit 3 set while the core is in reset; bits 1 and 0 follow         reset; rebuilt within 4 ``pclk`` cycles
+   START              one that the core took before the reset acts is not taken         one not taken by the third ``clk`` edge after ``presetn`` falls
+                      again, and the streams stay closed after the sweep until the      is withdrawn and ``start pending`` reads 0, so closed streams
+                      next ``START``. One written during the reset or the sweep, or     stay closed until ``START`` is written again. One taken by
+                      not yet taken when the reset acts, is held and opens the          then stays taken
+                      streams when the sweep ends
+   counters           0                                                                 unchanged
+   models, maps,      swept to null models, zero moments and an empty window within     unchanged
    moments            520 cycles after the core leaves reset
    =================  ================================================================  ==============================================================
 
 A transfer that completes before a ready output falls is taken, and a core reset then discards it
-with the rest of the field. No transfer completes while the logic behind its port is in reset.
+with the rest of the field. No transfer completes while the logic behind its port is in reset. With
+the sweep ended, a ``START`` whose transfer ends one ``clk`` cycle or more before ``rst_n`` or
+``presetn`` falls has been taken when that reset acts, and one that ends one ``clk`` cycle or more after
+it has not. Between the two, either can happen.
 
 After a core reset the next ``mf`` word is taken as block (0, 0) of a new field and the next ``lmi`` word
 as the first word of its map. Software must therefore restart the estimator, the DMA and the
