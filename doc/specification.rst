@@ -118,9 +118,9 @@ Every field is processed in two passes, each a complete motion field on ``mf`` w
    ==========  ===========================================================  ========================================================
    pass bit    Before the pass                                              After the pass
    ==========  ===========================================================  ========================================================
-   0           current models = history[dir]; split table and merge map    refit (4.11), merge (4.12), split (4.13), free list
-               cleared; free list built (4.10); projection with models     (4.10)
-   1           projection with zero displacement and the merge map         refit (4.11), free list (4.10); history[dir] = current
+   0           current models = history[dir]; split table and merge map     refit (4.11), merge (4.12), split (4.13), free list
+               cleared; free list built (4.10); projection with models      (4.10)
+   1           projection with zero displacement and the merge map          refit (4.11), free list (4.10); history[dir] = current
                                                                             models; split table and merge map cleared
    ==========  ===========================================================  ========================================================
 

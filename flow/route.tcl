@@ -212,6 +212,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts [format "sram clock tap %s: %s to %s, lead %.1f ps" [string map {\\ ""} $sram] $master [lindex $best 1] [lindex $best 0]]
 }
 
+# ===============================================================
+# Setup repair on extracted wires
+# ===============================================================
+# A tap taken again clocks its SRAM later, which leaves its reads less time than the repair at global
+# routing gave them (lane 0's reads fell from +40.4 ps there to -10.5 ps in route run 8). The setup repair
+# runs once more on the extracted values, after the last change of the taps, and only the nets that it
+# changes are routed again. It sped up short paths too (hold at FF fell from +10.2 to -13.3 ps in route
+# run 9), so hold is repaired after it.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement -disallow_one_site_gaps
+check_placement -disallow_one_site_gaps
+global_route -end_incremental
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+sgt_clear_markers $out/drc.rpt
+global_connect
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef  $out/route.spef
+puts [format "setup repair on extracted wires: setup at SS %.1f ps" [sgt_worst_slack slow max]]
+
 write_db  $out/route.odb
 write_def $out/route.def
 
