@@ -313,7 +313,8 @@ doc/figures/routed_eco.png: $(ECO)/final.def flow/picture_layout.py
 picture-routed: doc/figures/routed.png doc/figures/routed_eco.png
 
 check-floorplan: $(BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --netlist $(BUILD)/synth.v --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --netlist $(BUILD)/synth.v --settings flow/settings.tcl \
+	    --pending signoff/pending
 
 # The check must fail on a placed design with one pin moved to the wrong side.
 check-floorplan-fault: $(BUILD)/placed.def

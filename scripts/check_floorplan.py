@@ -18,6 +18,7 @@ from check_report import Report  # noqa: E402
 # ===============================================================
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
+UTILIZATION_KEY = "floorplan-utilization"
 ASPECT = 6.0
 ASPECT_TOLERANCE = 0.01
 MIN_COLUMN_UM = 8.0
@@ -258,7 +259,18 @@ def check_settings(report, settings):
                   f"{chains[0]} chains, {chains[1]} in clk (target {CHAINS}, {CLK_CHAINS})")
 
 
-def check_outline(report, layout, sizes, netlist_path, macros):
+def read_pending(path):
+    """The project's own keys of the pending list, the first word of each row without a colon."""
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
+
+
+def check_outline(report, layout, sizes, netlist_path, macros, pending):
     x0, y0, x1, y1 = core_box(layout)
     width, height = x1 - x0, y1 - y0
     aspect = width / height
@@ -271,9 +283,14 @@ def check_outline(report, layout, sizes, netlist_path, macros):
     synth_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells if not sgt_design.is_macro_master(m))
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     start = (synth_area + macro_area) / (width * height)
-    report.figure("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{100 * start:.1f}% of the core from {synth_area:.0f} um2 of synthesized cells and "
-                  f"{macro_area:.0f} um2 of macros (target {100 * UTILIZATION:.0f}%)")
+    text = (f"{100 * start:.1f}% of the core from {synth_area:.0f} um2 of synthesized cells and "
+            f"{macro_area:.0f} um2 of macros (target {100 * UTILIZATION:.0f}%)")
+    # The outline stays as it was fixed at RTL freeze, so a later RTL change can move the figure; such a
+    # miss may stand open on the pending list under this key, and is then not counted.
+    if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE and UTILIZATION_KEY in pending:
+        print(f"OPEN utilization: {text}, listed as {UTILIZATION_KEY}")
+    else:
+        report.figure("utilization", abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE, text)
 
     placed = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in layout.components.values()
                  if c["master"] in sizes and not re.match(r"^(FILLER|DECAP)", c["master"]))
@@ -498,6 +515,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", default="/dev/null", help="pending list, whose own keys may hold open items")
     args = parser.parse_args()
 
     settings = sgt_design.read_settings(args.settings)
@@ -514,7 +532,7 @@ def main():
     halo = float(settings["sgt_macro_halo"])
     check_settings(report, settings)
     macros = {n: c for n, c in layout.components.items() if sgt_design.is_macro_master(c["master"])}
-    core = check_outline(report, layout, sizes, args.netlist, macros)
+    core = check_outline(report, layout, sizes, args.netlist, macros, read_pending(args.pending))
     lanes = sum(1 for n in macros if n.endswith("u_model_ram.u_macro"))
     check_macros(report, layout, sizes, core, halo, lanes)
     check_keepouts(report, layout, sizes, macros, halo)
