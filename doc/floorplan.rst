@@ -182,8 +182,9 @@ again on the extracted wires. A tap may change its tree net, size and place, onl
 again, and the search runs twice because a moved tap can come out 30 ps off its estimate. A tap that
 leaves its SRAM's reads less setup slack than the design had is taken only where no other tap reaches the
 window. The route stage then gives each tap still outside the window the threshold flavour of its size
-(L, R or SL) with the lead nearest 75 ps, which changes no wire. In route run 7 the leads lie between
-60.5 and 95.5 ps. The route check of the landing checks fails on a lead outside the window.
+(L, R or SL) with the lead nearest 75 ps, which changes no wire. A later SRAM clock leaves its reads less
+time, so setup and then hold are repaired once more on the extracted wires after the last change of the
+taps. In route run 11 the leads lie between 64.0 and 90.2 ps. The route check of the landing checks fails on a lead outside the window.
 
 8 Checks
 ========

@@ -210,7 +210,10 @@ resets. A ``START`` write is placed by its setup edge, counted in clk periods fr
          which ``mf_ready`` rises, for 20 cycles; ``mf_ready`` stays low for 1,600 cycles after
          ``rst_n`` rises, and ``STATUS`` shows the streams closed, the core out of reset and no
          ``start pending``; this step is repeated with the fall 0.95 periods after that edge
-   8     a new ``START`` opens the streams, and case small plays from block (0, 0) and matches,
+   8     with the streams closed by step 7 and its ``START`` taken, ``presetn`` is low for six
+         pclk cycles; ``mf_ready`` stays low for 1,600 cycles after it, and ``STATUS`` shows the
+         streams closed, the core out of reset and no ``start pending``
+   9     a new ``START`` opens the streams, and case small plays from block (0, 0) and matches,
          counters included
    ====  =====================================================================================
 
@@ -294,5 +297,5 @@ The bench reads the plusargs below.
 
 The bench does not read ``CONTROL``, whose read value the interface specification leaves open, and it
 does not check the ``pass`` and ``dir`` bits of ``STATUS``. The ``START`` runs place no write that ends
-before the core reset has acted, and no APB reset after the core has taken a ``START``. The bench does
+before the core reset has acted. The bench does
 not vary the configuration within a case, and it does not run the scan shift mode.

@@ -1488,6 +1488,22 @@ module sgt_tb;
     expect_closed(rise_cycle, "after an APB reset withdrew START");
   endtask
 
+  // A START that the core took before an APB reset is not taken again after it. The streams are closed by
+  // the core reset before, and the sweep has ended.
+  task automatic taken_across_apb_reset();
+    longint unsigned rise_cycle;
+
+    @(negedge pclk);
+    #(1.7);
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    #(2.9);
+    presetn = 1'b1;
+    repeat (8) @(negedge pclk);
+    rise_cycle = cycle;
+    expect_closed(rise_cycle, "after an APB reset that followed a taken START");
+  endtask
+
   task automatic test_start_reset();
     int unsigned late_count;
     bit          running_at_end;
@@ -1518,6 +1534,7 @@ module sgt_tb;
     // START taken just before a core reset
     for (int i = 0; i < TAKEN_FALLS; i++)
       start_before_reset(0.45 * i);
+    taken_across_apb_reset();
     start_and_measure("after the sweep");
     wait_running();
     play_small();
