@@ -403,8 +403,8 @@ ends with, and counts as moved when it leaves its frozen place or orientation. T
 readings and fails on either over 5%, unless the pending list names the second as ``eco-moved-share``.
 It also counts the unbanned cells that the repairs touched at all (moved, resized or removed).
 
-Under the rule of this section's first reading the repairs resize about 12,000 unbanned cells, and move
-about 6,500 of them on purpose, so the second reading stands near 15%. A rule that holds every unbanned
+Under the rule of this section's first reading the repairs resize 10,000 to 12,000 unbanned cells, and
+move 4,000 to 6,500 of them on purpose, so the second reading stands between 10% and 15%. A rule that holds every unbanned
 cell in place unless a budget names it (``make eco ECO_KEEP=unbanned``, ``flow/eco_keep_unbanned.tcl``)
 kept the moved share under 5% at global route in four trials, but none of them closed: restoring every
 shifted cell pushed the new cells 45 um away, locking all but the 4.5% of least slack left setup at SS
@@ -419,12 +419,12 @@ so it is not the share of the specification.
 9 Result
 ========
 
-The ECO of commit ``036ad3b`` on the frozen layout of route run 7 holds no banned instance. It resized or
-rebuilt every banned instance of the frozen layout, and it moved 1,971 of 44,716 unreplaced logic cells
-(4.41%). It keeps the outline, the macros, the pins and their order, and the equivalence checker proves
-its netlist equal to the RTL with scan held off. Its whole sign-off run (ECO sign-off run 5,
-``runs/eco-3.rst``) gave SIGNOFF PASS, with setup at SS +12.9 ps and hold at FF +0.6 ps in the functional
-mode, so the ECO is signed off. The slew and capacitance limits, the port skew (31.9 ps at SS), the static
-drop and the SLVT share (21.2% of the logic cells) are met, and all 18 SRAM clock leads lie in the window
-(62.1 to 97.3 ps). The moved share meets the limit by the first reading of section 8 only: by the
-unbanned reading it is 15.34% (8,699 of 56,716), which stands open in ``signoff/pending``.
+The ECO of commit ``8922a62`` on the frozen layout of route run 11 holds no banned instance. It resized or
+rebuilt every banned instance of the frozen layout, and it moved 2,131 of 53,608 unreplaced logic cells
+(3.98%). It keeps the outline, the macros, the pins and their order, and the equivalence checker proves
+its netlist equal to the RTL with scan held off. Its whole sign-off run (ECO sign-off run 6,
+``runs/eco-4.rst``) gave SIGNOFF PASS, with setup at SS +14.1 ps and hold at FF +2.1 ps in the functional
+mode, so the ECO is signed off. The slew and capacitance limits, the port skew (34.6 ps at SS), the static
+drop and the SLVT share (18.0% of the logic cells) are met, and all 18 SRAM clock leads lie in the window
+(64.4 to 97.3 ps). The moved share meets the limit by the first reading of section 8 only: by the
+unbanned reading it is 10.15% (6,488 of 63,902), which stands open in ``signoff/pending``.

@@ -173,6 +173,11 @@ the clock pin slew and the data pin slew of that path, or at the SDC's 5 fF plus
 linearly between the two closest index points. The check fails on an arc of the design that the model
 lacks, on an arc of the model that the design lacks, and on a difference above the margin.
 
+On the ECO of route run 11 the check fails on the two setup arcs of ``lmi_valid`` at SS, which the model
+states 12.9 ps (fall) and 8.7 ps (rise) below the full design. Every other arc lies within 3.1 ps. The
+cause was not found, so a top that reads the SS model must allow 13 ps more setup at ``lmi_valid`` than
+the model states (``signoff/pending``, ``check-model``).
+
 5.2 Margin
 ----------
 

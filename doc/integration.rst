@@ -11,8 +11,8 @@ motion estimator on its north edge and the interpolator on its south edge, excha
 the DMA on its east edge and takes APB and scan on its west edge. The block has one supply and two
 clocks. Coordinates in this document are in um from the lower left corner of the die.
 
-Unless a measured figure names another run, it comes from ECO sign-off run 5, the whole sign-off run of
-the late-kit ECO database that the hand-off views are written from (layout of commit ``036ad3b``), which
+Unless a measured figure names another run, it comes from ECO sign-off run 6, the whole sign-off run of
+the late-kit ECO database that the hand-off views are written from (layout of commit ``8922a62``), which
 gave SIGNOFF PASS. Timing through the
 SRAMs, the power and the static drop rest on typical-only SRAM views and are estimates (section 9).
 
@@ -49,15 +49,15 @@ each 256x256 SRAM (Dogwhelk-SGT specification, section 7). The measured drop is 
    Rail   Drop         mV        Limit  Left for the chip grid up to the
                                         feed rows
    =====  ===========  ========  =====  =================================
-   VDD    1.64%        11.5      3%     1.36% (9.5 mV)
-   VSS    1.18%        8.3       3%     1.82% (12.7 mV)
+   VDD    1.95%        13.6      3%     1.05% (7.4 mV)
+   VSS    1.50%        10.5      3%     1.50% (10.5 mV)
    =====  ===========  ========  =====  =================================
 
-The worst drop on VDD lies at a cell of the moment unit at (155.2, 67.8) um, and on VSS at a clock
-buffer at (155.9, 68.0) um. The drop of the chip's grid up to the feed rows adds to the block's own. The 3% is shared between
+The worst drop on VDD lies at a clock buffer at (168.9, 60.2) um, and on VSS at the same buffer at
+(168.9, 59.9) um. The drop of the chip's grid up to the feed rows adds to the block's own. The 3% is shared between
 the levels, so the chip must take the block's share off its own budget for the rail. The last column
 assumes that the chip holds the same 3% from its bumps to the cells of the block. Power at the sustained
-workload was 146.5 mW at TT, 98.0 mW of it in the SRAMs. Electromigration of the straps and of the feed
+workload was 145.2 mW at TT, 97.9 mW of it in the SRAMs. Electromigration of the straps and of the feed
 joints is not measured.
 
 2 Clocks
@@ -84,7 +84,7 @@ crossing passes a two-flop synchronizer or is qualified by one, and is bounded t
 
 The ``clk`` tree starts at its north pin. The port budgets of section 5 count from the mean clock
 arrival at the registers behind the ports, given below for both clocks, and every such register lies
-within 31.9 ps of that mean at SS against the limit of 45.45 ps (5% of the period). The chip's tree must
+within 34.6 ps of that mean at SS against the limit of 45.45 ps (5% of the period). The chip's tree must
 balance its registers at the neighbors' ports against the ``clk`` pin with this insertion behind it.
 
 .. table:: Mean clock arrival at the port registers
@@ -92,8 +92,8 @@ balance its registers at the neighbors' ports against the ``clk`` pin with this 
    =====  ========  ========  ========
    Clock  SS (ps)   TT (ps)   FF (ps)
    =====  ========  ========  ========
-   clk    342.9     252.8     203.2
-   pclk   236.7     181.7     150.5
+   clk    344.5     253.4     203.6
+   pclk   287.4     219.6     181.1
    =====  ========  ========  ========
 
 3 Resets and start
@@ -236,8 +236,9 @@ sees 5 fF, in both modes. The minimum delays are 0 in both directions. The budge
 In the functional mode the scan inputs reach only scan pins, which ``scan_en`` = 0 leaves untimed, and
 every ``scan_out`` is held at 0. In the scan shift mode every port has 4.0 ns of its 10 ns period (40%)
 in both directions. ``scan_en`` is a constant of each mode and has no budget. All port budgets were
-met in ECO sign-off run 5, with 31.9 ps of port skew at SS. The hold of ``lmi_data`` into the projector
-has 0.6 ps of slack at FF there, so the DMA side must give the full hold budget of the constraints.
+met in ECO sign-off run 6, with 34.6 ps of port skew at SS. The SS timing model states the setup of
+``lmi_valid`` 13 ps below the full design, so a top that reads it must allow that much more
+(Dogwhelk-SGT hand-off views, section 5.1).
 
 6 Pin order
 ===========
@@ -353,24 +354,27 @@ The SRAMs have typical-only timing and power views. The constraints derate them 
 are estimates.
 
 The hand-off views come from the database of the late-kit ECO, which is made on the frozen routed layout
-of route run 7. The kit's late release bans every cell of drive strength xp33 and xp5 in the R, L and SL
+of route run 11. The kit's late release bans every cell of drive strength xp33 and xp5 in the R, L and SL
 flavours, ``FILLERxp5`` included, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7,
-with resistance unchanged. The ECO gave each of the 49,045 banned instances a larger cell of the same
-function or rebuilt it from permitted gates, and moved 4.41% of the other logic cells. The sign-off
+with resistance unchanged. The ECO gave each of the 51,239 banned instances a larger cell of the same
+function or rebuilt it from permitted gates, and moved 3.98% of the other logic cells. The sign-off
 configuration of the ECO holds it to the outline, ports, pins and pin order of the frozen layout, and the
 ECO check holds the SRAMs in place (Dogwhelk-SGT late kit release ECO, section 8).
 
-The ECO is signed off. Its setup at SS is met with 12.9 ps on the lanes' SRAM read paths, and hold at FF
-with 0.6 ps at the ``lmi_data`` inputs (ECO sign-off run 5). All 18 SRAM clock leads lie in the plan's
+The ECO is signed off. Its setup at SS is met with 14.1 ps on the lanes' SRAM read paths, and hold at FF
+with 2.1 ps at a write-data input of a moment SRAM (ECO sign-off run 6). All 18 SRAM clock leads lie in the plan's
 window of 60 to 100 ps, in the frozen layout and in the ECO.
 
 The items below are open.
 
 - The moved share meets the limit of 5% only when a frozen cell that a repair resized counts as
-  replaced (4.41%). Counted as unreplaced, those cells take it to 15.34%, as ``signoff/pending`` lists.
+  replaced (3.98%). Counted as unreplaced, those cells take it to 10.15%, as ``signoff/pending`` lists.
+- The SS timing model states the setup of ``lmi_valid`` up to 12.9 ps below the full design, and the
+  model check fails on those two arcs; the cause was not found.
 - The sign-off's DRC ran on 156 of the 780 windows of the die, with the SRAMs as black boxes in DRC and
   LVS. The kit has no antenna rules, so antennas are not checked.
-- The sign-off's RTL comparison rests 1,824 of 68,638 compare points on random cycles rather than a
+- The sign-off's RTL comparison rests 1,823 of 69,898 compare points on random cycles rather than a
   proof.
-- Three mutants survive within the bars (18, 99 and 108). No port shows them, the sign-off refuses a
-  bench that checks inside the design, and mutant run 2 gives the written argument for each.
+- Two mutants survive within the bars (18 and 100, mutants 18 and 99 of mutant run 2). No port shows
+  them, the sign-off refuses a bench that checks inside the design, and mutant run 2 gives the written
+  argument for each.

@@ -112,3 +112,9 @@ from the clean checkout: all 18 leads in the window, setup +9.3 ps at SS and hol
 Trial 13, at commit ``deddcbd`` with the shared legalization of the ECO route stage, passed all 15 steps
 in 1,215 s.
 Trial 14, at commit ``2df752f`` with the records of release 1.2, passed all 15 steps in 1,262 s.
+Trial 15, at commit ``4fd76a8`` with the exact refit, the START acknowledge and route run 11, passed all 15
+steps in 3,119 s, over the aim of 30 minutes. The step of the flow through detailed routing took 2,268 s,
+most of it in the first pass of the SRAM tap search, which changed nine taps on this placement (one in
+route run 7); the mutant step took 324 s. The route DEF came out byte for byte as in route run 11, with
+setup +23.6 ps at SS and hold +12.5 ps at FF. The sign-off and ECO runs of the working checkout ran beside
+it on four jobs.

@@ -63,6 +63,17 @@ the clock tree on.
    sign-off run 5
    release-3, frozen    sign-off      +12.4       0              +2.9        0           0          46,149      deddcbd
    release-3, ECO       sign-off      +12.9       0              +0.6        not read    0          49,197      deddcbd
+   route-8, run 8       detailed      -10.5       not read       +9.4        not read    0          not kept    trial
+                        route
+   route-8, run 9       detailed      +21.2       0              -13.3       not read    0          47,231      trial
+                        route
+   route-8, run 10      detailed      +0.2        0              +12.5       not read    0          47,195      trial
+                        route
+   route-8, run 11      detailed      +23.6       0              +12.5       not read    0          47,196      8922a62
+                        route
+   signoff-8            sign-off      +17.0       0              +4.7        not read    0          46,907      8922a62
+   eco-4, ECO           sign-off      +14.1       0              +2.1        not read    0          49,757      8922a62
+   sign-off run 6
    ===================  ============  ==========  =============  ==========  ==========  =========  ==========  ========
 
 The sign-off row gives the sign-off command's own figures: setup at SS and hold at FF in the
@@ -71,7 +82,7 @@ column is the command's routing check, which found no marker where the router's 
 reported six. The design area of that row is the cell and macro area.
 
 The file ``signoff.csv`` is generated: ``signoff run signoff/sgt.toml --record`` writes it, and it holds
-the figures of sign-off run 7 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 5.
+the figures of sign-off run 8 and, from ``signoff/sgt_eco.toml``, those of ECO sign-off run 6.
 
 Sign-off run 2 failed its slew check, and its report folder was lost with the machine that held it, so
 its row gives only what the run recorded. Sign-off runs 3 and 4 gave SIGNOFF PASS, and run 4 is the
@@ -102,6 +113,11 @@ SIGNOFF PASS on both with the figures of sign-off run 6 and ECO sign-off run 4. 
 release 1.2 at commit ``deddcbd``, which gave SIGNOFF PASS on both with the figures of sign-off run 7 and
 ECO sign-off run 5. ``release-3`` also gives the runs of ``signoff run --release`` on both configurations
 and DRC on further draws of windows.
+
+Route runs 8 to 11 lay out the exact refit and the START acknowledge (``route-8``). Runs 8 to 10 were
+trials from an uncommitted working tree, whose design area is the flow's; run 11, with setup and hold
+repaired after the last tap change, is the layout of sign-off run 8, which gave SIGNOFF PASS
+(``signoff-8``). The ``eco-4`` row is the whole sign-off run of the ECO on that layout.
 
 Route-2 also compares seven searches for the SRAM clock taps, each taken to detailed routing.
 Records without a layout stage: model-1 (the hand-off views and the check of the timing models), grid-1 (static drop of grid and feed variants on the placed design),
