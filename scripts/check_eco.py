@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import sgt_design  # noqa: E402
-from check_report import Report  # noqa: E402
+from check_report import Report, read_pending  # noqa: E402
 
 # ===============================================================
 # Limit and counting basis
@@ -249,17 +249,6 @@ def um(layout, value):
 # ===============================================================
 # Checks
 # ===============================================================
-def read_pending(path):
-    """The project's own keys of the pending list, the first word of each row without a colon."""
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                keys.add(words[0])
-    return keys
-
-
 def read_banned(path):
     """Cell names from the first column; a table's header line, starting with 'cell', is skipped."""
     with open(path) as handle:

@@ -11,7 +11,7 @@ from collections import defaultdict, deque
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import floorplan  # noqa: E402
 import sgt_design  # noqa: E402
-from check_report import Report  # noqa: E402
+from check_report import Report, read_pending  # noqa: E402
 
 # ===============================================================
 # Targets
@@ -257,17 +257,6 @@ def check_settings(report, settings):
     chains = (int(settings["sgt_scan_chains"]), int(settings["sgt_scan_clk_chains"]))
     report.figure("settings.chains", chains == (CHAINS, CLK_CHAINS),
                   f"{chains[0]} chains, {chains[1]} in clk (target {CHAINS}, {CLK_CHAINS})")
-
-
-def read_pending(path):
-    """The project's own keys of the pending list, the first word of each row without a colon."""
-    keys = set()
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#") and ":" not in words[0]:
-                keys.add(words[0])
-    return keys
 
 
 def check_outline(report, layout, sizes, netlist_path, macros, pending):
