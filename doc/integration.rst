@@ -78,9 +78,11 @@ The clocks are listed below with their pins.
    =====  ====================  ===========  ==================  =================================
 
 The block was timed with 21 ps of setup and 8 ps of hold uncertainty on both clocks and needs no phase
-relation between them. ``clk`` must run at least twice as fast as ``pclk`` while a configuration register
-is written, and otherwise either clock may stop (Dogwhelk-SGT interface specification, section 2). Every
-crossing passes a two-flop synchronizer or is qualified by one, and is bounded to 900 ps.
+relation between them. ``clk`` must run at least twice as fast as ``pclk`` from the start of a
+configuration write until 12 ``clk`` cycles after its transfer ends, and from the fall of ``presetn``
+until the end of the first APB access after ``presetn`` rises. Otherwise either clock may stop
+(Dogwhelk-SGT interface specification, section 2). Every crossing passes a two-flop synchronizer or is
+qualified by one, and is bounded to 900 ps.
 
 The ``clk`` tree starts at its north pin. The port budgets of section 5 count from the mean clock
 arrival at the registers behind the ports, given below for both clocks, and every such register lies
@@ -101,9 +103,11 @@ balance its registers at the neighbors' ports against the ``clk`` pin with this 
 
 Each domain has its own reset pin, active low: ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``. Both
 are asserted asynchronously and pass a synchronizer that samples the pin in both directions, so every
-register is reset synchronously and the clock of a domain must run while its reset is low. ``rst_n`` and
-``presetn`` must each stay low across at least three rising edges of their own clock. Each reset pin
-reaches only its synchronizer and is bounded to 900 ps from the pin.
+register is reset synchronously and the clock of a domain must run while its reset is low. ``clk`` must
+also run while ``presetn`` is low, at least twice as fast as ``pclk``, and on until the end of the first
+APB access after ``presetn`` rises (section 2). ``rst_n`` and ``presetn`` must each stay low across at
+least three rising edges of their own clock. Each reset pin reaches only its synchronizer and is bounded
+to 900 ps from the pin.
 
 A reset of one domain alone leaves the other running. Its outcome at the ports is given below
 (Dogwhelk-SGT interface specification, section 6).

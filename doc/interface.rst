@@ -59,8 +59,10 @@ directly behind their pins.
    scan_out         out    16             scan chain outputs, 0 while scan_en is 0
    ===============  =====  =====  ======  ===========================================================
 
-``clk`` and ``pclk`` need no phase relation. ``clk`` runs at least twice as fast as ``pclk`` while a
-configuration register is written, and otherwise either clock may stop.
+``clk`` and ``pclk`` need no phase relation. ``clk`` must run at least twice as fast as ``pclk`` from
+the start of a configuration write until 12 ``clk`` cycles after its transfer ends, and from the fall of
+``presetn`` until the end of the first APB access after ``presetn`` rises. Otherwise either clock may
+stop.
 
 3 Stream words
 ==============
