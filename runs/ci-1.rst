@@ -118,3 +118,8 @@ most of it in the first pass of the SRAM tap search, which changed nine taps on 
 route run 7); the mutant step took 324 s. The route DEF came out byte for byte as in route run 11, with
 setup +23.6 ps at SS and hold +12.5 ps at FF. The sign-off and ECO runs of the working checkout ran beside
 it on four jobs.
+Trial 16, at commit ``e359cd6`` with the clock rule of the interface specification, passed all 15 steps
+in 2,991 s with no other job on the machine, again over the aim. The flow through detailed routing took
+2,165 s, of which the first pass of the SRAM tap search took 27 minutes by the times of its output files,
+and the mutant step 320 s. The route DEF came out byte for byte as in route run 11, with the same
+setup and hold as trial 15.

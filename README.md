@@ -48,8 +48,9 @@ What is open or weak, with the best figure of each (all in `signoff/pending`):
   them, and `runs/mutants-2.rst` gives the written argument.
 - The SRAMs have typical-only timing and power views, so their paths, the power and the IR drop are
   estimates, and the block's timing models carry the same caveat.
-- The landing checks take 52 minutes, over the aim of 30, because the route stage's search of the SRAM
-  clock taps took 28 minutes on this placement (`runs/ci-1.rst`, trial 15).
+- The landing checks take 50 minutes, over the aim of 30, because the first pass of the route stage's
+  search of the SRAM clock taps takes 27 of the 36 minutes of the flow through detailed routing on this
+  placement (`runs/ci-1.rst`, trials 15 and 16).
 
 The ECO's scripts all run, unchanged, at commit `8922a62` on the new layout; none of them is left out of
 the build.
@@ -122,7 +123,7 @@ estimates on the SRAM paths.
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; 29 of 30 and 19 of 20 on the testbench of `5619b28` | 29 of 30 and 19 of 20 | `runs/signoff-8.rst`, `runs/eco-4.rst` |
 | Cells | about 78,000 (estimate) | 98,760 synthesized; 115,874 cells placed | same netlist; 125,944 logic cells placed | `runs/signoff-8.rst`, `runs/eco-4.rst` |
 | Power at the workload | not bounded | 141.7 mW at TT | 145.2 mW at TT | `runs/signoff-8.rst`, `runs/eco-4.rst` |
-| CI run time | about 30 minutes | 52 minutes (trial 15 at `4fd76a8`), over the aim; 38 of them in the flow through detailed routing | not in CI | `runs/ci-1.rst` |
+| CI run time | about 30 minutes | 50 minutes (trial 16 at `e359cd6`), over the aim; 36 of them in the flow through detailed routing | not in CI | `runs/ci-1.rst` |
 
 The synthesized count lies 27% over the plan's estimate of 78,000 cells at eight lanes. Four lanes
 would come nearer the estimate but halve the throughput below what 8K at 120 Hz needs, so the planned
